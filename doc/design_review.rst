@@ -1,0 +1,109 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading and arithmetic, on the requirements and the plan alone. A second round on the
+plan added S1 to S3. Each finding below was shown with a concrete case, and the plan was fixed. The last column names the bench run
+(``+test=NAME`` of ``mdp_tb``), model or layout run that covers it, and its state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - test or run
+   * - R1
+     - serious
+     - A core released by the same reset dispatches while the block's synchronous reset still holds; the load is never tracked.
+       A reset of the block alone in mid-traffic leaves the core's loads untracked.
+     - ``disp_ready`` output; every port ignores its inputs until it rises; a reset of the block alone requires the core to
+       restart its queues empty.
+     - bench ``reset``: minimum length alone and in mid-traffic, from a random start, access in the first cycle with
+       ``disp_ready`` high, inputs ignored while it is low
+   * - R2
+     - serious
+     - A load retires from position p in R and a new load is dispatched into p in R+1; the ready register still shows the old
+       load's bit, or the old load's valid clear lands on the new load's set.
+     - All port events applied at one depth; ``rdy_vec[p]`` is 0 from D+1 until the new row allows it.
+     - bench ``flush`` and ``retire``: reuse one cycle after retire and after flush, with the reference model checking
+       ``rdy_vec`` every cycle
+   * - R3
+     - serious
+     - Store at SQ {0,47}, load SQ position {1,0}: true distance 1, but subtracting positions gives 17. Training and rotation are
+       off by 16 across every wrap.
+     - Index arithmetic modulo 48; wrap bits only for full, empty and age; distance 48 legal with a full SQ.
+     - bench ``alias``: every distance 1 to 48 across the SQ wrap; the reference model checks the trained bit through later
+       predictions
+   * - R4
+     - serious
+     - A flush frees load p while its match, squash or training write is in flight, which then hits the new occupant of p.
+     - Every in-flight stage drops freed positions; the training index is read with the match.
+     - bench ``flush``: a flush in every cycle of each pipeline with immediate reuse; pipeline model
+   * - R5
+     - serious
+     - The platform's model of ``fakeregfile_128x64`` has other ports and ORs writes: the sweep can't clear, masked training can't
+       be expressed, the final netlist can't be simulated.
+     - Own two-port, bit-masked model from the Liberty pins.
+     - bench ``train_sweep``: same-word read and write, sweep clears a trained word; gate-level runs use the same model
+   * - R6
+     - serious
+     - A store at the ROB head resolves in N; it and a younger violating load retire in N+1; the squash comes in N+3, too late.
+     - Interface rule: a store resolved in N is not retired before N+4.
+     - bench ``retire``: driver keeps the rule and an assertion checks it; a directed violation with the store at the head
+   * - R7
+     - serious
+     - A row written in N+1 is made zero by that cycle's clear, but pending is still set, so ready comes in N+3.
+     - Ready registered from next-state valid, pending and row.
+     - bench ``latency``: resolve in N to ready by N+2 for rows written in N-1, N and N+1
+   * - R8
+     - serious
+     - A deliberate early SRAM clock uses most of the 80 ps skew and adds to an insertion delay near its limit.
+     - SRAM clock pins balanced with the flops; SRAM hold met with delay cells on nets shared per copy; HB cells allowed.
+     - own skew and insertion script at SS and FF (first routed run; not built yet)
+   * - R9
+     - minor
+     - Holding ``scan_en`` at 1 in the flow's constraints leaves shift paths through the row gates untimed.
+     - The flow's constraints leave ``scan_en`` free; only the sign-off shift mode holds it.
+     - sign-off shift mode at FF; scan shift simulation (first routed run; not built yet)
+   * - R10
+     - minor
+     - A slot freed by retire in R is reused in R; the next row write sees the new store as older.
+     - Reuse from R+1; heads move on the same edge that dispatch sets the unresolved bit.
+     - bench ``retire``: full SQ with retire and immediate reuse; pipeline model
+   * - R11
+     - minor
+     - The hold budget missed scan-shift buffers and assumed a delay cell the platform bars.
+     - Budget SRAM inputs and scan explicitly; HB cells allowed; self-loops measured.
+     - hold-buffer share script on the first routed run (not built yet)
+   * - R12
+     - minor
+     - 48,000 cells at 0.069 um2 each is below the smallest cells; the outline was too small.
+     - Outline frozen from the measured area after the scan swap plus measured tree and repair.
+     - first placement's area report; floorplan check in CI
+   * - R13
+     - minor
+     - Cells in the macro channels sit in rows with no taps.
+     - Hard placement blockage over channels and end gaps under 14 um.
+     - ``signoff run --early`` tap rule on the placed design; floorplan check in CI
+   * - S1
+     - serious
+     - An older store resolves in N and matches wrong-path load p; a flush freeing p is on the port in N+2, the cycle in which
+       p is loaded into the squash register. The flush acts only in N+3, when the squash for p is already on the port.
+     - The squash register's input is qualified with the unregistered flush range of the port, after the pick.
+     - bench ``flush``: flush on the port in N, N+1, N+2 and N+3 of a store resolve that matches the freed load
+   * - S2
+     - serious
+     - A flush in R frees LQ 10 onward while rename dispatches wrong-path load 14 in R. "Dispatch wins" lets the dead load
+       write row 14 in R+4 and make the correct load 14 ready too early.
+     - A dispatch group in the flush cycle is discarded entirely, in the queue state and in the dispatch pipeline. "Dispatch
+       wins" no longer applies: no other same-edge case exists.
+     - bench ``flush``: dispatch in the flush cycle, then the correct group in R+1 and R+2; pipeline model
+   * - S3
+     - serious
+     - The skew limit counts the macros' internal clock latency, but the plan aligned the clock pins and gave no figure for it.
+     - The latency is taken from the macro's timing model, passed to the tree builder as sink insertion delay and added to pin
+       arrivals in the skew report. The ``fakeregfile_128x64`` model has no internal latency term (its clock-to-output and
+       checks refer to the pin), so the figure is 0 ps and pin arrival is the latency that counts.
+     - own skew script adds the model's figure to every macro pin (first routed run; not built yet)

@@ -1,0 +1,190 @@
+Portage-MDP specification
+=========================
+
+Portage-MDP is the memory dependence predictor and load-wait matrix of one application core. For each dispatched load it predicts
+which older stores the load must wait for, holds those waits in a matrix of load-queue rows by store-queue columns, and tells the
+load issue queue which loads may issue. It also detects loads that executed before an older overlapping store resolved, asks the ROB
+to squash them, and trains the prediction from each squash. It is one flat block in ASAP7 at 1,111 ps (900 MHz), built around
+sixteen ``fakeregfile_128x64`` two-port SRAMs. The ports, registers and the cycle-exact behaviour seen at them are in the interface
+note (Portage-MDP interface); this document gives the structure, the pipelines, the clocking and the floorplan.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+   * - load queue positions (``LQ_ENTRIES``)
+     - 64 (48 to 80 accepted)
+   * - store queue positions
+     - 48
+   * - dispatch width
+     - four loads and four stores per cycle
+   * - load pipes, store pipes
+     - three, two
+   * - prediction table
+     - 1,024 entries of 32-bit store-distance vectors, one copy per load dispatch slot
+   * - macros
+     - four per copy, sixteen in all; entry bits [9:8] pick the macro, [7:1] the word, [0] the half word
+   * - load-wait matrix
+     - ``LQ_ENTRIES`` rows by 48 columns
+   * - address CAM
+     - ``LQ_ENTRIES`` entries of PA[39:3] (37 bits) and an 8-bit byte mask
+
+The four table copies always hold the same data: every training write and every sweep step writes all four. One copy per dispatch
+slot gives each slot its own read port, so four loads are predicted every cycle without a bubble.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - function
+   * - ``mdp_wait_matrix``
+     - rows, four row-write ports, column clears, row clock gates, ready register
+   * - ``mdp_cam``
+     - load addresses and masks, three write ports, two search ports, load-pipe bypass, age compare, row clock gates
+   * - ``mdp_squash``
+     - oldest match from the LQ head over both pipes, distances, squash register
+   * - ``mdp_lq_state``, ``mdp_sq_state``
+     - heads, valid, pending, unresolved set, clear masks, flush ranges, pipeline kill
+   * - ``mdp_predict``
+     - one per slot: hash, read address, macro and half select, rotator
+   * - ``mdp_table``
+     - one per copy: four SRAM wrappers, read select, write decode
+   * - ``mdp_train``, ``mdp_sweep``, ``mdp_csr``
+     - training write, sweep sequencer, register port
+   * - ``mdp_sram``, ``mdp_clock_gate``, ``mdp_reset_sync``
+     - wrappers for the macro, the ICG cell and the reset synchroniser
+   * - ``mdp``
+     - top
+
+Pipelines
+---------
+
+Every port input is registered first and applied one cycle later, at the same depth for every kind of event. Cycle D is the dispatch
+cycle on the port, N the store-resolve cycle, L the load-pipe cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - dispatch (each slot)
+     - store resolve
+     - load pipe
+   * - 0
+     - hash PC to 10 bits, register
+     - register
+     - register
+   * - 1
+     - SRAM read (one macro of the copy); valid and pending set
+     - column clear, next ready; CAM search with bypass from the load-pipe registers; match register
+     - CAM write
+   * - 2
+     - SRAM data, macro and half select, register
+     - ready at the port; drop freed loads, pick the oldest match, read its table index, register squash
+     -
+   * - 3
+     - rotate by the load's SQ index, register
+     - ``squash_valid`` at the port; form the training write
+     -
+   * - 4
+     - mask and write the row; pending clears
+     - training write into one macro of every copy
+     -
+   * - 5
+     - row in the matrix, ready at the port if zero
+     -
+     -
+
+The squash register is the only register whose input looks at a port in the same cycle: the oldest-match pick is qualified by the
+unregistered flush range of that cycle. Without it, a flush on the port in N+2 would act only in N+3, when the squash for the freed
+load is already out (design review S1).
+
+A freed load drops out of every stage: the four dispatch stages, the load-pipe register, the match vectors and the squash pick. A
+dispatch group in the same port cycle as a flush is discarded (design review S2).
+
+Models
+------
+
+The ordering rules were model-checked in Murphi before the ordering RTL was written (``make model``, outside CI). What the models
+cover, their sizes, what they leave out and what they found are in model/README.rst.
+
+Clocking, reset and modes
+-------------------------
+
+There is one clock, ``clk``, entering at the south centre, with no asynchronous domain. Modes are functional (``func``, 1,111 ps)
+and scan shift (``shift``, 10 ns, ``scan_en`` held 1). Every flop is a scan flop. ASAP7 scan flops have no asynchronous reset, so
+``rst_n`` passes a two-flop synchroniser and then resets every control flop synchronously. Data flops whose every use is qualified by
+a reset control flop (matrix row bits, CAM addresses, table indices) have no reset.
+
+Every matrix row and every CAM row has an ICG with ``scan_en`` on its test enable. The SRAM clock pins (rclk, wclk) are tied to the
+clock without gating and balanced with the flops. The macro's timing model refers its clock-to-output and its checks to the pin and
+states no internal latency, so its internal latency is 0 ps and pin arrival is what the 80 ps skew limit counts (design review S3).
+SRAM input hold (50 ps) is met by delay cells. The write address, data and mask of a copy come from one register set shared by its
+four macros, so a delay goes in once per net, not once per pin.
+
+The flow's own constraints leave ``scan_en`` free, so that shift paths through the row gates are timed and repaired at 1,111 ps.
+Only the sign-off shift mode holds ``scan_en`` at 1.
+
+The block is flat: there is no hierarchy to time across, so flat timing is the block's own timing.
+
+Timing budgets
+--------------
+
+The period is 1,111 ps; less 35 ps of setup uncertainty, 1,076 ps remain, and the 5% derate leaves about 1,025 ps of nominal
+delay. Port budgets count from the mean clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+     - note
+   * - input ``ldp_``, ``stp_`` to first register
+     - 576 ps
+     - 1,076 - 500; wire from the west edge, no logic
+   * - input ``disp_``, ``ret_`` to first register
+     - 631 ps
+     - 1,076 - 445; the PC hash (three XOR levels) and the flush-range qualification of the squash register
+   * - input ``csr_`` to first register
+     - 686 ps
+     - 1,076 - 390
+   * - ``rdy_vec`` register to port
+     - 521 ps
+     - 1,076 - 555, from the east end of each row
+   * - ``squash_`` register to port
+     - 466 ps
+     - 1,076 - 610, register placed by the south pins
+   * - store register to ready register
+     - 1,025 ps
+     - longest planned path: column decode, fan-out to every row, 48-input OR
+   * - SRAM read to vector register
+     - about 780 ps
+     - clock-to-output 218 ps with the 10% derate of a typical-only view, then 4:1 and 2:1 select
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle at 56% utilisation, fixed at RTL freeze from the measured design. The first placement's outline and
+figures are in runs/.
+
+- North band: the sixteen macros flush with the north edge, as eight mirrored pairs. A macro's pins are all on its left edge, so in
+  each pair the west macro is mirrored and the pin edges face a shared channel of 6 to 8 um; backs abut between pairs. Copy s takes
+  pairs 2s and 2s+1, slot 0 at the west. The channels and any end gap under 14 um carry a hard placement blockage, because their
+  short rows get no taps. The SRAM drivers and their delay cells sit in the rows below the band.
+- Under the band: the four predict pipelines, each under its copy. Dispatch pins of slot s sit above copy s and route over the
+  macros on M5 to M7.
+- South-west: the CAM, next to the load and store pipe pins; the squash select under it toward the south pins.
+- South-east: the matrix, ready registers at the east end of each row facing the ``rdy_`` pins.
+- Centre: LQ and SQ state, training, sweep and registers.
+- Power: M8 and M9 mesh with via stacks to the M1 rails and to the macros' M4 pins; signals route on M1 to M7.
+
+Power
+-----
+
+Each SRAM is taken at 1.5 mW. Static IR drop must stay within 3% per rail.
