@@ -206,11 +206,12 @@ row is written in N-1, N or N+1. A store retired in cycle R clears its column in
 Load execute and violation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A load address on a load pipe in cycle L is written into the address CAM in L+1. A store resolved in cycle N is compared in N+1 with
+A load address on a load pipe in cycle L is written into the address CAM in L+1. A load that executes again (a replay) replaces its
+entry. A load that never executes never matches. A store resolved in cycle N is compared in N+1 with
 every load whose address arrived in cycle N or earlier (the CAM and, for cycle N, the load-pipe registers) and that is still live
 after N+1's retire and flush. A load matches when it is younger than the store, its PA[39:3] equals the store's, and the byte masks
 share a byte. In N+2 the oldest matching load of both pipes, counted from the LQ head, is picked. ``squash_valid`` and
-``squash_lq`` are on the port in N+3 for one cycle. At most one squash goes out per cycle, and the younger matches of that cycle are
+``squash_lq`` are on the port in N+3 for one cycle. ``squash_lq`` is 0 whenever ``squash_valid`` is 0. At most one squash goes out per cycle, and the younger matches of that cycle are
 dropped. Violation detection never depends on CTRL.
 
 The ROB must not retire a store before cycle N+4 if it resolved in cycle N. No younger load can then retire before its squash is seen.
@@ -232,8 +233,14 @@ takes the write ports first, and the sweep step waits one cycle. After the last 
 SWEEP.interval cycles and then starts the next pass. Writing SWEEP restarts that wait. An interval of 0 stops the periodic sweep. A
 pass already under way always completes.
 
-After reset one pass runs at once, starting in the first cycle after the internal reset. While it runs, every table read gives a
-zero vector; the first read that can see the table is in the cycle after the last write of that pass.
+The sweep issues a word in one cycle and the macros write it at the edge that ends the next cycle, as for training. With the last
+write of a pass at edge E, the next pass writes its first word at edge E + interval + 1. A SWEEP write performed at edge W counts
+as a last write: the next pass then writes first at edge W + interval + 1. A SWEEP write in the cycle in which a wait would end
+wins, and the wait starts again.
+
+After reset one pass runs at once. The sweep issues word 0 in the first cycle after the internal reset (T+2), so word 0 is written
+at edge T+3 and, without training writes, word 127 at edge T+130. While it runs, every table read gives a zero vector: a read at
+an edge up to and including the pass's last write returns zero, and the first read that can see the table is at the next edge.
 
 Retire and flush
 ~~~~~~~~~~~~~~~~
@@ -336,7 +343,12 @@ Rules for the core
 
 - A store resolved in cycle N is not retired before N+4.
 - A position freed by retire or flush in cycle R is dispatched again from R+1, never in R.
-- ``ret_flush_lq`` and ``ret_flush_sq`` lie between the head and the tail of their queues.
+- ``ret_flush_lq`` and ``ret_flush_sq`` lie between the head and the tail of their queues as they stand before that cycle's dispatch
+  group, which the flush discards.
 - A load is executed on a load pipe after its dispatch cycle and before it retires; a store resolves after its dispatch cycle.
 - A load is not retired before it has read ready.
+- The issue queue ignores ``rdy_vec[p]`` in the cycle in which position p is dispatched; it may still show the previous occupant.
+- A load on a load pipe in the same cycle as an older overlapping store resolves counts as executed before the store, and is
+  squashed.
+- A squash in the same cycle as a flush that frees its load may still name that load; the core ignores it.
 - At most four loads and four stores retire per cycle.
