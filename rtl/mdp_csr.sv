@@ -1,0 +1,115 @@
+// Register port with the CTRL and SWEEP registers.
+
+module mdp_csr
+  import mdp_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     reset,
+  input  logic                     accept,
+  input  logic                     csr_req,
+  input  logic                     csr_write,
+  input  logic [1:0]               csr_addr,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [CSR_BITS-1:0]      csr_wdata,  // bits 31:24 reach no register
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic                     csr_ack,
+  output logic [CSR_BITS-1:0]      csr_rdata,
+  output logic                     ctrl_enable,
+  output logic                     ctrl_force_wait,
+  output logic [INTERVAL_BITS-1:0] sweep_interval,
+  output logic                     sweep_written
+);
+
+  localparam logic [1:0] ADDR_CTRL = 2'd0;
+  localparam logic [1:0] ADDR_SWEEP = 2'd1;
+
+  logic                     request;     // captured request, performed this cycle
+  logic                     quiet;       // cycle after the acknowledge, port ignored
+  logic                     write;
+  logic [1:0]               address;
+  logic [INTERVAL_BITS-1:0] write_data;
+  logic                     idle;
+  logic                     ctrl_selected;
+  logic                     sweep_selected;
+  logic [1:0]               ctrl_next;
+  logic [INTERVAL_BITS-1:0] interval_next;
+  logic [CSR_BITS-1:0]      read_value;
+
+  // CAPTURE
+  // Only the request is qualified in front of its register. Write, address and data are taken raw
+  // every cycle, because csr_req holds them steady until the acknowledge.
+  assign idle = ~request & ~csr_ack & ~quiet;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      request <= 1'b0;
+      quiet <= 1'b0;
+    end
+    else begin
+      request <= csr_req & accept & idle;
+      quiet <= csr_ack;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write <= csr_write;
+    address <= csr_addr;
+    write_data <= csr_wdata[INTERVAL_BITS-1:0];
+  end
+
+  // PERFORM
+  assign ctrl_selected = address == ADDR_CTRL;
+  assign sweep_selected = address == ADDR_SWEEP;
+  assign sweep_written = request & write & sweep_selected;
+
+  always_comb begin
+    ctrl_next = {ctrl_force_wait, ctrl_enable};
+    if (request && write && ctrl_selected) begin
+      ctrl_next = write_data[1:0];
+    end
+  end
+
+  always_comb begin
+    interval_next = sweep_interval;
+    if (sweep_written) begin
+      interval_next = write_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ctrl_enable <= 1'b1;
+      ctrl_force_wait <= 1'b0;
+      sweep_interval <= INTERVAL_RESET;
+    end
+    else begin
+      ctrl_enable <= ctrl_next[0];
+      ctrl_force_wait <= ctrl_next[1];
+      sweep_interval <= interval_next;
+    end
+  end
+
+  // ACKNOWLEDGE
+  // A write returns the value the register holds after it.
+  always_comb begin
+    read_value = '0;
+    if (ctrl_selected) begin
+      read_value[1:0] = ctrl_next;
+    end
+    if (sweep_selected) begin
+      read_value[INTERVAL_BITS-1:0] = interval_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      csr_ack <= 1'b0;
+      csr_rdata <= '0;
+    end
+    else begin
+      csr_ack <= request;
+      csr_rdata <= request ? read_value : '0;
+    end
+  end
+
+endmodule
