@@ -33,7 +33,8 @@ module mdp_csr
   logic                     sweep_selected;
   logic [1:0]               ctrl_next;
   logic [INTERVAL_BITS-1:0] interval_next;
-  logic [CSR_BITS-1:0]      read_value;
+  logic [INTERVAL_BITS-1:0] read_value;
+  logic [INTERVAL_BITS-1:0] read_data;   // bits 31:24 of every register read 0
 
   // CAPTURE
   // Only the request is qualified in front of its register. Write, address and data are taken raw
@@ -104,12 +105,14 @@ module mdp_csr
   always_ff @(posedge clk) begin
     if (reset) begin
       csr_ack <= 1'b0;
-      csr_rdata <= '0;
+      read_data <= '0;
     end
     else begin
       csr_ack <= request;
-      csr_rdata <= request ? read_value : '0;
+      read_data <= request ? read_value : '0;
     end
   end
+
+  assign csr_rdata = {{(CSR_BITS-INTERVAL_BITS){1'b0}}, read_data};
 
 endmodule

@@ -112,23 +112,25 @@ package mdp_pkg;
     return difference[DISTANCE_BITS-1:0];
   endfunction
 
-  // Columns of the SQ positions in [first, last). Equal indices give an empty window when the wrap
-  // bits match and all 48 columns when they differ (a full queue).
-  function automatic sq_columns_t sq_window(input sq_pos_t first, input sq_pos_t last);
-    sq_columns_t window;
-    logic from_first;
-    logic before_last;
+  // Columns at or above an index.
+  function automatic sq_columns_t sq_from(input logic [SQ_INDEX-1:0] index);
+    sq_columns_t columns;
     for (int c = 0; c < SQ_ENTRIES; c++) begin
-      from_first = SQ_INDEX'(c) >= first[SQ_INDEX-1:0];
-      before_last = SQ_INDEX'(c) < last[SQ_INDEX-1:0];
-      if (first[SQ_INDEX] == last[SQ_INDEX]) begin
-        window[c] = from_first & before_last;
-      end
-      else begin
-        window[c] = from_first | before_last;
-      end
+      columns[c] = SQ_INDEX'(c) >= index;
     end
-    return window;
+    return columns;
+  endfunction
+
+  // Columns of the SQ positions in [first, last), from the columns at or above the first index. Equal
+  // indices give an empty window when the wrap bits match and all 48 columns when they differ (a
+  // full queue).
+  function automatic sq_columns_t sq_window(input sq_columns_t first_upper, input logic first_wrap, input sq_pos_t last);
+    sq_columns_t below_last;
+    below_last = ~sq_from(last[SQ_INDEX-1:0]);
+    if (first_wrap == last[SQ_INDEX]) begin
+      return first_upper & below_last;
+    end
+    return first_upper | below_last;
   endfunction
 
   function automatic sq_columns_t sq_column(input logic [SQ_INDEX-1:0] index);

@@ -11,6 +11,7 @@ module mdp_predict
   input  lq_pos_t                     disp_lq,
   input  sq_pos_t                     disp_sq,
 
+  input  logic                        accept,
   input  logic                        group_accept,
   input  logic                        ctrl_enable,
   input  logic                        ctrl_force_wait,
@@ -29,7 +30,7 @@ module mdp_predict
   output logic [HASH_BITS-1:0]        load_hash,
 
   output logic                        row_valid,
-  output lq_pos_t                     row_lq,
+  output logic [LQ_INDEX-1:0]         row_index,
   output sq_pos_t                     row_sq,
   output sq_columns_t                 row_columns
 );
@@ -59,7 +60,7 @@ module mdp_predict
   sq_columns_t            rotate_columns;
 
   logic                   write_valid;
-  lq_pos_t                write_lq;
+  logic [LQ_INDEX-1:0]    write_index;
   sq_pos_t                write_sq;
   sq_columns_t            write_columns;
 
@@ -71,7 +72,7 @@ module mdp_predict
   assign hash = disp_pc[9:0] ^ disp_pc[19:10] ^ disp_pc[29:20] ^ {8'b0, disp_pc[31:30]};
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset || !accept) begin
       capture_valid <= 1'b0;
     end
     else begin
@@ -110,7 +111,7 @@ module mdp_predict
     select_macro <= capture_hash[9:8];
     select_half <= capture_hash[0];
     select_use <= load_valid & ctrl_enable & ~initial_pass;
-    select_force <= ctrl_force_wait;
+    select_force <= load_valid & ctrl_force_wait;
   end
 
   // MACRO AND HALF SELECT (cycle D+2)
@@ -155,9 +156,7 @@ module mdp_predict
   // Vector bit i goes to column (load SQ index - 1 - i) mod 48. Reversing the zero-padded vector
   // turns this into a left rotation by the load's SQ index, done in six binary steps.
   always_comb begin
-    for (int c = 0; c < SQ_ENTRIES; c++) begin
-      rotate_reversed[c] = 1'b0;
-    end
+    rotate_reversed = '0;
     for (int i = 0; i < VECTOR_BITS; i++) begin
       rotate_reversed[SQ_ENTRIES-1-i] = rotate_vector[i];
     end
@@ -183,14 +182,16 @@ module mdp_predict
   end
 
   always_ff @(posedge clk) begin
-    write_lq <= rotate_lq;
+    write_index <= rotate_lq[LQ_INDEX-1:0];
     write_sq <= rotate_sq;
     write_columns <= rotate_columns;
   end
 
   // ROW WRITE (cycle D+4)
-  assign row_valid = write_valid & ~(flush_valid & lq_at_or_after(write_lq, flush_lq));
-  assign row_lq = write_lq;
+  // A load freed in this cycle still writes its row. The LQ state clears its valid and pending bits
+  // in the same cycle and the entry can't be dispatched again before the next, so the row is never read.
+  assign row_valid = write_valid;
+  assign row_index = write_index;
   assign row_sq = write_sq;
   assign row_columns = write_columns;
 
