@@ -1,0 +1,611 @@
+package mdp_ref_pkg;
+
+  // SIZES
+  localparam int LQ_ENTRIES = mdp_pkg::LQ_ENTRIES;
+  localparam int LQ_POS = $clog2(LQ_ENTRIES) + 1;
+  localparam int SQ_ENTRIES = 48;
+  localparam int SQ_POS = 7;
+  localparam int TABLE_ENTRIES = 1024;
+  localparam int SWEEP_WORDS = 128;
+  localparam int SWEEP_RESET = 1000000;
+
+  typedef bit [LQ_POS-1:0] lq_pos_t;
+  typedef bit [SQ_POS-1:0] sq_pos_t;
+  typedef bit [SQ_ENTRIES-1:0] columns_t;
+  typedef bit [LQ_ENTRIES-1:0] rows_t;
+
+  // PORT BUNDLES
+  typedef struct packed {
+    bit                          rst_n;
+    bit [3:0]                    disp_ld_valid;
+    bit [3:0][31:0]              disp_ld_pc;
+    bit [3:0][LQ_POS-1:0]        disp_ld_lq;
+    bit [3:0][SQ_POS-1:0]        disp_ld_sq;
+    bit [3:0]                    disp_st_valid;
+    bit [3:0][SQ_POS-1:0]        disp_st_sq;
+    bit                          csr_req;
+    bit                          csr_write;
+    bit [1:0]                    csr_addr;
+    bit [31:0]                   csr_wdata;
+    bit [2:0]                    ldp_valid;
+    bit [2:0][LQ_POS-1:0]        ldp_lq;
+    bit [2:0][36:0]              ldp_addr;
+    bit [2:0][7:0]               ldp_mask;
+    bit [1:0]                    stp_valid;
+    bit [1:0][SQ_POS-1:0]        stp_sq;
+    bit [1:0][36:0]              stp_addr;
+    bit [1:0][7:0]               stp_mask;
+    bit [2:0]                    ret_ld_count;
+    bit [2:0]                    ret_st_count;
+    bit                          ret_flush;
+    bit [LQ_POS-1:0]             ret_flush_lq;
+    bit [SQ_POS-1:0]             ret_flush_sq;
+  } mdp_inputs_t;
+
+  typedef struct packed {
+    bit                          disp_ready;
+    bit                          csr_ack;
+    bit [31:0]                   csr_rdata;
+    bit                          squash_valid;
+    bit [LQ_POS-1:0]             squash_lq;
+    bit [LQ_ENTRIES-1:0]         rdy_vec;
+  } mdp_outputs_t;
+
+  // POSITION ARITHMETIC
+  function automatic int lq_index(lq_pos_t pos);
+    return int'(pos[LQ_POS-2:0]);
+  endfunction
+
+  function automatic int lq_lin(lq_pos_t pos);
+    return int'(pos[LQ_POS-1]) * LQ_ENTRIES + lq_index(pos);
+  endfunction
+
+  function automatic lq_pos_t lq_from_lin(int lin);
+    lq_pos_t pos;
+    lin = lin % (2 * LQ_ENTRIES);
+    if (lin < 0) lin += 2 * LQ_ENTRIES;
+    pos[LQ_POS-1] = (lin >= LQ_ENTRIES);
+    pos[LQ_POS-2:0] = (LQ_POS-1)'(lin % LQ_ENTRIES);
+    return pos;
+  endfunction
+
+  function automatic lq_pos_t lq_add(lq_pos_t pos, int count);
+    return lq_from_lin(lq_lin(pos) + count);
+  endfunction
+
+  function automatic int lq_dist(lq_pos_t pos, lq_pos_t ref_pos);
+    return (lq_lin(pos) - lq_lin(ref_pos) + 2 * LQ_ENTRIES) % (2 * LQ_ENTRIES);
+  endfunction
+
+  function automatic int sq_index(sq_pos_t pos);
+    return int'(pos[5:0]);
+  endfunction
+
+  function automatic int sq_lin(sq_pos_t pos);
+    return int'(pos[6]) * SQ_ENTRIES + sq_index(pos);
+  endfunction
+
+  function automatic sq_pos_t sq_from_lin(int lin);
+    sq_pos_t pos;
+    lin = lin % (2 * SQ_ENTRIES);
+    if (lin < 0) lin += 2 * SQ_ENTRIES;
+    pos[6] = (lin >= SQ_ENTRIES);
+    pos[5:0] = 6'(lin % SQ_ENTRIES);
+    return pos;
+  endfunction
+
+  function automatic sq_pos_t sq_add(sq_pos_t pos, int count);
+    return sq_from_lin(sq_lin(pos) + count);
+  endfunction
+
+  function automatic int sq_dist(sq_pos_t pos, sq_pos_t ref_pos);
+    return (sq_lin(pos) - sq_lin(ref_pos) + 2 * SQ_ENTRIES) % (2 * SQ_ENTRIES);
+  endfunction
+
+  function automatic bit [9:0] pc_hash(bit [31:0] pc);
+    return pc[9:0] ^ pc[19:10] ^ pc[29:20] ^ {8'b0, pc[31:30]};
+  endfunction
+
+  // Bit i of a stored vector names the store i+1 positions older than the load.
+  function automatic columns_t rotate(bit [31:0] vector, sq_pos_t load_sq);
+    columns_t columns = '0;
+    for (int i = 0; i < 32; i++)
+      if (vector[i]) columns[(sq_index(load_sq) - 1 - i + 2 * SQ_ENTRIES) % SQ_ENTRIES] = 1'b1;
+    return columns;
+  endfunction
+
+  // Columns of the positions from head up to, not including, limit.
+  function automatic columns_t sq_window(sq_pos_t head, sq_pos_t limit);
+    columns_t columns = '0;
+    int span = sq_dist(limit, head);
+    if (span > SQ_ENTRIES) span = SQ_ENTRIES;
+    for (int k = 0; k < span; k++)
+      columns[(sq_index(head) + k) % SQ_ENTRIES] = 1'b1;
+    return columns;
+  endfunction
+
+  // Columns at or after first, for a queue whose oldest entry is head.
+  function automatic columns_t sq_at_or_after(sq_pos_t head, sq_pos_t first);
+    columns_t columns = '0;
+    int start = sq_dist(first, head);
+    for (int k = start; k < SQ_ENTRIES; k++)
+      columns[(sq_index(head) + k) % SQ_ENTRIES] = 1'b1;
+    return columns;
+  endfunction
+
+  function automatic rows_t lq_window(lq_pos_t head, int count);
+    rows_t rows = '0;
+    for (int k = 0; k < count && k < LQ_ENTRIES; k++)
+      rows[(lq_index(head) + k) % LQ_ENTRIES] = 1'b1;
+    return rows;
+  endfunction
+
+  function automatic rows_t lq_at_or_after(lq_pos_t head, lq_pos_t first);
+    rows_t rows = '0;
+    int start = lq_dist(first, head);
+    for (int k = start; k < LQ_ENTRIES; k++)
+      rows[(lq_index(head) + k) % LQ_ENTRIES] = 1'b1;
+    return rows;
+  endfunction
+
+  function automatic int popcount32(bit [31:0] value);
+    int count = 0;
+    for (int i = 0; i < 32; i++) count += int'(value[i]);
+    return count;
+  endfunction
+
+  // REFERENCE MODEL
+  // One call of step() per rising edge, with the port inputs of the cycle that the edge ends.
+  // After the call, out holds the outputs of the next cycle.
+  class mdp_ref;
+
+    // reset synchroniser
+    bit           sync_first;
+    bit           sync_second;
+    int           known_edges;
+    bit           judged;
+
+    mdp_outputs_t out;
+    mdp_inputs_t  captured;
+
+    // queue state
+    lq_pos_t      lq_head;
+    sq_pos_t      sq_head;
+    rows_t        load_valid;
+    rows_t        load_pending;
+    rows_t        load_executed;
+    bit           load_wrap [LQ_ENTRIES];
+    sq_pos_t      load_sq [LQ_ENTRIES];
+    bit [9:0]     load_hash [LQ_ENTRIES];
+    bit [36:0]    load_addr [LQ_ENTRIES];
+    bit [7:0]     load_mask [LQ_ENTRIES];
+    columns_t     row [LQ_ENTRIES];
+    columns_t     unresolved;
+
+    // dispatch pipeline, stage k holds loads applied k+1 edges ago
+    bit           pipe_valid [3][4];
+    int           pipe_index [3][4];
+    columns_t     pipe_wait [3][4];
+    sq_pos_t      pipe_sq [3][4];
+
+    // violation path
+    rows_t        match [2];
+    sq_pos_t      match_sq [2];
+    bit [9:0]     squash_hash;
+    bit [31:0]    squash_bits;
+    bit           train_valid;
+    bit [9:0]     train_hash;
+    bit [31:0]    train_bits;
+
+    // registers and sweep
+    bit           ctrl_enable;
+    bit           ctrl_force_wait;
+    bit [23:0]    sweep_interval;
+    bit           sweep_active;
+    bit           sweep_initial;
+    int           sweep_word;
+    int           sweep_count;
+    int           csr_state;
+    bit           csr_write_q;
+    bit [1:0]     csr_addr_q;
+    bit [31:0]    csr_wdata_q;
+
+    bit [31:0]    table_word [TABLE_ENTRIES];
+
+    // event counters for the bench
+    longint       cycle;
+    longint       row_writes;
+    longint       squashes;
+    longint       train_writes;
+    longint       train_sweep_collisions;
+    longint       train_sweep_same_word;
+    longint       sweep_steps;
+    longint       sweep_passes;
+    longint       trained_bits_swept;
+    longint       read_train_same_word;
+    longint       read_sweep_same_word;
+    longint       loads_read_during_initial;
+    longint       last_initial_write_cycle;
+    longint       csr_reads [4];
+    longint       csr_writes [4];
+
+    function new();
+      sync_first = 1'b0;
+      sync_second = 1'b0;
+      known_edges = 0;
+      judged = 1'b0;
+      cycle = 0;
+      for (int i = 0; i < TABLE_ENTRIES; i++) table_word[i] = '0;
+      clear_counters();
+      reset_state();
+    endfunction
+
+    function void clear_counters();
+      row_writes = 0;
+      squashes = 0;
+      train_writes = 0;
+      train_sweep_collisions = 0;
+      train_sweep_same_word = 0;
+      sweep_steps = 0;
+      sweep_passes = 0;
+      trained_bits_swept = 0;
+      read_train_same_word = 0;
+      read_sweep_same_word = 0;
+      loads_read_during_initial = 0;
+      last_initial_write_cycle = -1;
+      for (int a = 0; a < 4; a++) begin
+        csr_reads[a] = 0;
+        csr_writes[a] = 0;
+      end
+    endfunction
+
+    // The tables are not reset. The initial pass clears every word before a read is used, so zero stands in.
+    function void reset_state();
+      out = '0;
+      captured = '0;
+      lq_head = '0;
+      sq_head = '0;
+      load_valid = '0;
+      load_pending = '0;
+      load_executed = '0;
+      for (int r = 0; r < LQ_ENTRIES; r++) begin
+        load_wrap[r] = 1'b0;
+        load_sq[r] = '0;
+        load_hash[r] = '0;
+        load_addr[r] = '0;
+        load_mask[r] = '0;
+        row[r] = '0;
+      end
+      unresolved = '0;
+      for (int k = 0; k < 3; k++)
+        for (int s = 0; s < 4; s++) begin
+          pipe_valid[k][s] = 1'b0;
+          pipe_index[k][s] = 0;
+          pipe_wait[k][s] = '0;
+          pipe_sq[k][s] = '0;
+        end
+      match[0] = '0;
+      match[1] = '0;
+      match_sq[0] = '0;
+      match_sq[1] = '0;
+      squash_hash = '0;
+      squash_bits = '0;
+      train_valid = 1'b0;
+      train_hash = '0;
+      train_bits = '0;
+      ctrl_enable = 1'b1;
+      ctrl_force_wait = 1'b0;
+      sweep_interval = 24'(SWEEP_RESET);
+      sweep_active = 1'b0;
+      sweep_initial = 1'b1;
+      sweep_word = 0;
+      sweep_count = 0;
+      csr_state = 0;
+      csr_write_q = 1'b0;
+      csr_addr_q = '0;
+      csr_wdata_q = '0;
+      for (int i = 0; i < TABLE_ENTRIES; i++) table_word[i] = '0;
+    endfunction
+
+    function bit [31:0] csr_value(bit [1:0] addr);
+      case (addr)
+        2'd0: return {30'b0, ctrl_force_wait, ctrl_enable};
+        2'd1: return {8'b0, sweep_interval};
+        default: return '0;
+      endcase
+    endfunction
+
+    function void step(mdp_inputs_t in);
+      bit reset_edge = !sync_second;
+      if (reset_edge) begin
+        reset_state();
+        if (known_edges >= 2) judged = 1'b1;
+      end else begin
+        advance(in);
+      end
+      sync_second = sync_first;
+      sync_first = in.rst_n;
+      if (known_edges < 2) known_edges++;
+      cycle++;
+    endfunction
+
+    function void advance(mdp_inputs_t in);
+      bit          ready_now = out.disp_ready;
+      lq_pos_t     lq_head_next;
+      sq_pos_t     sq_head_next;
+      rows_t       retired_loads;
+      rows_t       freed_loads;
+      rows_t       gone;
+      columns_t    clears;
+      columns_t    new_stores;
+      columns_t    group_wait [4];
+      rows_t       match_next [2];
+      rows_t       candidates;
+      bit          squash_next;
+      lq_pos_t     squash_pos_next;
+      bit [9:0]    squash_hash_next;
+      bit [31:0]   squash_bits_next;
+      bit          train_now;
+      bit          sweep_write_now;
+      rows_t       zero_rows;
+
+      // retire, then flush, of last cycle's port
+      lq_head_next = lq_add(lq_head, int'(captured.ret_ld_count));
+      sq_head_next = sq_add(sq_head, int'(captured.ret_st_count));
+      retired_loads = lq_window(lq_head, int'(captured.ret_ld_count));
+      clears = '0;
+      for (int k = 0; k < int'(captured.ret_st_count); k++)
+        clears[(sq_index(sq_head) + k) % SQ_ENTRIES] = 1'b1;
+      freed_loads = '0;
+      if (captured.ret_flush) begin
+        freed_loads = lq_at_or_after(lq_head_next, captured.ret_flush_lq);
+        clears |= sq_at_or_after(sq_head_next, captured.ret_flush_sq);
+      end
+      for (int p = 0; p < 2; p++)
+        if (captured.stp_valid[p]) clears[sq_index(captured.stp_sq[p])] = 1'b1;
+      gone = retired_loads | freed_loads;
+
+      // table reads of the group applied now, ahead of this edge's writes
+      for (int s = 0; s < 4; s++) begin
+        group_wait[s] = '0;
+        if (captured.disp_ld_valid[s]) begin
+          bit [9:0] entry = pc_hash(captured.disp_ld_pc[s]);
+          bit [31:0] vector = table_word[entry];
+          if (sweep_initial) begin
+            vector = '0;
+            loads_read_during_initial++;
+          end
+          if (train_valid && (train_hash[9:1] == entry[9:1])) read_train_same_word++;
+          if (sweep_active && !train_valid && (int'(entry[7:1]) == sweep_word)) read_sweep_same_word++;
+          if (ctrl_force_wait) group_wait[s] = '1;
+          else if (ctrl_enable) group_wait[s] = rotate(vector, captured.disp_ld_sq[s]);
+        end
+      end
+
+      // training write
+      train_now = train_valid;
+      if (train_now) begin
+        table_word[train_hash] |= train_bits;
+        train_writes++;
+        if (sweep_active) train_sweep_collisions++;
+        if (sweep_active && (int'(train_hash[7:1]) == sweep_word)) train_sweep_same_word++;
+      end
+
+      // sweep step
+      sweep_write_now = (csr_state == 1) && csr_write_q && (csr_addr_q == 2'd1);
+      if (sweep_active) begin
+        if (!train_now) begin
+          for (int i = 0; i < TABLE_ENTRIES; i++)
+            if (((i >> 1) & 127) == sweep_word) begin
+              trained_bits_swept += popcount32(table_word[i]);
+              table_word[i] = '0;
+            end
+          sweep_steps++;
+          if (sweep_word == SWEEP_WORDS - 1) begin
+            if (sweep_initial) last_initial_write_cycle = cycle;
+            sweep_active = 1'b0;
+            sweep_initial = 1'b0;
+            sweep_word = 0;
+            sweep_count = 0;
+            sweep_passes++;
+          end else begin
+            sweep_word++;
+          end
+        end
+      end else if (sweep_initial) begin
+        // issued in the first cycle after reset, so the first write is one edge later
+        sweep_active = 1'b1;
+        sweep_word = 0;
+      end else if (sweep_write_now) begin
+        sweep_count = 0;
+      end else if (sweep_interval != 0) begin
+        if (sweep_count >= int'(sweep_interval) - 1) begin
+          sweep_active = 1'b1;
+          sweep_word = 0;
+          sweep_count = 0;
+        end else begin
+          sweep_count++;
+        end
+      end
+
+      // CAM search of the stores captured last cycle, with the load-pipe bypass
+      for (int p = 0; p < 2; p++) begin
+        match_next[p] = '0;
+        if (captured.stp_valid[p]) begin
+          int store_dist = sq_dist(captured.stp_sq[p], sq_head);
+          for (int r = 0; r < LQ_ENTRIES; r++) begin
+            bit hit = load_executed[r] && (load_addr[r] == captured.stp_addr[p]) &&
+                      ((load_mask[r] & captured.stp_mask[p]) != 0);
+            for (int q = 0; q < 3; q++)
+              if (captured.ldp_valid[q] && (lq_index(captured.ldp_lq[q]) == r) &&
+                  (captured.ldp_addr[q] == captured.stp_addr[p]) &&
+                  ((captured.ldp_mask[q] & captured.stp_mask[p]) != 0))
+                hit = 1'b1;
+            if (hit && load_valid[r] && !gone[r] && (sq_dist(load_sq[r], sq_head) > store_dist))
+              match_next[p][r] = 1'b1;
+          end
+        end
+      end
+
+      // squash pick from last cycle's matches
+      candidates = (match[0] | match[1]) & ~freed_loads;
+      if (ready_now && in.ret_flush)
+        candidates &= ~lq_at_or_after(lq_add(lq_head_next, int'(in.ret_ld_count)), in.ret_flush_lq);
+      squash_next = 1'b0;
+      squash_pos_next = '0;
+      squash_hash_next = '0;
+      squash_bits_next = '0;
+      for (int k = 0; k < LQ_ENTRIES && !squash_next; k++) begin
+        int r = (lq_index(lq_head) + k) % LQ_ENTRIES;
+        if (candidates[r]) begin
+          squash_next = 1'b1;
+          squash_pos_next = {load_wrap[r], (LQ_POS-1)'(r)};
+          squash_hash_next = load_hash[r];
+          for (int p = 0; p < 2; p++)
+            if (match[p][r]) begin
+              int distance = sq_dist(load_sq[r], match_sq[p]);
+              if (distance >= 1 && distance <= 32) squash_bits_next[distance-1] = 1'b1;
+            end
+        end
+      end
+
+      // row writes at D+4, then every column clear
+      for (int s = 0; s < 4; s++)
+        if (pipe_valid[2][s] && !freed_loads[pipe_index[2][s]]) begin
+          int r = pipe_index[2][s];
+          row[r] = pipe_wait[2][s] & unresolved & sq_window(sq_head, pipe_sq[2][s]) & ~clears;
+          load_pending[r] = 1'b0;
+          row_writes++;
+        end
+      for (int r = 0; r < LQ_ENTRIES; r++) row[r] &= ~clears;
+
+      // store state
+      new_stores = '0;
+      for (int s = 0; s < 4; s++)
+        if (captured.disp_st_valid[s]) new_stores[sq_index(captured.disp_st_sq[s])] = 1'b1;
+      unresolved = (unresolved & ~clears) | new_stores;
+      sq_head = sq_head_next;
+
+      // load state: clears first, then CAM writes, then dispatch
+      load_valid &= ~gone;
+      load_pending &= ~gone;
+      load_executed &= ~gone;
+      for (int q = 0; q < 3; q++)
+        if (captured.ldp_valid[q]) begin
+          int r = lq_index(captured.ldp_lq[q]);
+          if (!gone[r]) begin
+            load_executed[r] = 1'b1;
+            load_addr[r] = captured.ldp_addr[q];
+            load_mask[r] = captured.ldp_mask[q];
+          end
+        end
+      for (int s = 0; s < 4; s++)
+        if (captured.disp_ld_valid[s]) begin
+          int r = lq_index(captured.disp_ld_lq[s]);
+          load_valid[r] = 1'b1;
+          load_pending[r] = 1'b1;
+          load_executed[r] = 1'b0;
+          load_wrap[r] = captured.disp_ld_lq[s][LQ_POS-1];
+          load_sq[r] = captured.disp_ld_sq[s];
+          load_hash[r] = pc_hash(captured.disp_ld_pc[s]);
+        end
+      lq_head = lq_head_next;
+
+      // dispatch pipeline advance, dropping freed loads
+      for (int s = 0; s < 4; s++) begin
+        pipe_valid[2][s] = pipe_valid[1][s] && !freed_loads[pipe_index[1][s]];
+        pipe_index[2][s] = pipe_index[1][s];
+        pipe_wait[2][s] = pipe_wait[1][s];
+        pipe_sq[2][s] = pipe_sq[1][s];
+        pipe_valid[1][s] = pipe_valid[0][s] && !freed_loads[pipe_index[0][s]];
+        pipe_index[1][s] = pipe_index[0][s];
+        pipe_wait[1][s] = pipe_wait[0][s];
+        pipe_sq[1][s] = pipe_sq[0][s];
+        pipe_valid[0][s] = captured.disp_ld_valid[s];
+        pipe_index[0][s] = lq_index(captured.disp_ld_lq[s]);
+        pipe_wait[0][s] = group_wait[s];
+        pipe_sq[0][s] = captured.disp_ld_sq[s];
+      end
+
+      // training register from the squash on the port now
+      train_valid = out.squash_valid && ctrl_enable && (squash_bits != 0);
+      train_hash = squash_hash;
+      train_bits = squash_bits;
+
+      // squash and match registers
+      out.squash_valid = squash_next;
+      out.squash_lq = squash_pos_next;
+      squash_hash = squash_hash_next;
+      squash_bits = squash_bits_next;
+      if (squash_next) squashes++;
+      for (int p = 0; p < 2; p++) begin
+        match[p] = match_next[p];
+        match_sq[p] = captured.stp_sq[p];
+      end
+
+      // register port
+      out.csr_ack = 1'b0;
+      out.csr_rdata = '0;
+      case (csr_state)
+        0: if (in.csr_req && ready_now) begin
+             csr_write_q = in.csr_write;
+             csr_addr_q = in.csr_addr;
+             csr_wdata_q = in.csr_wdata;
+             csr_state = 1;
+           end
+        1: begin
+             if (csr_write_q) begin
+               csr_writes[csr_addr_q]++;
+               if (csr_addr_q == 2'd0) begin
+                 ctrl_enable = csr_wdata_q[0];
+                 ctrl_force_wait = csr_wdata_q[1];
+               end else if (csr_addr_q == 2'd1) begin
+                 sweep_interval = csr_wdata_q[23:0];
+               end
+             end else begin
+               csr_reads[csr_addr_q]++;
+             end
+             out.csr_ack = 1'b1;
+             out.csr_rdata = csr_value(csr_addr_q);
+             csr_state = 2;
+           end
+        2: csr_state = 3;
+        default: csr_state = 0;
+      endcase
+
+      // ready vector from the state after this edge
+      zero_rows = '0;
+      for (int r = 0; r < LQ_ENTRIES; r++) zero_rows[r] = (row[r] == '0);
+      out.rdy_vec = load_valid & ~load_pending & zero_rows;
+      out.disp_ready = 1'b1;
+
+      // capture this cycle's port
+      captured = '0;
+      if (ready_now) begin
+        captured.ldp_valid = in.ldp_valid;
+        captured.ldp_lq = in.ldp_lq;
+        captured.ldp_addr = in.ldp_addr;
+        captured.ldp_mask = in.ldp_mask;
+        captured.stp_valid = in.stp_valid;
+        captured.stp_sq = in.stp_sq;
+        captured.stp_addr = in.stp_addr;
+        captured.stp_mask = in.stp_mask;
+        captured.ret_ld_count = in.ret_ld_count;
+        captured.ret_st_count = in.ret_st_count;
+        captured.ret_flush = in.ret_flush;
+        captured.ret_flush_lq = in.ret_flush_lq;
+        captured.ret_flush_sq = in.ret_flush_sq;
+        if (!in.ret_flush) begin
+          captured.disp_ld_valid = in.disp_ld_valid;
+          captured.disp_ld_pc = in.disp_ld_pc;
+          captured.disp_ld_lq = in.disp_ld_lq;
+          captured.disp_ld_sq = in.disp_ld_sq;
+          captured.disp_st_valid = in.disp_st_valid;
+          captured.disp_st_sq = in.disp_st_sq;
+        end
+      end
+    endfunction
+
+  endclass
+
+endpackage

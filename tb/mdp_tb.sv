@@ -1,0 +1,1860 @@
+module mdp_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import mdp_ref_pkg::*;
+  import mdp_bench_pkg::*;
+
+  // PORTS
+  logic                      clk;
+  logic                      rst_n;
+  logic [3:0]                disp_ld_valid;
+  logic [4*32-1:0]           disp_ld_pc;
+  logic [4*LQ_POS-1:0]       disp_ld_lq;
+  logic [4*SQ_POS-1:0]       disp_ld_sq;
+  logic [3:0]                disp_st_valid;
+  logic [4*SQ_POS-1:0]       disp_st_sq;
+  logic                      disp_ready;
+  logic                      csr_req;
+  logic                      csr_write;
+  logic [1:0]                csr_addr;
+  logic [31:0]               csr_wdata;
+  logic                      csr_ack;
+  logic [31:0]               csr_rdata;
+  logic [2:0]                ldp_valid;
+  logic [3*LQ_POS-1:0]       ldp_lq;
+  logic [3*37-1:0]           ldp_addr;
+  logic [3*8-1:0]            ldp_mask;
+  logic [1:0]                stp_valid;
+  logic [2*SQ_POS-1:0]       stp_sq;
+  logic [2*37-1:0]           stp_addr;
+  logic [2*8-1:0]            stp_mask;
+  logic [2:0]                ret_ld_count;
+  logic [2:0]                ret_st_count;
+  logic                      ret_flush;
+  logic [LQ_POS-1:0]         ret_flush_lq;
+  logic [SQ_POS-1:0]         ret_flush_sq;
+  logic                      squash_valid;
+  logic [LQ_POS-1:0]         squash_lq;
+  logic [LQ_ENTRIES-1:0]     rdy_vec;
+  logic                      scan_en;
+  logic [15:0]               scan_in;
+  logic [15:0]               scan_out;
+
+  mdp dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .disp_ld_valid (disp_ld_valid),
+    .disp_ld_pc    (disp_ld_pc),
+    .disp_ld_lq    (disp_ld_lq),
+    .disp_ld_sq    (disp_ld_sq),
+    .disp_st_valid (disp_st_valid),
+    .disp_st_sq    (disp_st_sq),
+    .disp_ready    (disp_ready),
+    .csr_req       (csr_req),
+    .csr_write     (csr_write),
+    .csr_addr      (csr_addr),
+    .csr_wdata     (csr_wdata),
+    .csr_ack       (csr_ack),
+    .csr_rdata     (csr_rdata),
+    .ldp_valid     (ldp_valid),
+    .ldp_lq        (ldp_lq),
+    .ldp_addr      (ldp_addr),
+    .ldp_mask      (ldp_mask),
+    .stp_valid     (stp_valid),
+    .stp_sq        (stp_sq),
+    .stp_addr      (stp_addr),
+    .stp_mask      (stp_mask),
+    .ret_ld_count  (ret_ld_count),
+    .ret_st_count  (ret_st_count),
+    .ret_flush     (ret_flush),
+    .ret_flush_lq  (ret_flush_lq),
+    .ret_flush_sq  (ret_flush_sq),
+    .squash_valid  (squash_valid),
+    .squash_lq     (squash_lq),
+    .rdy_vec       (rdy_vec),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // BENCH STATE
+  mdp_ref        model;
+  mdp_driver     core;
+  mdp_port_rules rules;
+  mdp_traffic    traffic;
+  mdp_inputs_t   drive;
+  mdp_outputs_t  seen;
+  longint        cycle;
+  longint        max_cycles;
+  string         test_name;
+  string         inject;
+  int            seed;
+  real           period_ns;
+  int            high_ps;
+  int            low_ps;
+  bit            reset_drive;
+  bit            test_done;
+  bit            stop_now;
+  longint        reset_low_cycle;
+  longint        reset_high_cycle;
+  longint        window_start_cycle;
+  longint        window_start_rows;
+  longint        mismatches;
+  longint        checks;
+  longint        directed_checks;
+  int            case_number;
+  bit            expect_injected;
+  longint        first_release;
+
+  assign rst_n         = drive.rst_n;
+  assign disp_ld_valid = drive.disp_ld_valid;
+  assign disp_ld_pc    = drive.disp_ld_pc;
+  assign disp_ld_lq    = drive.disp_ld_lq;
+  assign disp_ld_sq    = drive.disp_ld_sq;
+  assign disp_st_valid = drive.disp_st_valid;
+  assign disp_st_sq    = drive.disp_st_sq;
+  assign csr_req       = drive.csr_req;
+  assign csr_write     = drive.csr_write;
+  assign csr_addr      = drive.csr_addr;
+  assign csr_wdata     = drive.csr_wdata;
+  assign ldp_valid     = drive.ldp_valid;
+  assign ldp_lq        = drive.ldp_lq;
+  assign ldp_addr      = drive.ldp_addr;
+  assign ldp_mask      = drive.ldp_mask;
+  assign stp_valid     = drive.stp_valid;
+  assign stp_sq        = drive.stp_sq;
+  assign stp_addr      = drive.stp_addr;
+  assign stp_mask      = drive.stp_mask;
+  assign ret_ld_count  = drive.ret_ld_count;
+  assign ret_st_count  = drive.ret_st_count;
+  assign ret_flush     = drive.ret_flush;
+  assign ret_flush_lq  = drive.ret_flush_lq;
+  assign ret_flush_sq  = drive.ret_flush_sq;
+  assign scan_en       = 1'b0;
+  assign scan_in       = '0;
+
+  // CLOCK
+  initial begin
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.111;
+    high_ps = $rtoi(period_ns * 500.0);
+    low_ps = $rtoi(period_ns * 1000.0) - high_ps;
+    forever begin
+      #(low_ps * 1ps);
+      clk = 1'b1;
+      #(high_ps * 1ps);
+      clk = 1'b0;
+    end
+  end
+
+  // COMPARE WITH THE MODEL
+  task automatic compare_outputs();
+    mdp_outputs_t want = model.out;
+    if (inject == "model" && cycle == 400) want.rdy_vec[0] = !want.rdy_vec[0];
+    if (inject == "reset_timing" && cycle > 300) want.disp_ready = disp_ready;
+    checks++;
+    if (disp_ready !== want.disp_ready) mismatch("disp_ready", {31'b0, disp_ready}, {31'b0, want.disp_ready});
+    if (csr_ack !== want.csr_ack) mismatch("csr_ack", {31'b0, csr_ack}, {31'b0, want.csr_ack});
+    if (csr_rdata !== want.csr_rdata) mismatch("csr_rdata", csr_rdata, want.csr_rdata);
+    if (squash_valid !== want.squash_valid) mismatch("squash_valid", {31'b0, squash_valid}, {31'b0, want.squash_valid});
+    if (squash_lq !== want.squash_lq) mismatch("squash_lq", 32'(squash_lq), 32'(want.squash_lq));
+    if (rdy_vec !== want.rdy_vec)
+      for (int r = 0; r < LQ_ENTRIES; r++)
+        if (rdy_vec[r] !== want.rdy_vec[r]) mismatch($sformatf("rdy_vec[%0d]", r), {31'b0, rdy_vec[r]}, {31'b0, want.rdy_vec[r]});
+  endtask
+
+  task automatic mismatch(string name, logic [31:0] dut_value, logic [31:0] model_value);
+    mismatches++;
+    bench_log::fail($sformatf("%s is %h, the model expects %h", name, dut_value, model_value));
+  endtask
+
+  // The checkers judge only after the first reset has acted.
+  task automatic sample_outputs();
+    seen.disp_ready = disp_ready;
+    seen.csr_ack = csr_ack;
+    seen.csr_rdata = csr_rdata;
+    seen.squash_valid = squash_valid;
+    seen.squash_lq = squash_lq;
+    seen.rdy_vec = rdy_vec;
+    inject_outputs();
+  endtask
+
+  // FAULT INJECTION
+  // +inject=NAME feeds one check a wrong output or a rule-breaking input, to show that the check fails.
+  // Each stays active until the first error.
+  function automatic void inject_outputs();
+    if (inject == "" || bench_log::errors > 0 || cycle < 8) return;
+    case (inject)
+      "rdy_stray": if (cycle == 20) seen.rdy_vec[LQ_ENTRIES-1] = 1'b1;
+      "rdy_early":
+        if (cycle > 300)
+          for (int r = 0; r < LQ_ENTRIES; r++)
+            if (rules.load_disp[r] == cycle - 2) seen.rdy_vec[r] = 1'b1;
+      "rdy_freed":
+        if (cycle > 300)
+          for (int r = 0; r < LQ_ENTRIES; r++)
+            if (rules.load_freed[r] > rules.load_disp[r] && rules.load_freed[r] <= cycle - 2) seen.rdy_vec[r] = 1'b1;
+      "head_stuck": if (cycle > 300) seen.rdy_vec = '0;
+      "squash_dead":
+        if (cycle > 300) begin
+          seen.squash_valid = 1'b1;
+          seen.squash_lq = lq_from_lin(lq_lin_wrap(rules.lq_tail + 1));
+        end
+      "squash_flushed":
+        for (int r = 0; r < LQ_ENTRIES; r++)
+          if (rules.load_flushed[r] >= cycle - 4 && rules.load_flushed[r] < cycle) begin
+            seen.squash_valid = 1'b1;
+            seen.squash_lq = lq_from_lin(r);
+          end
+      "squash_unexecuted", "squash_causeless":
+        if (cycle > 300)
+          for (int k = 0; k < rules.lq_count(); k++) begin
+            int lin = lq_lin_wrap(rules.lq_head + k);
+            bit executed = rules.load_first_exec[lin % LQ_ENTRIES] >= 0 && rules.load_exec[lin % LQ_ENTRIES] < cycle - 3;
+            if (executed == (inject == "squash_causeless")) begin
+              seen.squash_valid = 1'b1;
+              seen.squash_lq = lq_from_lin(lin);
+              break;
+            end
+          end
+      "csr_value":
+        if (seen.csr_ack) seen.csr_rdata[5] = !seen.csr_rdata[5];
+      "csr_extra":
+        if (cycle > 300 && rules.csr_state == 0) seen.csr_ack = 1'b1;
+      "csr_missing":
+        if (seen.csr_ack) begin
+          seen.csr_ack = 1'b0;
+          seen.csr_rdata = '0;
+        end
+      "csr_rdata_idle":
+        if (cycle > 300 && !seen.csr_ack) seen.csr_rdata = 32'h1;
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void inject_inputs(ref mdp_inputs_t next);
+    if (inject == "" || bench_log::errors > 0 || cycle < 300 || !model.out.disp_ready) return;
+    case (inject)
+      "count_over": next.ret_ld_count = 3'd5;
+      "load_sq_out":
+        if (next.disp_ld_valid[0]) next.disp_ld_sq[0] = sq_from_lin(sq_lin(next.disp_ld_sq[0]) + 9);
+      "flush_range":
+        if (!next.ret_flush) begin
+          next.ret_flush = 1'b1;
+          next.ret_flush_lq = lq_from_lin(lq_lin_wrap(rules.lq_tail + 2));
+          next.ret_flush_sq = sq_from_lin(sq_lin_wrap(rules.sq_tail + 2));
+        end
+      "ldp_dead": begin
+        next.ldp_valid[0] = 1'b1;
+        next.ldp_lq[0] = lq_from_lin(lq_lin_wrap(rules.lq_tail + 3));
+      end
+      "ldp_twice":
+        if (next.ldp_valid[0]) begin
+          next.ldp_valid[1] = 1'b1;
+          next.ldp_lq[1] = next.ldp_lq[0];
+        end
+      "stp_dead": begin
+        next.stp_valid[0] = 1'b1;
+        next.stp_sq[0] = sq_from_lin(sq_lin_wrap(rules.sq_tail + 2));
+      end
+      "slot_gap":
+        if (next.disp_ld_valid[3] && next.disp_st_valid[3]) begin
+          next.disp_ld_lq[3] = lq_from_lin(lq_lin(next.disp_ld_lq[3]) + 1);
+          next.disp_st_sq[3] = sq_from_lin(sq_lin(next.disp_st_sq[3]) + 1);
+        end
+      default: ;
+    endcase
+  endfunction
+
+  // explicit reset timing: disp_ready high at A+2, low from A+3 through T+2, high from T+3
+  task automatic check_reset_timing();
+    logic ready = disp_ready;
+    if (reset_low_cycle < 0) return;
+    if (inject == "reset_timing" && cycle > 300 && bench_log::errors == 0) ready = !ready;
+    directed_checks++;
+    if (reset_low_cycle > 0 && cycle == reset_low_cycle + 2 && ready !== 1'b1)
+      bench_log::fail("disp_ready fell before cycle A+3 of the reset");
+    if (cycle >= reset_low_cycle + 3 && (reset_high_cycle < 0 || cycle <= reset_high_cycle + 2)) begin
+      if (ready !== 1'b0) bench_log::fail("disp_ready is not 0 during reset");
+      if (rdy_vec !== '0) bench_log::fail("rdy_vec is not 0 during reset");
+      if (squash_valid !== 1'b0) bench_log::fail("squash_valid is not 0 during reset");
+      if (csr_ack !== 1'b0) bench_log::fail("csr_ack is not 0 during reset");
+    end
+    if (reset_high_cycle >= 0 && cycle == reset_high_cycle + 3) begin
+      if (ready !== 1'b1) bench_log::fail("disp_ready is not 1 in cycle T+3 after reset");
+      reset_low_cycle = -1;
+      reset_high_cycle = -1;
+    end
+  endtask
+
+  // ONE CYCLE
+  // At each falling edge: advance the model over the rising edge just passed, judge the outputs, plan the next inputs.
+  task automatic cycle_step();
+    mdp_inputs_t next;
+    cycle++;
+    bench_log::cycle = cycle;
+    model.step(drive);
+    check_reset_timing();
+    if (model.judged) compare_outputs();
+    sample_outputs();
+    rules.now = cycle;
+    rules.check_outputs(seen, model.judged && model.out.disp_ready);
+    core.now = cycle;
+    next = core.plan(model.out, seen);
+    next.rst_n = reset_drive;
+    inject_inputs(next);
+    rules.check_inputs(next, model.judged && model.out.disp_ready);
+    drive = next;
+    if (cycle >= max_cycles) begin
+      bench_log::fail($sformatf("watchdog: the run did not finish within %0d cycles (%s)", max_cycles, core.describe()));
+      stop_now = 1'b1;
+    end
+    if (bench_log::errors >= 20) stop_now = 1'b1;
+    if (inject == "watchdog") begin
+      max_cycles = 500;
+      core.dispatch_hold = 1'b1;
+    end
+  endtask
+
+  // DIRECTED HELPERS
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_until(longint target);
+    while (cycle < target) @(posedge clk);
+  endtask
+
+  task automatic wait_idle();
+    while (!core.idle()) @(posedge clk);
+  endtask
+
+  task automatic wait_dispatched(mdp_op op);
+    while (op.disp_cycle < 0) @(posedge clk);
+  endtask
+
+  task automatic wait_retired(mdp_op op);
+    while (op.state == OP_WAITING || op.state == OP_LIVE) @(posedge clk);
+  endtask
+
+  task automatic wait_csr_idle();
+    while (!core.csr_idle()) @(posedge clk);
+  endtask
+
+  task automatic wait_initial_pass();
+    while (!model.judged || model.sweep_initial) @(posedge clk);
+  endtask
+
+  task automatic csr(bit write, bit [1:0] addr, bit [31:0] wdata);
+    core.csr_request(write, addr, wdata);
+    wait_csr_idle();
+  endtask
+
+  // Drive rst_n low for length rising edges from the next cycle on.
+  task automatic apply_reset(int length);
+    @(posedge clk);
+    reset_drive = 1'b0;
+    reset_low_cycle = cycle + 1;
+    reset_high_cycle = -1;
+    repeat (length) @(posedge clk);
+    reset_drive = 1'b1;
+    reset_high_cycle = cycle + 1;
+  endtask
+
+  // Stop the traffic thread and let the queues drain.
+  task automatic stop_traffic();
+    test_done = 1'b1;
+    wait_cycles(2);
+    core.program_queue.delete();
+    core.dispatch_hold = 1'b0;
+    wait_idle();
+  endtask
+
+  task automatic wait_ready();
+    while (!(model.judged && model.out.disp_ready)) @(posedge clk);
+  endtask
+
+  function automatic void expect_cycle(string what, longint got, longint want);
+    directed_checks++;
+    if (inject == "expect" && !expect_injected) begin
+      want++;
+      expect_injected = 1'b1;
+    end
+    if (got != want) bench_log::fail($sformatf("case %0d: %s in cycle %0d, expected %0d", case_number, what, got, want));
+  endfunction
+
+  function automatic void expect_true(string what, bit condition);
+    directed_checks++;
+    if (inject == "expect_true" && !expect_injected) begin
+      condition = !condition;
+      expect_injected = 1'b1;
+    end
+    if (!condition) bench_log::fail($sformatf("case %0d: %s", case_number, what));
+  endfunction
+
+  function automatic mdp_op new_load(bit [31:0] pc, bit [36:0] addr, bit [7:0] mask);
+    mdp_op load = new(1'b1);
+    load.pc = pc;
+    load.addr = addr;
+    load.mask = mask;
+    return load;
+  endfunction
+
+  function automatic mdp_op new_store(bit [36:0] addr, bit [7:0] mask, int resolve_delay);
+    mdp_op store = new(1'b0);
+    store.addr = addr;
+    store.mask = mask;
+    store.resolve_delay = resolve_delay;
+    return store;
+  endfunction
+
+  function automatic mdp_op filler_store();
+    return new_store(traffic.fresh_addr(), 8'hff, 1);
+  endfunction
+
+  // PC whose table entry is exactly the given index
+  function automatic bit [31:0] pc_for_entry(int entry);
+    return 32'(entry & 1023);
+  endfunction
+
+  // Put stores ahead so that the next store dispatched takes SQ index target.
+  function automatic void pad_stores_to(int target);
+    int pads = (target - (core.sq_tail % SQ_ENTRIES) + SQ_ENTRIES) % SQ_ENTRIES;
+    repeat (pads) core.push(filler_store());
+  endfunction
+
+  // A store held unresolved, distance-1 stores after it, then a load of pc. Returns after the load dispatched.
+  task automatic store_then_load(int distance, bit cross_wrap, bit [36:0] store_addr, bit [7:0] store_mask,
+                                 bit [36:0] load_addr, bit [7:0] load_mask, bit [31:0] pc,
+                                 output mdp_op store, output mdp_op load, input int slot = -1);
+    int target;
+    if (cross_wrap || distance >= SQ_ENTRIES) target = SQ_ENTRIES - urand(1, (distance < SQ_ENTRIES) ? distance : SQ_ENTRIES);
+    else target = urand(0, SQ_ENTRIES - 1 - distance);
+    pad_stores_to(target);
+    store = new_store(store_addr, store_mask, -2);
+    core.push(store);
+    repeat (distance - 1) core.push(filler_store());
+    load = new_load(pc, load_addr, load_mask);
+    load.slot = slot;
+    load.group_end = 1'b1;
+    core.push(load);
+    wait_dispatched(load);
+  endtask
+
+  // Training of one PC at one distance: violation, squash at N+3, then a later load of the PC waits for its store.
+  task automatic alias_case(int distance, bit cross_wrap, bit [7:0] store_mask, bit [7:0] load_mask, int gap);
+    mdp_op store;
+    mdp_op load;
+    bit [31:0] pc = pc_for_entry(case_number * 7 + 3);
+    bit [36:0] addr = traffic.fresh_addr();
+    bit overlap = (store_mask & load_mask) != 0;
+    bit trained = overlap && distance <= 32;
+    longint resolved;
+
+    wait_idle();
+    store_then_load(distance, cross_wrap, addr, store_mask, addr, load_mask, pc, store, load);
+    load.exec_delay = -1;
+    load.exec_at = cycle + 2;
+    store.resolve_at = cycle + 2 + gap;
+    while (store.resolve_cycle < 0) @(posedge clk);
+    resolved = store.resolve_cycle;
+    wait_until(resolved + 6);
+    if (overlap) expect_cycle($sformatf("squash of distance %0d", distance), load.squash_cycle, resolved + 3);
+    else expect_cycle($sformatf("no squash for disjoint masks at distance %0d", distance), load.squash_cycle, -1);
+    wait_idle();
+
+    store_then_load(distance, cross_wrap, traffic.fresh_addr(), 8'hff, traffic.fresh_addr(), 8'hff, pc, store, load,
+                    case_number % 4);
+    load.exec_delay = 0;
+    load.exec_on_ready = 1'b1;
+    wait_until(load.disp_cycle + 9);
+    if (trained) begin
+      expect_cycle($sformatf("trained load at distance %0d waits", distance), load.ready_cycle, -1);
+      store.resolve_at = cycle + 2;
+      while (store.resolve_cycle < 0) @(posedge clk);
+      wait_until(store.resolve_cycle + 3);
+      expect_cycle($sformatf("trained load at distance %0d ready", distance), load.ready_cycle, store.resolve_cycle + 2);
+    end else begin
+      expect_cycle($sformatf("untrained load at distance %0d ready", distance), load.ready_cycle, load.disp_cycle + 5);
+      store.resolve_at = cycle + 2;
+    end
+    case_number++;
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    longint rows;
+    traffic.period = 16;
+    traffic.eager_percent = 5;
+    traffic.pool_percent = 5;
+    core.random_pipes = 1'b1;
+    max_cycles = 8000;
+    wait_ready();
+    traffic.fill(48);
+    fork
+      begin
+        while (!test_done) begin
+          traffic.fill(48);
+          @(posedge clk);
+        end
+      end
+    join_none
+    wait_until(1000);
+    window_start_cycle = cycle;
+    window_start_rows = model.row_writes;
+    wait_until(6000);
+    rows = model.row_writes - window_start_rows;
+    $display("FIGURE loads_per_cycle %0.3f", real'(rows) / real'(cycle - window_start_cycle));
+    expect_true("four loads per cycle", rows >= 4 * (cycle - window_start_cycle));
+    expect_true("workload squashes seen", model.squashes > 10);
+    expect_true("workload training writes seen", model.train_writes > 10);
+    test_done = 1'b1;
+  endtask
+
+  task automatic test_alias();
+    bit [7:0] store_masks [6] = '{8'h0f, 8'hf0, 8'h01, 8'hff, 8'h3c, 8'h80};
+    bit [7:0] load_masks [6]  = '{8'h18, 8'h81, 8'hff, 8'h80, 8'h06, 8'hc0};
+    bit [7:0] negative_store [3] = '{8'h0f, 8'h33, 8'h01};
+    bit [7:0] negative_load [3]  = '{8'hf0, 8'hcc, 8'h02};
+    max_cycles = 60000;
+    wait_initial_pass();
+    for (int distance = 1; distance <= SQ_ENTRIES; distance++) begin
+      int variant = distance % 6;
+      alias_case(distance, 1'b1, store_masks[variant], load_masks[variant], distance % 4);
+      if (distance < SQ_ENTRIES)
+        alias_case(distance, 1'b0, store_masks[(variant + 3) % 6], load_masks[(variant + 3) % 6], (distance + 2) % 4);
+      if (distance % 3 == 0)
+        alias_case(distance, distance[0], negative_store[distance % 3], negative_load[distance % 3], 1);
+    end
+    alias_two_pipes();
+    alias_split_store();
+    wait_idle();
+  endtask
+
+  // Two stores resolved together on both pipes match one load: one squash, two trained bits.
+  task automatic alias_two_pipes();
+    mdp_op first;
+    mdp_op second;
+    mdp_op load;
+    bit [36:0] addr = traffic.fresh_addr();
+    bit [31:0] pc = pc_for_entry(900);
+    longint resolved;
+    wait_idle();
+    first = new_store(addr, 8'h03, -2);
+    core.push(first);
+    repeat (4) core.push(filler_store());
+    second = new_store(addr, 8'h0c, -2);
+    core.push(second);
+    repeat (2) core.push(filler_store());
+    load = new_load(pc, addr, 8'h0f);
+    load.exec_delay = -1;
+    core.push(load);
+    wait_dispatched(load);
+    load.exec_at = cycle + 2;
+    first.resolve_at = cycle + 4;
+    second.resolve_at = cycle + 4;
+    while (first.resolve_cycle < 0) @(posedge clk);
+    resolved = first.resolve_cycle;
+    wait_until(resolved + 6);
+    expect_cycle("squash from both pipes", load.squash_cycle, resolved + 3);
+    wait_idle();
+
+    first = new_store(traffic.fresh_addr(), 8'hff, -2);
+    core.push(first);
+    repeat (4) core.push(filler_store());
+    second = new_store(traffic.fresh_addr(), 8'hff, -2);
+    core.push(second);
+    repeat (2) core.push(filler_store());
+    load = new_load(pc, traffic.fresh_addr(), 8'hff);
+    core.push(load);
+    wait_dispatched(load);
+    wait_until(load.disp_cycle + 9);
+    first.resolve_at = cycle + 1;
+    wait_until(cycle + 6);
+    expect_cycle("load trained on two distances still waits", load.ready_cycle, -1);
+    second.resolve_at = cycle + 1;
+    while (second.resolve_cycle < 0) @(posedge clk);
+    wait_until(second.resolve_cycle + 3);
+    expect_cycle("load trained on two distances ready", load.ready_cycle, second.resolve_cycle + 2);
+    case_number++;
+  endtask
+
+  // A store that crosses a doubleword resolves as two halves, and the high half matches.
+  task automatic alias_split_store();
+    mdp_op store;
+    mdp_op load;
+    bit [36:0] addr = traffic.fresh_addr();
+    bit [31:0] pc = pc_for_entry(901);
+    longint resolved;
+    wait_idle();
+    store = new_store(addr, 8'hc0, -2);
+    store.split = 1'b1;
+    store.addr_high = addr + 1;
+    store.mask_high = 8'h01;
+    core.push(store);
+    repeat (2) core.push(filler_store());
+    load = new_load(pc, addr + 1, 8'h03);
+    load.exec_delay = -1;
+    core.push(load);
+    wait_dispatched(load);
+    load.exec_at = cycle + 2;
+    store.resolve_at = cycle + 3;
+    while (store.resolve_cycle < 0) @(posedge clk);
+    resolved = store.resolve_cycle;
+    wait_until(resolved + 6);
+    expect_cycle("squash from the high half of a split store", load.squash_cycle, resolved + 3);
+    case_number++;
+  endtask
+
+  task automatic test_latency();
+    max_cycles = 6000;
+    wait_initial_pass();
+    csr(1'b1, 2'd0, 32'h3);
+    for (int offset = -1; offset <= 1; offset++)
+      for (int slot = 0; slot < 4; slot++) latency_resolve(offset, slot, slot[0]);
+    for (int slot = 0; slot < 4; slot++) latency_retire(slot);
+    latency_two_pipes();
+    latency_full_group();
+    csr(1'b1, 2'd0, 32'h1);
+    for (int slot = 0; slot < 4; slot++) latency_dispatch(slot);
+    csr(1'b1, 2'd0, 32'h3);
+    for (int slot = 0; slot < 4; slot++) latency_dispatch(slot);
+    csr(1'b1, 2'd0, 32'h0);
+    for (int slot = 0; slot < 4; slot++) latency_dispatch(slot);
+    csr(1'b1, 2'd0, 32'h1);
+    wait_idle();
+  endtask
+
+  // With force_wait, a load's row holds its older unresolved store; the row is written at N+offset.
+  task automatic latency_resolve(int offset, int slot, bit pipe_first);
+    mdp_op store;
+    mdp_op load;
+    mdp_op other;
+    wait_idle();
+    if (pipe_first) begin
+      other = filler_store();
+      other.resolve_delay = -2;
+      core.push(other);
+    end
+    store = new_store(traffic.fresh_addr(), 8'hff, -2);
+    core.push(store);
+    load = new_load(pc_for_entry(10 + slot), traffic.fresh_addr(), 8'hff);
+    load.slot = slot;
+    core.push(load);
+    wait_dispatched(load);
+    store.resolve_at = load.disp_cycle + 4 - offset;
+    if (pipe_first) other.resolve_at = store.resolve_at;
+    while (store.resolve_cycle < 0) @(posedge clk);
+    wait_until(store.resolve_cycle + 3);
+    expect_cycle($sformatf("ready after resolve, row written at N%s%0d", (offset < 0) ? "-" : "+", (offset < 0) ? -offset : offset), load.ready_cycle, store.resolve_cycle + 2);
+    case_number++;
+  endtask
+
+  // A store retired unresolved clears its column like a resolve.
+  task automatic latency_retire(int slot);
+    mdp_op store;
+    mdp_op load;
+    wait_idle();
+    store = new_store(traffic.fresh_addr(), 8'hff, -1);
+    store.hold_retire = 1'b1;
+    core.push(store);
+    load = new_load(pc_for_entry(20 + slot), traffic.fresh_addr(), 8'hff);
+    load.slot = slot;
+    core.push(load);
+    wait_dispatched(load);
+    wait_until(load.disp_cycle + 3 + slot);
+    store.hold_retire = 1'b0;
+    wait_retired(store);
+    wait_until(store.retire_cycle + 3);
+    expect_cycle("ready after the store retired", load.ready_cycle, store.retire_cycle + 2);
+    case_number++;
+  endtask
+
+  // Two stores resolve on both pipes in one cycle, then one store a cycle later.
+  task automatic latency_two_pipes();
+    mdp_op stores [3];
+    mdp_op load;
+    wait_idle();
+    for (int i = 0; i < 3; i++) begin
+      stores[i] = new_store(traffic.fresh_addr(), 8'hff, -2);
+      core.push(stores[i]);
+    end
+    load = new_load(pc_for_entry(30), traffic.fresh_addr(), 8'hff);
+    core.push(load);
+    wait_dispatched(load);
+    stores[0].resolve_at = load.disp_cycle + 6;
+    stores[1].resolve_at = load.disp_cycle + 6;
+    stores[2].resolve_at = load.disp_cycle + 7;
+    while (stores[2].resolve_cycle < 0) @(posedge clk);
+    wait_until(stores[2].resolve_cycle + 3);
+    expect_cycle("ready after the last of three stores", load.ready_cycle, stores[2].resolve_cycle + 2);
+    case_number++;
+  endtask
+
+  // Four loads in one group, each behind a different store of the same group.
+  task automatic latency_full_group();
+    mdp_op stores [4];
+    mdp_op loads [4];
+    wait_idle();
+    for (int i = 0; i < 4; i++) begin
+      stores[i] = new_store(traffic.fresh_addr(), 8'hff, -2);
+      core.push(stores[i]);
+      loads[i] = new_load(pc_for_entry(40 + i), traffic.fresh_addr(), 8'hff);
+      core.push(loads[i]);
+    end
+    loads[3].group_end = 1'b1;
+    wait_dispatched(loads[3]);
+    for (int i = 0; i < 4; i++) stores[i].resolve_at = loads[3].disp_cycle + 3 + i;
+    while (stores[3].resolve_cycle < 0) @(posedge clk);
+    wait_until(stores[3].resolve_cycle + 3);
+    for (int i = 0; i < 4; i++)
+      expect_cycle($sformatf("slot %0d ready after its last older store", i), loads[i].ready_cycle, stores[i].resolve_cycle + 2);
+    case_number++;
+  endtask
+
+  // With no older store, a load is ready in D+5 exactly.
+  task automatic latency_dispatch(int slot);
+    mdp_op load;
+    mdp_op store;
+    wait_idle();
+    store = filler_store();
+    core.push(store);
+    load = new_load(pc_for_entry(50 + slot), traffic.fresh_addr(), 8'hff);
+    load.slot = slot;
+    core.push(load);
+    wait_dispatched(store);
+    wait_retired(store);
+    wait_until(load.disp_cycle + 6);
+    expect_cycle("ready in D+5", load.ready_cycle, load.disp_cycle + 5);
+    case_number++;
+  endtask
+
+  task automatic test_reset();
+    mdp_op load;
+    longint released;
+    max_cycles = 9000;
+    core.garbage_when_idle = 1'b1;
+    wait_ready();
+    wait_cycles(20);
+
+    // reset alone with a held register request and a group waiting for the first ready cycle
+    apply_reset(4);
+    released = reset_high_cycle;
+    core.csr_request(1'b1, 2'd1, 32'h00ab_cdef);
+    load = new_load(pc_for_entry(60), traffic.fresh_addr(), 8'hff);
+    core.push(load);
+    while (!(model.judged && model.out.disp_ready)) @(posedge clk);
+    wait_dispatched(load);
+    expect_cycle("first dispatch after reset", load.disp_cycle, released + 3);
+    wait_csr_idle();
+    wait_until(load.disp_cycle + 6);
+    expect_cycle("ready of the first load after reset", load.ready_cycle, load.disp_cycle + 5);
+    csr(1'b0, 2'd1, 32'h0);
+    expect_true("held SWEEP write performed after reset", core.csr_last_rdata == 32'h00ab_cdef);
+
+    // mid-traffic resets at different phases
+    traffic.alias_percent = 40;
+    traffic.eager_percent = 30;
+    fork
+      begin
+        while (!test_done) begin
+          traffic.fill(24);
+          @(posedge clk);
+        end
+      end
+    join_none
+    for (int round = 0; round < 12; round++) begin
+      wait_cycles(urand(30, 200));
+      if (round % 3 == 1) core.csr_request(1'b1, 2'(round % 2), $urandom);
+      if (round % 3 == 1) wait_cycles(urand(0, 3));
+      apply_reset((round == 7) ? 9 : 4);
+      wait_ready();
+    end
+
+    // reset during the initial pass and in the first cycle of the register port
+    wait_cycles(30);
+    apply_reset(4);
+    wait_ready();
+    core.csr_request(1'b0, 2'd0, 32'h0);
+    wait_cycles(40);
+    apply_reset(4);
+    wait_ready();
+    wait_cycles(200);
+    stop_traffic();
+  endtask
+
+  task automatic test_flush();
+    max_cycles = 12000;
+    wait_initial_pass();
+    core.squash_flush_percent = 0;
+    for (int delay = 0; delay <= 5; delay++) flush_dispatch(delay);
+    for (int delay = 0; delay <= 2; delay++) flush_load_pipe(delay);
+    for (int slot = 0; slot < 4; slot++) flush_discard_group(slot);
+    csr(1'b1, 2'd0, 32'h3);
+    for (int index = 0; index < SQ_ENTRIES; index++) flush_keeps_older_store(index, index[0]);
+    for (int index = 0; index < SQ_ENTRIES; index++) flush_keeps_older_store(index, !index[0]);
+    csr(1'b1, 2'd0, 32'h1);
+    for (int delay = 0; delay <= 4; delay++) begin
+      flush_violation(delay, 1'b0);
+      flush_violation(delay, 1'b1);
+    end
+
+    // random traffic with flushes, squash responses and groups on the port in flush cycles
+    core.squash_flush_percent = 60;
+    core.random_flush_percent = 4;
+    core.dispatch_on_flush = 1'b1;
+    core.random_slots = 1'b1;
+    core.random_pipes = 1'b1;
+    traffic.alias_percent = 40;
+    traffic.eager_percent = 30;
+    fork
+      begin
+        while (!test_done) begin
+          traffic.fill(24);
+          @(posedge clk);
+        end
+      end
+    join_none
+    wait_cycles(3000);
+    core.random_flush_percent = 0;
+    core.squash_flush_percent = 0;
+    stop_traffic();
+    expect_true("flushes with a group discarded", core.discarded_groups > 10);
+    expect_true("freed positions dispatched again in the next cycle", core.reuse_after_flush > 20);
+  endtask
+
+  // Flush a load in cycle D+delay of its dispatch; its position is dispatched again right after.
+  task automatic flush_dispatch(int delay);
+    mdp_op store;
+    mdp_op load;
+    mdp_op younger;
+    wait_idle();
+    store = new_store(traffic.fresh_addr(), 8'hff, -2);
+    core.push(store);
+    load = new_load(pc_for_entry(70), traffic.fresh_addr(), 8'hff);
+    younger = new_load(pc_for_entry(71), traffic.fresh_addr(), 8'hff);
+    if (delay == 0) begin
+      core.dispatch_hold = 1'b1;
+      core.push(load);
+      core.push(younger);
+      wait_cycles(2);
+      core.flush_request = 1'b1;
+      core.flush_request_lq = core.lq_tail;
+      core.flush_request_sq = core.sq_tail;
+      core.dispatch_on_flush = 1'b1;
+      core.dispatch_hold = 1'b0;
+      wait_cycles(1);
+      core.dispatch_on_flush = 1'b0;
+      expect_true("group in the flush cycle discarded", load.disp_cycle < 0);
+    end else begin
+      core.push(load);
+      core.push(younger);
+      wait_dispatched(load);
+      wait_until(load.disp_cycle + delay - 1);
+      core.request_flush_at_load(load);
+      wait_cycles(1);
+      expect_cycle("flush of the dispatch pipeline", load.end_cycle, load.disp_cycle + delay);
+    end
+    wait_cycles(12);
+    store.resolve_at = cycle + 1;
+    case_number++;
+  endtask
+
+  // A flush frees four live loads while the next group is on the port. The freed loads come back in R+1 and the
+  // discarded group in R+2, into the positions that its dead copy would have written in R+4.
+  task automatic flush_discard_group(int slot);
+    mdp_op store;
+    mdp_op live [4];
+    mdp_op wrong [4];
+    longint flushed;
+    wait_idle();
+    store = new_store(traffic.fresh_addr(), 8'hff, -2);
+    core.push(store);
+    for (int i = 0; i < 4; i++) begin
+      live[i] = new_load(pc_for_entry(90 + i), traffic.fresh_addr(), 8'hff);
+      core.push(live[i]);
+    end
+    live[3].group_end = 1'b1;
+    wait_dispatched(live[3]);
+    core.dispatch_hold = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      wrong[i] = new_load(pc_for_entry(94 + i), traffic.fresh_addr(), 8'hff);
+      core.push(wrong[i]);
+    end
+    wrong[3].group_end = 1'b1;
+    wait_cycles(1);
+    core.request_flush_at_load(live[slot]);
+    core.dispatch_on_flush = 1'b1;
+    core.dispatch_hold = 1'b0;
+    flushed = cycle + 1;
+    wait_cycles(1);
+    core.dispatch_on_flush = 1'b0;
+    wait_dispatched(wrong[3]);
+    expect_cycle("discarded group dispatched again", wrong[3].disp_cycle, flushed + 2);
+    wait_until(wrong[3].disp_cycle + 6);
+    for (int i = 0; i < 4; i++)
+      expect_cycle("load of the group dispatched again", wrong[i].ready_cycle, wrong[i].disp_cycle + 5);
+    store.resolve_at = cycle + 1;
+    case_number++;
+  endtask
+
+  // With force_wait, load L waits on store S just before the flush's SQ position. The flush frees the
+  // load after L (or the store after it) but not S, so L must still wait until S resolves.
+  task automatic flush_keeps_older_store(int index, bit at_store);
+    mdp_op store;
+    mdp_op kept;
+    mdp_op younger;
+    mdp_op next_store;
+    wait_idle();
+    pad_stores_to(index);
+    wait_idle();
+    store = new_store(traffic.fresh_addr(), 8'hff, -2);
+    core.push(store);
+    kept = new_load(pc_for_entry(110), traffic.fresh_addr(), 8'hff);
+    core.push(kept);
+    next_store = new_store(traffic.fresh_addr(), 8'hff, 1);
+    younger = new_load(pc_for_entry(111), traffic.fresh_addr(), 8'hff);
+    if (at_store) core.push(next_store);
+    core.push(younger);
+    younger.group_end = 1'b1;
+    wait_dispatched(younger);
+    if (at_store) core.request_flush_at_store(next_store);
+    else core.request_flush_at_load(younger);
+    wait_cycles(8);
+    expect_cycle($sformatf("load behind SQ %0d kept waiting across the flush", index), kept.ready_cycle, -1);
+    store.resolve_at = cycle + 1;
+    while (store.resolve_cycle < 0) @(posedge clk);
+    wait_until(store.resolve_cycle + 3);
+    expect_cycle("load released by its store", kept.ready_cycle, store.resolve_cycle + 2);
+    case_number++;
+  endtask
+
+  // The load executes in cycle X and is flushed in X+delay; a store of the same address must then find nothing.
+  task automatic flush_load_pipe(int delay);
+    mdp_op store;
+    mdp_op load;
+    bit [36:0] addr = traffic.fresh_addr();
+    longint executed;
+    longint squashes;
+    wait_idle();
+    store = new_store(addr, 8'hff, -2);
+    core.push(store);
+    load = new_load(pc_for_entry(80), addr, 8'hff);
+    load.exec_delay = -1;
+    core.push(load);
+    wait_dispatched(load);
+    executed = cycle + 2;
+    load.exec_at = executed;
+    wait_until(executed + delay - 1);
+    core.request_flush_at_load(load);
+    wait_cycles(1);
+    squashes = rules.squashes;
+    store.resolve_at = cycle + 3;
+    wait_until(cycle + 10);
+    expect_true("no squash for a load dropped from the load pipe", rules.squashes == squashes);
+    case_number++;
+  endtask
+
+  // Store resolves in N with a younger executed load; the load is flushed in N+delay.
+  task automatic flush_violation(int delay, bit at_store);
+    mdp_op store;
+    mdp_op load;
+    bit [36:0] addr = traffic.fresh_addr();
+    bit [31:0] pc = pc_for_entry(100 + case_number);
+    longint resolved;
+    wait_idle();
+    core.refetch = 1'b1;
+    store = new_store(addr, 8'h0f, -2);
+    core.push(store);
+    repeat (2) core.push(filler_store());
+    load = new_load(pc, addr, 8'h01);
+    load.exec_delay = -1;
+    core.push(load);
+    wait_dispatched(load);
+    load.exec_at = cycle + 2;
+    resolved = cycle + 3;
+    store.resolve_at = resolved;
+    wait_until(resolved + delay - 1);
+    if (at_store) core.request_flush_at_store(store);
+    else core.request_flush_at_load(load);
+    wait_until(resolved + 8);
+    expect_cycle("store resolve", store.resolve_cycle, resolved);
+    if (delay >= 3) expect_cycle("squash before or in its flush cycle", load.squash_cycle, resolved + 3);
+    else expect_cycle("no squash for a flushed load", load.squash_cycle, -1);
+    wait_idle();
+
+    // training follows the squash on the port: seen through a later load of the same PC
+    store = new_store(traffic.fresh_addr(), 8'hff, -2);
+    core.push(store);
+    repeat (2) core.push(filler_store());
+    load = new_load(pc, traffic.fresh_addr(), 8'hff);
+    core.push(load);
+    wait_dispatched(load);
+    wait_until(load.disp_cycle + 8);
+    if (delay >= 3) expect_cycle("trained after a squash that reached the port", load.ready_cycle, -1);
+    else expect_cycle("untrained after a squash dropped by the flush", load.ready_cycle, load.disp_cycle + 5);
+    store.resolve_at = cycle + 1;
+    case_number++;
+  endtask
+
+  task automatic test_csr();
+    bit [31:0] values [$];
+    max_cycles = 12000;
+    wait_ready();
+    for (int addr = 0; addr < 4; addr++) csr(1'b0, 2'(addr), 32'h0);
+    wait_initial_pass();
+
+    // every address written and read back, upper bits ignored
+    csr(1'b1, 2'd2, 32'hffff_ffff);
+    csr(1'b1, 2'd3, 32'h1234_5678);
+    for (int addr = 0; addr < 4; addr++) csr(1'b0, 2'(addr), 32'h0);
+    csr(1'b1, 2'd1, 32'hff00_0040);
+    csr(1'b0, 2'd1, 32'h0);
+    csr(1'b1, 2'd0, 32'hffff_fffc);
+    csr(1'b0, 2'd0, 32'h0);
+
+    // a CTRL write applies to loads dispatched from the cycle after its capture
+    csr_mode_edge(2'b10, 2'b11);
+    csr_mode_edge(2'b11, 2'b01);
+    csr_mode_edge(2'b01, 2'b00);
+    csr_mode_edge(2'b00, 2'b01);
+    csr_training_off();
+    csr_request_held_through();
+
+    // back-to-back requests and writes under traffic
+    traffic.alias_percent = 40;
+    traffic.eager_percent = 20;
+    core.squash_flush_percent = 30;
+    fork
+      begin
+        while (!test_done) begin
+          traffic.fill(24);
+          @(posedge clk);
+        end
+      end
+    join_none
+    for (int round = 0; round < 60; round++) begin
+      int burst = urand(1, 4);
+      for (int i = 0; i < burst; i++) begin
+        int pick = urand(0, 9);
+        if (pick < 3) core.csr_request(1'b1, 2'd0, {$urandom} & 32'hffff_fff3 | 32'(urand(0, 3)));
+        else if (pick < 5) core.csr_request(1'b1, 2'd1, (urand(0, 3) == 0) ? 32'h0 : 32'(urand(1, 60)) | ($urandom & 32'hff00_0000));
+        else if (pick < 6) core.csr_request(1'b1, 2'(urand(2, 3)), $urandom);
+        else core.csr_request(1'b0, 2'(urand(0, 3)), $urandom);
+      end
+      wait_csr_idle();
+      wait_cycles(urand(0, 80));
+    end
+    csr(1'b1, 2'd0, 32'h1);
+    csr(1'b1, 2'd1, 32'd1000000);
+    core.squash_flush_percent = 0;
+    stop_traffic();
+    for (int addr = 0; addr < 4; addr++)
+      expect_true($sformatf("address %0d read", addr), model.csr_reads[addr] > 0);
+    expect_true("CTRL written", model.csr_writes[0] > 10);
+    expect_true("SWEEP written", model.csr_writes[1] > 5);
+    expect_true("sweep passes under traffic", model.sweep_passes > 3);
+  endtask
+
+  // A load in the capture cycle sees the old mode and a load one cycle later the new one.
+  task automatic csr_mode_edge(bit [1:0] old_mode, bit [1:0] new_mode);
+    mdp_op store;
+    mdp_op early_load;
+    mdp_op late_load;
+    longint capture;
+    wait_idle();
+    csr(1'b1, 2'd0, {30'b0, old_mode});
+    store = new_store(traffic.fresh_addr(), 8'hff, -2);
+    core.push(store);
+    wait_dispatched(store);
+    early_load = new_load(pc_for_entry(200 + case_number), traffic.fresh_addr(), 8'hff);
+    early_load.group_end = 1'b1;
+    late_load = new_load(pc_for_entry(300 + case_number), traffic.fresh_addr(), 8'hff);
+    core.push(early_load);
+    core.csr_request(1'b1, 2'd0, {30'b0, new_mode});
+    capture = cycle + 1;
+    wait_cycles(1);
+    core.push(late_load);
+    wait_dispatched(late_load);
+    expect_cycle("load in the capture cycle", early_load.disp_cycle, capture);
+    expect_cycle("load after the capture cycle", late_load.disp_cycle, capture + 1);
+    wait_until(late_load.disp_cycle + 8);
+    expect_cycle("old mode", early_load.ready_cycle, old_mode[1] ? -1 : early_load.disp_cycle + 5);
+    expect_cycle("new mode", late_load.ready_cycle, new_mode[1] ? -1 : late_load.disp_cycle + 5);
+    store.resolve_at = cycle + 1;
+    wait_csr_idle();
+    case_number++;
+  endtask
+
+  // A core that keeps csr_req up in the cycle after csr_ack breaks its rule; the block must ignore that cycle
+  // and take the request still held in the next one as a new request, acknowledged two cycles later.
+  task automatic csr_request_held_through();
+    longint ack_cycle;
+    wait_idle();
+    core.csr_no_gap = 1'b1;
+    rules.csr_gap_allowed = 1'b1;
+    core.csr_request(1'b1, 2'd1, 32'd1000);
+    core.csr_request(1'b0, 2'd1, 32'h0);
+    while (!(core.csr_phase == 2)) @(posedge clk);
+    ack_cycle = cycle;
+    wait_csr_idle();
+    expect_cycle("second request acknowledged after the ignored cycle", core.csr_done_cycle, ack_cycle + 4);
+    expect_true("second request read the first one's value", core.csr_last_rdata == 32'd1000);
+    core.csr_no_gap = 1'b0;
+    rules.csr_gap_allowed = 1'b0;
+    csr(1'b1, 2'd1, 32'd1000000);
+    case_number++;
+  endtask
+
+  // With enable low nothing trains, and a trained PC is not predicted.
+  task automatic csr_training_off();
+    mdp_op store;
+    mdp_op load;
+    bit [36:0] addr;
+    bit [31:0] pc = pc_for_entry(400);
+    wait_idle();
+    csr(1'b1, 2'd0, 32'h0);
+    addr = traffic.fresh_addr();
+    store_then_load(3, 1'b0, addr, 8'hff, addr, 8'hff, pc, store, load);
+    load.exec_delay = -1;
+    load.exec_at = cycle + 2;
+    store.resolve_at = cycle + 3;
+    wait_until(cycle + 10);
+    expect_true("violation with enable low still squashes", load.squash_cycle >= 0);
+    wait_idle();
+    csr(1'b1, 2'd0, 32'h1);
+    store_then_load(3, 1'b0, traffic.fresh_addr(), 8'hff, traffic.fresh_addr(), 8'hff, pc, store, load);
+    wait_until(load.disp_cycle + 8);
+    expect_cycle("no training with enable low", load.ready_cycle, load.disp_cycle + 5);
+    store.resolve_at = cycle + 1;
+    wait_idle();
+
+    // train with enable high, then predictions off
+    addr = traffic.fresh_addr();
+    store_then_load(3, 1'b0, addr, 8'hff, addr, 8'hff, pc, store, load);
+    load.exec_delay = -1;
+    load.exec_at = cycle + 2;
+    store.resolve_at = cycle + 3;
+    wait_idle();
+    csr(1'b1, 2'd0, 32'h0);
+    store_then_load(3, 1'b0, traffic.fresh_addr(), 8'hff, traffic.fresh_addr(), 8'hff, pc, store, load);
+    wait_until(load.disp_cycle + 8);
+    expect_cycle("no prediction with enable low", load.ready_cycle, load.disp_cycle + 5);
+    store.resolve_at = cycle + 1;
+    wait_idle();
+    csr(1'b1, 2'd0, 32'h1);
+    store_then_load(3, 1'b0, traffic.fresh_addr(), 8'hff, traffic.fresh_addr(), 8'hff, pc, store, load);
+    wait_until(load.disp_cycle + 8);
+    expect_cycle("prediction back with enable high", load.ready_cycle, -1);
+    store.resolve_at = cycle + 1;
+    case_number++;
+  endtask
+
+  // Train one PC: violation at distance 2.
+  task automatic train_pc(bit [31:0] pc, output longint write_cycle);
+    mdp_op store;
+    mdp_op load;
+    bit [36:0] addr = traffic.fresh_addr();
+    store_then_load(2, 1'b0, addr, 8'hff, addr, 8'hff, pc, store, load);
+    load.exec_delay = -1;
+    load.exec_at = cycle + 2;
+    store.resolve_at = cycle + 3;
+    while (store.resolve_cycle < 0) @(posedge clk);
+    write_cycle = store.resolve_cycle + 4;
+    wait_until(store.resolve_cycle + 5);
+    expect_true("training squash", load.squash_cycle == store.resolve_cycle + 3);
+  endtask
+
+  // Does a load of pc wait for its store at distance 2?
+  task automatic probe_pc(bit [31:0] pc, bit expect_wait, string what);
+    mdp_op store;
+    mdp_op load;
+    store_then_load(2, 1'b0, traffic.fresh_addr(), 8'hff, traffic.fresh_addr(), 8'hff, pc, store, load, case_number % 4);
+    wait_until(load.disp_cycle + 8);
+    expect_cycle(what, load.ready_cycle, expect_wait ? -1 : load.disp_cycle + 5);
+    case_number++;
+    store.resolve_at = cycle + 1;
+    wait_idle();
+  endtask
+
+  task automatic test_train_sweep();
+    longint written;
+    bit [31:0] early_pc = pc_for_entry(0);
+    bit [31:0] late_pc = pc_for_entry(254);
+    max_cycles = 16000;
+    wait_ready();
+
+    // initial pass: trained entries read as zero until it ends; word 0 keeps its bit, word 127 loses it
+    train_pc(early_pc, written);
+    train_pc(late_pc, written);
+    expect_true("training during the initial pass", model.sweep_initial);
+    probe_pc(early_pc, 1'b0, "prediction forced to zero during the initial pass");
+    initial_pass_end(early_pc, first_release + 3 + (SWEEP_WORDS - 1) + 2);
+    wait_initial_pass();
+    probe_pc(early_pc, 1'b1, "bit trained after its word was swept survives the initial pass");
+    probe_pc(late_pc, 1'b0, "bit trained before its word was swept is lost");
+
+    // sweep stopped, the bit persists; one pass removes it
+    csr(1'b1, 2'd1, 32'h0);
+    train_pc(late_pc, written);
+    wait_cycles(300);
+    probe_pc(late_pc, 1'b1, "trained bit persists with the sweep stopped");
+    csr(1'b1, 2'd1, 32'h1);
+    while (!model.sweep_active) @(posedge clk);
+    csr(1'b1, 2'd1, 32'h0);
+    train_on_word(SWEEP_WORDS - 1, pc_for_entry(2));
+    while (model.sweep_active) @(posedge clk);
+    probe_pc(late_pc, 1'b0, "trained bit removed by a pass whose last step waited for a training write");
+    probe_pc(early_pc, 1'b0, "every word swept by the pass");
+
+    // same-word read and write: the load reading in the training edge sees the old word
+    same_word_read(pc_for_entry(500));
+    same_word_read(pc_for_entry(501));
+
+    // training against a running sweep, including the word being swept
+    csr(1'b1, 2'd1, 32'd6);
+    for (int i = 0; i < 24; i++) train_at_sweep(i);
+    sweep_read_case();
+    sweep_read_case();
+    csr(1'b1, 2'd1, 32'd0);
+    wait_cycles(140);
+    expect_true("training write met a sweep step", model.train_sweep_collisions > 10);
+    expect_true("training on the word being swept", model.train_sweep_same_word > 0);
+    expect_true("trained bits lost to the sweep", model.trained_bits_swept > 0);
+    expect_true("load read the word being swept", model.read_sweep_same_word > 0);
+    expect_true("load read the word being trained", model.read_train_same_word > 0);
+
+    // traffic with a short interval
+    csr(1'b1, 2'd1, 32'd20);
+    traffic.alias_percent = 50;
+    traffic.eager_percent = 30;
+    traffic.pc_count = 16;
+    fork
+      begin
+        while (!test_done) begin
+          traffic.fill(24);
+          @(posedge clk);
+        end
+      end
+    join_none
+    wait_cycles(2500);
+    stop_traffic();
+  endtask
+
+  // Store resolves in N, so the training write is at edge N+4; loads dispatched in N+3 and N+4 read in N+4 and N+5.
+  task automatic same_word_read(bit [31:0] pc);
+    mdp_op store;
+    mdp_op load;
+    mdp_op readers [2];
+    mdp_op waited [2];
+    longint resolved;
+    wait_idle();
+    store = new_store(traffic.fresh_addr(), 8'hff, -2);
+    core.push(store);
+    core.push(filler_store());
+    load = new_load(pc, store.addr, 8'hff);
+    load.exec_delay = -1;
+    load.group_end = 1'b1;
+    core.push(load);
+    wait_dispatched(load);
+    load.exec_at = cycle + 2;
+    resolved = cycle + 3;
+    store.resolve_at = resolved;
+    core.dispatch_hold = 1'b1;
+    for (int i = 0; i < 2; i++) begin
+      waited[i] = new_store(traffic.fresh_addr(), 8'hff, -2);
+      core.push(waited[i]);
+      core.push(filler_store());
+      readers[i] = new_load(pc, traffic.fresh_addr(), 8'hff);
+      readers[i].group_end = 1'b1;
+      core.push(readers[i]);
+    end
+    wait_until(resolved + 2);
+    core.dispatch_hold = 1'b0;
+    wait_dispatched(readers[1]);
+    expect_cycle("reader in the training edge", readers[0].disp_cycle + 1, resolved + 4);
+    expect_cycle("reader after the training edge", readers[1].disp_cycle + 1, resolved + 5);
+    wait_until(readers[1].disp_cycle + 8);
+    expect_cycle("reader in the training edge sees the old word", readers[0].ready_cycle, readers[0].disp_cycle + 5);
+    expect_cycle("reader after the training edge sees the new word", readers[1].ready_cycle, -1);
+    for (int i = 0; i < 2; i++) waited[i].resolve_at = cycle + 1;
+    case_number++;
+  endtask
+
+  // A trained load that reads its word in the edge where the sweep clears it still sees the bit.
+  task automatic sweep_read_case();
+    mdp_op readers [2];
+    mdp_op waited [2];
+    longint written;
+    longint read_edge;
+    int word;
+    wait_idle();
+    while (!model.sweep_active || model.sweep_word > 60) @(posedge clk);
+    word = model.sweep_word + 60;
+    train_pc(pc_for_entry(word * 2 + 1), written);
+    wait_idle();
+    core.dispatch_hold = 1'b1;
+    for (int i = 0; i < 2; i++) begin
+      waited[i] = new_store(traffic.fresh_addr(), 8'hff, -2);
+      core.push(waited[i]);
+      core.push(filler_store());
+      readers[i] = new_load(pc_for_entry(word * 2 + 1), traffic.fresh_addr(), 8'hff);
+      readers[i].group_end = 1'b1;
+      core.push(readers[i]);
+    end
+    // the word is written in edge cycle + (word - sweep_word); the first reader reads in that edge
+    read_edge = cycle + longint'(word - model.sweep_word);
+    expect_true("sweep not yet past the trained word", read_edge > cycle + 2);
+    wait_until(read_edge - 2);
+    core.dispatch_hold = 1'b0;
+    wait_dispatched(readers[1]);
+    wait_until(readers[1].disp_cycle + 8);
+    expect_cycle("reader in the sweep edge sees the old word", readers[0].ready_cycle, -1);
+    expect_cycle("reader after the sweep edge sees the cleared word", readers[1].ready_cycle, readers[1].disp_cycle + 5);
+    for (int i = 0; i < 2; i++) waited[i].resolve_at = cycle + 1;
+    case_number++;
+  endtask
+
+  // The initial pass writes word 0 at edge T+3 and each training write delays it by one. Loads reading up to its
+  // last write edge see zero, later ones the table.
+  task automatic initial_pass_end(bit [31:0] pc, longint last_write);
+    mdp_op readers [4];
+    mdp_op waited [4];
+    wait_idle();
+    core.dispatch_hold = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      waited[i] = new_store(traffic.fresh_addr(), 8'hff, -2);
+      core.push(waited[i]);
+      core.push(filler_store());
+      readers[i] = new_load(pc, traffic.fresh_addr(), 8'hff);
+      readers[i].group_end = 1'b1;
+      core.push(readers[i]);
+    end
+    expect_true("boundary probe starts in time", cycle < last_write - 4);
+    wait_until(last_write - 3);
+    core.dispatch_hold = 1'b0;
+    wait_dispatched(readers[3]);
+    wait_until(readers[3].disp_cycle + 8);
+    for (int i = 0; i < 4; i++) begin
+      expect_cycle($sformatf("dispatch of boundary reader %0d", i), readers[i].disp_cycle, last_write - 2 + i);
+      if (i < 2) expect_cycle($sformatf("reader in cycle %0d of the initial pass sees zero", readers[i].disp_cycle + 1),
+                              readers[i].ready_cycle, readers[i].disp_cycle + 5);
+      else expect_cycle($sformatf("reader in cycle %0d after the initial pass sees the table", readers[i].disp_cycle + 1),
+                        readers[i].ready_cycle, -1);
+    end
+    for (int i = 0; i < 4; i++) waited[i].resolve_at = cycle + 1;
+    case_number++;
+  endtask
+
+  // A training write at the edge where the running pass would write the given word.
+  task automatic train_on_word(int word, bit [31:0] pc);
+    mdp_op store;
+    mdp_op load;
+    longint write_edge;
+    wait_idle();
+    store = new_store(traffic.fresh_addr(), 8'hff, -2);
+    core.push(store);
+    load = new_load(pc, store.addr, 8'hff);
+    load.exec_delay = -1;
+    load.group_end = 1'b1;
+    core.push(load);
+    wait_dispatched(load);
+    expect_true("pass still before the target word", model.sweep_active && model.sweep_word < word - 12);
+    while (model.sweep_active && model.sweep_word < word - 12) @(posedge clk);
+    write_edge = cycle + 12;
+    load.exec_at = write_edge - 6;
+    store.resolve_at = write_edge - 4;
+    wait_until(write_edge + 1);
+    expect_cycle("training write on the sweep's word", store.resolve_cycle + 4, write_edge);
+    case_number++;
+  endtask
+
+  // Time a training write onto the sweep's current word, or the next ones.
+  task automatic train_at_sweep(int lead);
+    mdp_op store;
+    mdp_op load;
+    longint write_edge;
+    int word;
+    wait_idle();
+    while (!model.sweep_active || model.sweep_word > 100) @(posedge clk);
+    write_edge = cycle + 12;
+    word = (model.sweep_word + int'(write_edge - cycle) - 1 + lead % 3) % SWEEP_WORDS;
+    store = new_store(traffic.fresh_addr(), 8'hff, -2);
+    core.push(store);
+    load = new_load(pc_for_entry(word * 2 + lead % 2), store.addr, 8'hff);
+    load.exec_delay = -1;
+    load.group_end = 1'b1;
+    core.push(load);
+    wait_dispatched(load);
+    load.exec_at = write_edge - 6;
+    store.resolve_at = write_edge - 4;
+    wait_until(write_edge + 2);
+    case_number++;
+  endtask
+
+  task automatic test_retire();
+    max_cycles = 12000;
+    wait_initial_pass();
+    retire_head_violation(1'b0);
+    retire_head_violation(1'b1);
+    retire_head_unflushed();
+
+    // full SQ churn with force_wait: rows hold every older store, slots reused one cycle after retire
+    csr(1'b1, 2'd0, 32'h3);
+    traffic.loads_min = 0;
+    traffic.loads_max = 2;
+    traffic.stores_min = 2;
+    traffic.stores_max = 4;
+    traffic.resolve_min = 1;
+    traffic.resolve_max = 12;
+    traffic.never_resolve_percent = 20;
+    traffic.alias_percent = 20;
+    core.retire_percent = 40;
+    core.random_slots = 1'b1;
+    fork
+      begin
+        while (!test_done) begin
+          traffic.fill(32);
+          core.retire_stores_max = urand(0, 4);
+          core.retire_loads_max = urand(0, 4);
+          @(posedge clk);
+        end
+      end
+    join_none
+    wait_cycles(2000);
+
+    // full LQ churn
+    csr(1'b1, 2'd0, 32'h1);
+    traffic.loads_min = 2;
+    traffic.loads_max = 4;
+    traffic.stores_min = 0;
+    traffic.stores_max = 1;
+    traffic.resolve_max = 6;
+    wait_cycles(2000);
+    test_done = 1'b1;
+    wait_cycles(2);
+    core.retire_percent = 100;
+    core.retire_stores_max = 4;
+    core.retire_loads_max = 4;
+    stop_traffic();
+    expect_true("cycles with a full SQ", core.sq_full_cycles > 200);
+    expect_true("cycles with a full LQ", core.lq_full_cycles > 200);
+    expect_true("slots dispatched again in the cycle after retire", core.reuse_after_retire > 200);
+  endtask
+
+  // The store at the SQ head resolves in N and retires in N+4; the load is squashed in N+3.
+  task automatic retire_head_violation(bit flush_with_retire);
+    mdp_op store;
+    mdp_op load;
+    bit [36:0] addr = traffic.fresh_addr();
+    longint resolved;
+    wait_idle();
+    store = new_store(addr, 8'hff, -2);
+    core.push(store);
+    load = new_load(pc_for_entry(600 + case_number), addr, 8'h10);
+    load.exec_delay = -1;
+    core.push(load);
+    wait_dispatched(load);
+    load.exec_at = cycle + 2;
+    store.resolve_at = cycle + 3;
+    load.hold_retire = 1'b1;
+    resolved = store.resolve_at;
+    wait_until(resolved + (flush_with_retire ? 3 : 2));
+    core.request_flush_at_load(load);
+    wait_until(resolved + 6);
+    expect_cycle("store resolve", store.resolve_cycle, resolved);
+    expect_cycle("squash for the store at the head", load.squash_cycle, resolved + 3);
+    expect_cycle("store at the head retires", store.retire_cycle, resolved + 4);
+    expect_cycle("load flushed", load.end_cycle, resolved + (flush_with_retire ? 4 : 3));
+    wait_idle();
+    case_number++;
+  endtask
+
+  // The core may also let the violating load retire with its store in N+4.
+  task automatic retire_head_unflushed();
+    mdp_op store;
+    mdp_op load;
+    bit [36:0] addr = traffic.fresh_addr();
+    longint resolved;
+    wait_idle();
+    store = new_store(addr, 8'hff, -2);
+    core.push(store);
+    load = new_load(pc_for_entry(650), addr, 8'h01);
+    load.exec_delay = -1;
+    core.push(load);
+    wait_dispatched(load);
+    load.exec_at = cycle + 2;
+    store.resolve_at = cycle + 3;
+    while (store.resolve_cycle < 0) @(posedge clk);
+    resolved = store.resolve_cycle;
+    wait_until(resolved + 6);
+    expect_cycle("squash", load.squash_cycle, resolved + 3);
+    expect_cycle("store retires in N+4", store.retire_cycle, resolved + 4);
+    expect_cycle("load retires with it", load.retire_cycle, resolved + 4);
+    case_number++;
+  endtask
+
+  task automatic test_random();
+    max_cycles = 16000;
+    core.random_slots = 1'b1;
+    core.random_pipes = 1'b1;
+    core.squash_flush_percent = urand(20, 80);
+    core.random_flush_percent = urand(1, 3);
+    core.dispatch_on_flush = chance(50);
+    traffic.alias_percent = urand(20, 60);
+    traffic.eager_percent = urand(5, 40);
+    traffic.pool_percent = urand(5, 20);
+    traffic.pc_count = urand(8, 64);
+    traffic.split_percent = urand(0, 10);
+    traffic.replay_percent = urand(5, 15);
+    traffic.never_resolve_percent = urand(0, 20);
+    traffic.never_exec_percent = urand(0, 20);
+    traffic.resolve_max = urand(3, 10);
+    wait_ready();
+    fork
+      begin
+        while (!test_done) begin
+          traffic.fill(24);
+          if (chance(2)) core.retire_percent = urand(30, 100);
+          if (chance(1)) core.dispatch_hold = chance(20);
+          if (chance(1)) core.csr_request(1'b1, 2'd0, 32'(urand(0, 3)));
+          if (chance(1)) core.csr_request(1'b1, 2'd1, 32'(urand(0, 200)));
+          if (chance(1)) core.csr_request(1'b0, 2'(urand(0, 3)), 32'h0);
+          @(posedge clk);
+        end
+      end
+    join_none
+    for (int round = 0; round < 3; round++) begin
+      wait_cycles(urand(1500, 2500));
+      if (chance(50)) begin
+        apply_reset(4);
+        wait_ready();
+      end
+    end
+    test_done = 1'b1;
+    wait_cycles(2);
+    core.retire_percent = 100;
+    core.random_flush_percent = 0;
+    stop_traffic();
+  endtask
+
+  // Every copy, macro and half of the prediction table, and every CAM row and byte.
+  task automatic test_arrays();
+    int entries [$];
+    int slots [$];
+    int distances [$];
+    max_cycles = 40000;
+    wait_initial_pass();
+    csr(1'b1, 2'd1, 32'h0);
+
+    // train one entry in each copy, macro and half, then read it and its word-mate back through the copy
+    for (int slot = 0; slot < 4; slot++)
+      for (int macro = 0; macro < 4; macro++)
+        for (int half = 0; half < 2; half++) begin
+          int word = (slot * 29 + macro * 7 + half * 64 + 5) % 128;
+          int entry = macro * 256 + word * 2 + half;
+          int distance = 1 + (slot * 8 + macro * 2 + half) % 32;
+          longint written;
+          train_entry(entry, distance);
+          read_vector(slot, entry, distance, 1'b1);
+          read_vector(slot, entry, distance, 1'b0);
+          read_vector(slot, entry ^ 1, 0, 1'b1);
+          entries.push_back(entry);
+          slots.push_back(slot);
+          distances.push_back(distance);
+        end
+
+    // the other copies hold the same words
+    foreach (entries[i]) read_vector((slots[i] + 1 + i % 3) % 4, entries[i], distances[i], 1'b1);
+
+    // one pass clears every bit
+    csr(1'b1, 2'd1, 32'h1);
+    while (!model.sweep_active) @(posedge clk);
+    csr(1'b1, 2'd1, 32'h0);
+    while (model.sweep_active) @(posedge clk);
+    foreach (entries[i]) read_vector(slots[i], entries[i], 0, 1'b1);
+
+    // CAM: every row and byte, positive and negative, and every address bit
+    csr(1'b1, 2'd0, 32'h0);
+    for (int byte_index = 0; byte_index < 8; byte_index++)
+      for (int shift = 0; shift < 2; shift++) begin
+        cam_batch(byte_index, 1'b1, -1);
+        cam_batch(byte_index, 1'b0, -1);
+      end
+    cam_batch(0, 1'b0, 0);
+    cam_batch(0, 1'b0, 18);
+    csr(1'b1, 2'd0, 32'h1);
+  endtask
+
+  // Violation at the given distance for the PC whose entry is given.
+  task automatic train_entry(int entry, int distance);
+    mdp_op store;
+    mdp_op load;
+    bit [36:0] addr = traffic.fresh_addr();
+    wait_idle();
+    store_then_load(distance, 1'b0, addr, 8'hff, addr, 8'hff, pc_for_entry(entry), store, load);
+    load.exec_delay = -1;
+    load.exec_at = cycle + 2;
+    store.resolve_at = cycle + 3;
+    wait_until(cycle + 8);
+    expect_cycle("training squash", load.squash_cycle, store.resolve_cycle + 3);
+    wait_idle();
+  endtask
+
+  // A load of the entry's PC on one slot behind 32 held stores. Resolving them one a cycle from distance 1
+  // up shows the largest recorded distance by the ready cycle, from distance 32 down the smallest.
+  task automatic read_vector(int slot, int entry, int distance, bit upward);
+    mdp_op stores [32];
+    mdp_op load;
+    longint first;
+    wait_idle();
+    for (int i = 0; i < 32; i++) begin
+      stores[i] = new_store(traffic.fresh_addr(), 8'hff, -2);
+      core.push(stores[i]);
+    end
+    load = new_load(pc_for_entry(entry), traffic.fresh_addr(), 8'hff);
+    load.slot = slot;
+    load.group_end = 1'b1;
+    core.push(load);
+    wait_dispatched(load);
+    first = load.disp_cycle + 6;
+    for (int j = 1; j <= 32; j++) stores[32 - j].resolve_at = upward ? first + j - 1 : first + 32 - j;
+    wait_until(first + 36);
+    if (distance == 0)
+      expect_cycle($sformatf("entry %0d on slot %0d holds no bit", entry, slot), load.ready_cycle, load.disp_cycle + 5);
+    else
+      expect_cycle($sformatf("entry %0d on slot %0d holds distance %0d", entry, slot, distance), load.ready_cycle,
+                   upward ? first + distance + 1 : first + 34 - distance);
+    case_number++;
+  endtask
+
+  // Stores interleaved with loads that execute before any store resolves: S0 L0 S1 L1 ... Each S_k resolves
+  // in its own cycle, so with overlapping masks the squash names L_k three cycles later and with disjoint
+  // masks (or an address one bit away) nothing is squashed. Consecutive batches start at different rows.
+  task automatic cam_batch(int byte_index, bit overlap, int address_bit);
+    mdp_op stores [$];
+    mdp_op loads [$];
+    bit [36:0] addr = traffic.fresh_addr() ^ 37'h0a_5a5a_5a50;
+    int count = (LQ_ENTRIES < SQ_ENTRIES) ? LQ_ENTRIES : SQ_ENTRIES;
+    longint first;
+    longint squashes;
+    wait_idle();
+    repeat (urand(1, LQ_ENTRIES - 1)) begin
+      mdp_op pad = new_load(pc_for_entry(800), traffic.fresh_addr(), 8'hff);
+      core.push(pad);
+    end
+    wait_idle();
+    for (int k = 0; k < count; k++) begin
+      mdp_op store = new_store(addr, overlap ? 8'(1 << byte_index) : ~8'(1 << byte_index), -2);
+      mdp_op load = new_load(pc_for_entry(810 + k % 4), addr, 8'(1 << byte_index));
+      if (address_bit >= 0) begin
+        store.addr = addr ^ (37'h1 << ((address_bit + k) % 37));
+        store.mask = 8'hff;
+        load.mask = 8'hff;
+      end
+      load.exec_delay = 1;
+      load.exec_on_ready = 1'b0;
+      core.push(store);
+      core.push(load);
+      stores.push_back(store);
+      loads.push_back(load);
+    end
+    wait_dispatched(loads[count - 1]);
+    while (loads[count - 1].exec_cycle < 0) @(posedge clk);
+    first = cycle + 2;
+    squashes = rules.squashes;
+    for (int k = 0; k < count; k++) stores[k].resolve_at = first + k;
+    wait_until(first + count + 4);
+    for (int k = 0; k < count; k++)
+      if (overlap && address_bit < 0)
+        expect_cycle($sformatf("squash of LQ %0d, byte %0d", loads[k].lq, byte_index), loads[k].squash_cycle,
+                     stores[k].resolve_cycle + 3);
+    if (!overlap || address_bit >= 0)
+      expect_true($sformatf("no squash for disjoint bytes or addresses (byte %0d, address bit %0d)", byte_index, address_bit),
+                  rules.squashes == squashes);
+    case_number++;
+  endtask
+
+  // Cases from the ordering models, each from an empty block after a reset and its initial pass.
+  task automatic test_ordering();
+    max_cycles = 4000;
+    for (int round = 0; round < 4; round++) begin
+      restart_block();
+      if (round == 0 && inject == "flush_past_group") ordering_flush_past_group();
+      ordering_discard_reuse(round);
+      restart_block();
+      ordering_stale_row(round);
+    end
+  endtask
+
+  task automatic restart_block();
+    wait_initial_pass();
+    wait_idle();
+    wait_csr_idle();
+    apply_reset(4);
+    wait_initial_pass();
+    wait_cycles(2);
+  endtask
+
+  // A flush position past the tail before the same cycle's group breaks the interface rule.
+  task automatic ordering_flush_past_group();
+    mdp_op load = new_load(pc_for_entry(700), traffic.fresh_addr(), 8'hff);
+    core.dispatch_hold = 1'b1;
+    core.push(load);
+    core.flush_request = 1'b1;
+    core.flush_request_lq = 1;
+    core.flush_request_sq = 0;
+    core.dispatch_on_flush = 1'b1;
+    core.dispatch_hold = 1'b0;
+    wait_cycles(1);
+    core.dispatch_on_flush = 1'b0;
+    wait_cycles(10);
+  endtask
+
+  // Load at {0,0} discarded with the flush of cycle 0, the same position taken in cycle 1, ready in exactly D+5.
+  task automatic ordering_discard_reuse(int slot);
+    mdp_op load = new_load(pc_for_entry(701), traffic.fresh_addr(), 8'hff);
+    longint start;
+    load.slot = slot;
+    core.dispatch_hold = 1'b1;
+    core.push(load);
+    core.flush_request = 1'b1;
+    core.flush_request_lq = core.lq_tail;
+    core.flush_request_sq = core.sq_tail;
+    core.dispatch_on_flush = 1'b1;
+    core.dispatch_hold = 1'b0;
+    start = cycle + 1;
+    wait_cycles(1);
+    core.dispatch_on_flush = 1'b0;
+    wait_dispatched(load);
+    expect_cycle("load dispatched again after the discard", load.disp_cycle, start + 1);
+    expect_cycle("first load at LQ 0", load.lq, 0);
+    wait_until(start + 8);
+    expect_cycle("ready of the load taken after the discard", load.ready_cycle, start + 6);
+    case_number++;
+  endtask
+
+  // Load A is flushed in cycle 2 while force_wait is turned on; B takes A's position in cycle 3 and waits for
+  // store S, resolved in cycle 9. A stale row write of A at edge 5 would make B ready from cycle 6.
+  task automatic ordering_stale_row(int slot);
+    mdp_op store = new_store(traffic.fresh_addr(), 8'hff, -2);
+    mdp_op load = new_load(pc_for_entry(702), traffic.fresh_addr(), 8'hff);
+    mdp_op copy;
+    longint start;
+    csr(1'b1, 2'd0, 32'h0);
+    wait_cycles(4);
+    store.group_end = 1'b1;
+    load.slot = slot;
+    load.group_end = 1'b1;
+    core.dispatch_hold = 1'b1;
+    core.push(store);
+    core.push(load);
+    core.dispatch_hold = 1'b0;
+    start = cycle + 1;
+    wait_until(start + 1);
+    expect_cycle("store S", store.disp_cycle, start);
+    expect_cycle("load A", load.disp_cycle, start + 1);
+    core.request_flush_at_load(load);
+    core.csr_request(1'b1, 2'd0, 32'h3);
+    wait_until(start + 3);
+    expect_cycle("load A flushed", load.end_cycle, start + 2);
+    copy = core.lq_slot[0];
+    expect_true("load B in LQ 0", copy != null);
+    if (copy != null) expect_cycle("load B", copy.disp_cycle, start + 3);
+    store.resolve_at = start + 9;
+    wait_until(start + 13);
+    if (copy != null) expect_cycle("ready of load B after its store", copy.ready_cycle, start + 11);
+    csr(1'b1, 2'd0, 32'h1);
+    case_number++;
+  endtask
+
+  // RUN CONTROL
+  task automatic run_selected();
+    case (test_name)
+      "workload":    test_workload();
+      "alias":       test_alias();
+      "latency":     test_latency();
+      "reset":       test_reset();
+      "flush":       test_flush();
+      "csr":         test_csr();
+      "train_sweep": test_train_sweep();
+      "retire":      test_retire();
+      "random":      test_random();
+      "ordering":    test_ordering();
+      "arrays":      test_arrays();
+      default:       bench_log::fail($sformatf("unknown test '%s'", test_name));
+    endcase
+    wait_cycles(10);
+  endtask
+
+  task automatic report();
+    $display("run %s seed %0d: %0d cycles, %0d output compares, %0d directed checks, %0d rule checks",
+             test_name, seed, cycle, checks, directed_checks, rules.rule_checks);
+    $display("loads %0d, stores %0d, row writes %0d, squashes %0d, training writes %0d, flushes %0d, resets %0d",
+             core.loads_dispatched, core.stores_dispatched, model.row_writes, model.squashes, model.train_writes,
+             core.flushes, core.resets_seen);
+    $display("sweep steps %0d, passes %0d, training against the sweep %0d, trained bits swept %0d, register accesses %0d",
+             model.sweep_steps, model.sweep_passes, model.train_sweep_collisions, model.trained_bits_swept, core.csr_done);
+    $display("full LQ %0d cycles, full SQ %0d cycles, reuse after retire %0d, after flush %0d, groups discarded %0d, replays %0d",
+             core.lq_full_cycles, core.sq_full_cycles, core.reuse_after_retire, core.reuse_after_flush, core.discarded_groups,
+             core.replays);
+    if (bench_log::errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+  endtask
+
+  initial begin
+    drive = '0;
+    seen = '0;
+    cycle = 0;
+    max_cycles = 20000;
+    reset_drive = 1'b0;
+    test_done = 1'b0;
+    stop_now = 1'b0;
+    reset_low_cycle = -1;
+    reset_high_cycle = -1;
+    window_start_cycle = 0;
+    window_start_rows = 0;
+    mismatches = 0;
+    checks = 0;
+    directed_checks = 0;
+    case_number = 0;
+    expect_injected = 1'b0;
+    first_release = 4;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "random";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("inject=%s", inject)) inject = "";
+    void'($urandom(seed));
+    bench_log::errors = 0;
+    mdp_op::next_id = 0;
+    model = new();
+    core = new();
+    rules = new();
+    traffic = new(core);
+    core.inject = inject;
+    $display("run %s seed %0d, LQ_ENTRIES %0d, period %0.3f ns", test_name, seed, LQ_ENTRIES, period_ns);
+
+    // reset at its minimum length from a random start
+    fork
+      begin
+        reset_low_cycle = 0;
+        repeat (4) @(posedge clk);
+        #1ps;
+        reset_drive = 1'b1;
+        reset_high_cycle = 4;
+      end
+      begin
+        run_selected();
+        stop_now = 1'b1;
+      end
+    join_none
+    while (!stop_now) begin
+      @(negedge clk);
+      cycle_step();
+    end
+    report();
+    $finish;
+  end
+
+endmodule
