@@ -1,0 +1,155 @@
+# TOOLS
+THREADS := 8
+SYNTH := gatesyn
+PNR := laypnr -exit -no_init -threads $(THREADS)
+EQUIV := eqcheck
+VIEWER := openroad -exit -no_init -threads $(THREADS)
+
+# DESIGN
+TOP := mdp
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+BUILD_DIR ?= build/$(TOP)
+REPORTS_DIR := $(BUILD_DIR)/reports
+LOGS_DIR := $(BUILD_DIR)/logs
+FLOW_SDC := constraints/mdp_flow.sdc
+RTL_FILES ?= rtl/mdp_pkg.sv $(filter-out rtl/mdp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+SLOW_LIBS := $(foreach vt,LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+             $(LIB_DIR)/fakeregfile_128x64.lib
+
+export PLATFORM_DIR BUILD_DIR REPORTS_DIR FLOW_SDC TOP THREADS
+
+.PHONY: synth floorplan scan pdn place eqcheck eqcheck-place check-floorplan check-floorplan-bad early clean-flow FORCE
+FORCE:
+.DELETE_ON_ERROR:
+
+synth: $(BUILD_DIR)/1_synth.v
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+scan: $(BUILD_DIR)/3_scan.odb
+pdn: $(BUILD_DIR)/4_pdn.odb
+place: $(BUILD_DIR)/5_place.odb
+	@grep -h '^PLACE:' $(LOGS_DIR)/5_place.log
+
+# CONTENT STAMPS
+# A stage reruns when the hash of its inputs changes, whatever their dates. The stamp is rewritten only
+# then, so make sees it as new only then.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define timed
+	@mkdir -p $(REPORTS_DIR) $(LOGS_DIR)
+	@echo "$(1)"
+	@echo '$(2)' > $(LOGS_DIR)/$(1).log
+	@start=$$(date +%s); \
+	if ! $(2) >> $(LOGS_DIR)/$(1).log 2>&1; then tail -30 $(LOGS_DIR)/$(1).log; exit 1; fi; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(LOGS_DIR)/times.txt
+endef
+
+# A constraint that matches nothing is only a warning to the timer. Here it fails the stage.
+define matched
+	@if grep -hE 'STA-03(49|63|66)|STA-0471' $(LOGS_DIR)/$(1).log; then \
+		rm -f $@; echo "$(1): a constraint matches nothing"; exit 1; fi
+endef
+
+$(BUILD_DIR)/1_synth.stamp: FORCE
+	$(call stamp,$(RTL_FILES) tools/synth.tcl $(FLOW_SDC),$(RTL_FILES) $(shell $(SYNTH) --version))
+$(BUILD_DIR)/2_floorplan.stamp: $(BUILD_DIR)/1_synth.v FORCE
+	$(call stamp,$(BUILD_DIR)/1_synth.v flow/config.tcl flow/floorplan.tcl $(FLOW_SDC),$(shell $(firstword $(PNR)) --version))
+$(BUILD_DIR)/3_scan.stamp: $(BUILD_DIR)/2_floorplan.odb FORCE
+	$(call stamp,$(BUILD_DIR)/2_floorplan.odb flow/config.tcl flow/scan.tcl,)
+$(BUILD_DIR)/4_pdn.stamp: $(BUILD_DIR)/3_scan.odb FORCE
+	$(call stamp,$(BUILD_DIR)/3_scan.odb flow/config.tcl flow/pdn.tcl,)
+$(BUILD_DIR)/5_place.stamp: $(BUILD_DIR)/4_pdn.odb FORCE
+	$(call stamp,$(BUILD_DIR)/4_pdn.odb flow/config.tcl flow/place.tcl $(FLOW_SDC),)
+
+# STAGES
+$(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.stamp
+	@rm -rf $(BUILD_DIR)/synth_stages
+	$(call timed,1_synth,env SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) \
+		SYNTH_NETLIST=$@ SYNTH_REPORTS=$(REPORTS_DIR) SYNTH_STAGES=$(BUILD_DIR)/synth_stages \
+		$(SYNTH) tools/synth.tcl)
+	@grep -h 'FLOW-040' $(LOGS_DIR)/1_synth.log
+
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.stamp
+	$(call timed,2_floorplan,$(PNR) flow/floorplan.tcl)
+	$(call matched,2_floorplan)
+	@grep -h '^FLOORPLAN:' $(LOGS_DIR)/2_floorplan.log
+
+$(BUILD_DIR)/3_scan.odb: $(BUILD_DIR)/3_scan.stamp
+	$(call timed,3_scan,$(PNR) flow/scan.tcl)
+
+$(BUILD_DIR)/4_pdn.odb: $(BUILD_DIR)/4_pdn.stamp
+	$(call timed,4_pdn,$(PNR) flow/pdn.tcl)
+
+$(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/5_place.stamp
+	$(call timed,5_place,$(PNR) flow/place.tcl)
+	$(call matched,5_place)
+
+# EQUIVALENCE
+# The checker refuses paths through links and inputs in its own folder, so it runs in the real build
+# folder with its inputs one level down, and only its exit 0 passes. The scan enable is held low, as in
+# functional mode. The placed netlist is proved in two steps: the RTL against the synthesized netlist,
+# guided by the synthesis stages, then that netlist against the placed one, register by register and
+# without the scan outputs that the chains now drive. A direct proof of the RTL against the placed
+# netlist ended with no answer after 23 minutes. The second step turns the control rule off: it takes
+# the SI pins that the chains add for new readers of control signals (such as
+# g_copy[1].u_predict.capture_lq[6]), so glitches on clocks and resets are not looked for there.
+comma := ,
+space := $(subst ,, )
+EQUIV_LIBS := $(subst '$(space)','$(comma)$(space)',$(strip $(foreach lib,$(SLOW_LIBS),'$(lib)')))
+
+# $(1) folder, $(2) candidate netlist, $(3) log name, $(4) golden sources, $(5) options of the reference,
+# $(6) job lines that differ between the steps
+define equivalence
+	@rm -rf $(1) && mkdir -p $(1)/in
+	@cp $(2) $(1)/in/net.v
+	@cp -r $(BUILD_DIR)/synth_stages $(1)/in/stages
+	$(call timed,$(3)_ref,$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --threads $(THREADS) \
+		$(5) -o $(1)/in/ref.v --findings $(1)/in/findings.txt $(4))
+	@{ echo "input_paths:"; \
+	   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	   echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	   echo "verilog_design1_top: '$(TOP)'"; \
+	   echo "verilog_design2_top: '$(TOP)'"; \
+	   echo "liberty_files: [$(EQUIV_LIBS)]"; \
+	   echo "golden_x: free"; \
+	   echo "coarse_cells: true"; \
+	   echo "clock: ['clk']"; \
+	   echo "constants: {scan_en: 0}"; \
+	   echo "threads: $(THREADS)"; \
+	   echo "budget_wall_s: 1800"; \
+	   echo "report_json: 'report.json'"; \
+	   echo "log_file: 'eqcheck.log'"; \
+	   printf '%b' "$(6)"; } > $(1)/job.yaml
+	$(call timed,$(3),(cd $(1) && $(EQUIV) --config job.yaml))
+	@grep -h 'Verdict' $(LOGS_DIR)/$(3).log
+endef
+
+eqcheck: $(BUILD_DIR)/eqcheck/report.json
+$(BUILD_DIR)/eqcheck/report.json: $(BUILD_DIR)/1_synth.v
+	$(call equivalence,$(realpath $(BUILD_DIR))/eqcheck,$(BUILD_DIR)/1_synth.v,eqcheck,$(RTL_FILES),,mode: replace\nhints: ['in/stages']\n)
+
+eqcheck-place: $(BUILD_DIR)/eqcheck/report.json $(BUILD_DIR)/5_place.odb
+	$(call equivalence,$(realpath $(BUILD_DIR))/eqcheck_place,$(BUILD_DIR)/5_place_func.v,eqcheck_place,$(BUILD_DIR)/1_synth.v,--remove-port scan_out,registers: paired\ncontrol_rule: off\n)
+
+# CHECKS
+check-floorplan: $(BUILD_DIR)/5_place.odb
+	CHECK_DEF=$(BUILD_DIR)/5_place.def $(VIEWER) scripts/check_floorplan.tcl
+
+# The bad case moves one dispatch pin to the south edge; the check must refuse it.
+check-floorplan-bad: $(BUILD_DIR)/5_place.odb
+	@if CHECK_DEF=$(BUILD_DIR)/5_place.def CHECK_EDIT=tests/cases/floorplan_pin_moved.tcl \
+		$(VIEWER) scripts/check_floorplan.tcl > $(LOGS_DIR)/check_floorplan_bad.log 2>&1; then \
+		cat $(LOGS_DIR)/check_floorplan_bad.log; echo "check-floorplan-bad: the check passed a bad floorplan"; exit 1; \
+	else grep -h 'FAIL' $(LOGS_DIR)/check_floorplan_bad.log; echo "check-floorplan-bad: refused as expected"; fi
+
+early: $(BUILD_DIR)/5_place.odb
+	signoff run signoff/$(TOP).toml --early $(BUILD_DIR)/5_place.def
+
+clean-flow:
+	rm -rf $(BUILD_DIR)
