@@ -1,0 +1,74 @@
+# PLATFORM
+set platform $::env(PLATFORM_DIR)
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+    $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef]
+set macro_master fakeregfile_128x64
+set macro_lefs [list $platform/lef/$macro_master.lef]
+set site asap7sc7p5t
+
+# Slow corner: LVT and SLVT cells, the RVT buffer that the constraints name as port driver, and the
+# SRAM's only (typical) view, which the constraints derate by 10%.
+set slow_libs {}
+foreach vt {LVT SLVT} {
+    foreach group {SEQ INVBUF SIMPLE AO OA} {
+        lappend slow_libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+    }
+}
+lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+lappend slow_libs $platform/lib/NLDM/$macro_master.lib
+
+# Repair may use what synthesis may use, and never a scan flop or clock gate of its own.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL* *_ASAP7_75t_R}
+set free_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_SL}
+
+# FLOORPLAN
+set target_utilization 0.56
+set aspect_ratio 0.5
+# Buffers and sizing that timing-driven placement and repair add, as a share of the cell area after
+# the scan swap (6.3% on the first placement of the full RTL). The clock tree and hold buffers are
+# not counted yet.
+set repair_allowance 0.06
+
+# An SRAM's instance path names its copy by the last index before g_macro, and the macro by the
+# index of g_macro.
+set macro_path {\[([0-9]+)\][^[]*\.g_macro\[([0-9]+)\]}
+# The channel of each pair is the widest in this range that lets the band fill the core's width, on
+# the M5 pitch. Whatever is left at the east end is blocked if it is too short for rows with taps.
+set macro_channel_min 6.0
+set macro_channel_max 8.0
+set macro_halo 1.0
+set short_row 14.0
+
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# SCAN
+set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_enable scan_en
+set scan_chains 16
+set reset_synchronizer {u_reset_sync.*}
+
+# POWER GRID
+set rail_width 0.018
+set strap_pitch 8.0
+set m7_strap_width 0.544
+set macro_strap_offset 1.5
+set mesh_strap_width 1.6
+set v6_cut_pitch 0.078
+set mesh_cut_pitch 0.114
+
+# ROUTING
+# Signals and clocks stay on M1 to M7. Global routing starts at M2, since M1 holds the cells' pins
+# and rails; M8 and M9 carry the power mesh only.
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+
+# PLACEMENT
+set place_density 0.70
