@@ -1,0 +1,151 @@
+# PROJECT CHECKS
+CHECKS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
+CHECK_THREADS := 4
+CHECK_TIMEOUT := timeout 1800
+CHECK_VIEWER := openroad -exit -no_init -threads $(CHECK_THREADS)
+
+BUILD_DIR ?= build/mdp
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+RTL_FILES ?= rtl/mdp_pkg.sv $(filter-out rtl/mdp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+CHECKS_DIR ?= $(BUILD_DIR)/checks
+MODELS_DIR ?= $(CHECKS_DIR)/models
+
+# INPUTS
+SCAN_NETLIST ?= $(BUILD_DIR)/5_place.v
+XPROP_NETLIST ?= $(BUILD_DIR)/5_place.v
+SHARES_DEF ?= $(BUILD_DIR)/5_place.def
+CLOCK_DEF ?= $(BUILD_DIR)/6_cts.def
+CLOCK_SPEF ?= $(BUILD_DIR)/6_cts.spef
+CLOCK_REPORT ?= $(BUILD_DIR)/reports/clock_arrivals.rpt
+
+# LIMITS
+# The specification's targets for the hold buffers, the Vt mix, the outline and the clock tree. The
+# utilization band is the floorplan check's.
+HOLD_SHARE_MAX := 10
+SLVT_SHARE_MAX := 28
+UTILIZATION_TARGET := 56
+UTILIZATION_TOLERANCE := 3
+ASPECT_TARGET := 2
+CLOCK_SKEW_MAX := 80
+CLOCK_INSERTION_MAX := 350
+
+.PHONY: check-scan check-xprop check-shares check-clock check-faults
+
+# CELL MODELS
+# Zero-delay models from the typical LVT and SLVT Liberty, for the netlist simulations. The kit's own
+# Verilog names only RVT cells.
+MODEL_LIBS := $(foreach vt,LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA, \
+              $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*)))
+
+$(MODELS_DIR)/functions.json: scripts/cell_models.py
+	@mkdir -p $(MODELS_DIR)
+	@python3 scripts/cell_models.py $(MODELS_DIR) $(MODEL_LIBS) || { echo "FAIL cell models"; exit 1; }
+
+# SCAN SHIFT
+SCAN_DIR = $(CHECKS_DIR)/scan
+SCAN_BUILD := verilator --binary --timing -j $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+              --x-assign unique --x-initial unique --top-module scan_tb
+
+check-scan: $(MODELS_DIR)/functions.json
+	@rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
+	@python3 scripts/scan_vectors.py $(SCAN_NETLIST) $(MODELS_DIR)/functions.json $(SCAN_DIR) \
+		> $(SCAN_DIR)/vectors.log 2>&1 || { grep -h 'FAIL\|Error' $(SCAN_DIR)/vectors.log || tail -5 $(SCAN_DIR)/vectors.log; exit 1; }
+	@grep -h '^SCAN ' $(SCAN_DIR)/vectors.log
+	@$(CHECK_TIMEOUT) $(SCAN_BUILD) -I$(SCAN_DIR) -Mdir $(SCAN_DIR)/obj -o scan_tb scripts/scan_tb.sv $(SCAN_NETLIST) \
+		$(MODELS_DIR)/cells.v $(MODELS_DIR)/clock_gates.sv tb/models/fakeregfile_128x64.sv > $(SCAN_DIR)/build.log 2>&1 || \
+		{ echo "FAIL scan: the bench did not build (log $(SCAN_DIR)/build.log)"; grep -m10 '%Error' $(SCAN_DIR)/build.log; exit 1; }
+	@$(CHECK_TIMEOUT) $(SCAN_DIR)/obj/scan_tb +vectors=$(SCAN_DIR)/scan_vectors.hex +verilator+seed+1 \
+		+verilator+rand+reset+2 > $(SCAN_DIR)/run.log 2>&1; code=$$?; \
+	grep -h '^SCAN' $(SCAN_DIR)/run.log; \
+	if [ $$code -eq 0 ] && grep -qx 'SCAN PASS' $(SCAN_DIR)/run.log && ! grep -q 'SCAN FAIL' $(SCAN_DIR)/run.log; then \
+		echo "check-scan: every chain shifts and captures as the netlist says"; \
+	else echo "check-scan: FAIL (exit $$code, log $(SCAN_DIR)/run.log)"; exit 1; fi
+
+# X AFTER RESET
+# The simulator commands come from the tools' make include. A run passes on a line XPROP PASS with no
+# XPROP FAIL and exit 0.
+XPROP_DIR = $(CHECKS_DIR)/xprop
+XPROP_MODELS := tb/models/fakeregfile_128x64.sv
+
+define xprop_judge
+if $(CHECK_TIMEOUT) $(2) > $(XPROP_DIR)/$(1).log 2>&1 && grep -qx 'XPROP PASS' $(XPROP_DIR)/$(1).log && \
+	! grep -q 'XPROP FAIL' $(XPROP_DIR)/$(1).log; then \
+	echo "PASS xprop $(1): $$(grep -h '^XPROP [0-9]' $(XPROP_DIR)/$(1).log | cut -c7-)"; \
+else echo "FAIL xprop $(1) (log $(XPROP_DIR)/$(1).log)"; grep -h -m10 'XPROP FAIL\|rror' $(XPROP_DIR)/$(1).log; status=1; fi
+endef
+
+check-xprop: $(MODELS_DIR)/functions.json
+	@rm -rf $(XPROP_DIR) && mkdir -p $(XPROP_DIR)
+	@test -n '$(XPROP_RTL_SIM)' && test -n '$(XPROP_GATE_SIM)' || \
+		{ echo "FAIL xprop: no simulator command; the tools' include sets XPROP_RTL_SIM and XPROP_GATE_SIM"; exit 1; }
+	@test -f $(XPROP_NETLIST) || { echo "FAIL xprop: no netlist $(XPROP_NETLIST)"; exit 1; }
+	@printf '%s\n' $(RTL_FILES) $(wildcard tb/models/*.sv) scripts/xprop_tb.sv > $(XPROP_DIR)/rtl.f
+	@printf '%s\n' $(XPROP_NETLIST) $(MODELS_DIR)/cells.v $(MODELS_DIR)/clock_gates.sv $(XPROP_MODELS) \
+		scripts/xprop_tb.sv > $(XPROP_DIR)/netlist.f
+	@status=0; \
+	$(call xprop_judge,rtl,$(XPROP_RTL_SIM) $(XPROP_DIR)/rtl.f); \
+	$(call xprop_judge,netlist,$(XPROP_GATE_SIM) $(XPROP_DIR)/netlist.f); \
+	if [ $$status -ne 0 ]; then echo "check-xprop: FAIL"; exit 1; fi; \
+	echo "check-xprop: no control output unknown after reset, RTL and $(XPROP_NETLIST)"
+
+# CELL AND PIN FIGURES
+check-shares:
+	@mkdir -p $(CHECKS_DIR)
+	@env PLATFORM_DIR=$(PLATFORM_DIR) SHARES_DEF=$(SHARES_DEF) $(if $(SHARES_EDIT),SHARES_EDIT=$(SHARES_EDIT)) \
+		HOLD_SHARE_MAX=$(HOLD_SHARE_MAX) SLVT_SHARE_MAX=$(SLVT_SHARE_MAX) UTILIZATION_TARGET=$(UTILIZATION_TARGET) \
+		UTILIZATION_TOLERANCE=$(UTILIZATION_TOLERANCE) ASPECT_TARGET=$(ASPECT_TARGET) \
+		$(CHECK_TIMEOUT) $(CHECK_VIEWER) scripts/check_shares.tcl > $(CHECKS_DIR)/shares.log 2>&1; code=$$?; \
+	grep -h '^PASS\|^FAIL\|^check_shares\|ERROR' $(CHECKS_DIR)/shares.log; \
+	if [ $$code -ne 0 ] || ! grep -q '^check_shares: all figures within limits' $(CHECKS_DIR)/shares.log; then \
+		echo "check-shares: FAIL on $(SHARES_DEF) (log $(CHECKS_DIR)/shares.log)"; exit 1; fi
+
+# CLOCK TREE
+# One timer session a corner, then the figures and the hand-off report from both.
+CLOCK_DIR = $(CHECKS_DIR)/clock
+
+check-clock:
+	@rm -rf $(CLOCK_DIR) && mkdir -p $(CLOCK_DIR)
+	@status=0; \
+	for corner in SS FF; do \
+		env PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_CORNER=$$corner CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_SPEF) \
+			CLOCK_ARRIVALS=$(CLOCK_DIR)/arrivals_$$corner.tsv $(if $(CLOCK_EDIT),CLOCK_EDIT=$(CLOCK_EDIT)) \
+			$(CHECK_TIMEOUT) $(CHECK_VIEWER) scripts/clock_arrivals.tcl > $(CLOCK_DIR)/$$corner.log 2>&1 || \
+			{ grep -h '^FAIL\|ERROR' $(CLOCK_DIR)/$$corner.log || tail -5 $(CLOCK_DIR)/$$corner.log; status=1; }; \
+		grep -h '^CLOCK' $(CLOCK_DIR)/$$corner.log; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "check-clock: FAIL, no arrivals from $(CLOCK_DEF)"; exit 1; fi
+	@python3 scripts/clock_report.py --corner SS $(CLOCK_DIR)/arrivals_SS.tsv --corner FF $(CLOCK_DIR)/arrivals_FF.tsv \
+		--skew-limit $(CLOCK_SKEW_MAX) --insertion-limit $(CLOCK_INSERTION_MAX) --report $(CLOCK_REPORT) || \
+		{ echo "check-clock: FAIL on $(CLOCK_DEF)"; exit 1; }
+
+# BAD INPUTS
+# Each check runs on its case from tests/cases and must fail there on the planted fault, not on some
+# other trouble: the failing line has to match the fault.
+FAULTS_DIR = $(CHECKS_DIR)/faults
+
+define expect_failure
+log=$(FAULTS_DIR)/$(1).log; \
+if $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) check-$(1) $(2) CHECKS_DIR=$(FAULTS_DIR)/$(1) \
+	MODELS_DIR=$(abspath $(MODELS_DIR)) > $$log 2>&1; then \
+	echo "check-faults: check-$(1) passed its bad input (log $$log)"; status=1; \
+elif line=$$(grep -h -m1 -E '$(3)' $$log); then \
+	echo "check-faults: check-$(1) refused its bad input: $$line"; \
+else echo "check-faults: check-$(1) failed, but not on its planted fault (log $$log)"; tail -3 $$log; status=1; fi
+endef
+
+define planted
+sed -f $(1) $(2) > $(3) && ! cmp -s $(2) $(3) || { echo "check-faults: $(1) changes nothing in $(2)"; status=1; }
+endef
+
+check-faults: $(MODELS_DIR)/functions.json
+	@rm -rf $(FAULTS_DIR) && mkdir -p $(FAULTS_DIR)
+	@status=0; \
+	$(call planted,tests/cases/scan_enable_cut.sed,$(SCAN_NETLIST),$(FAULTS_DIR)/scan_enable_cut.v); \
+	$(call planted,tests/cases/xprop_ack_feedback.sed,$(XPROP_NETLIST),$(FAULTS_DIR)/xprop_ack_feedback.v); \
+	$(call expect_failure,scan,SCAN_NETLIST=$(FAULTS_DIR)/scan_enable_cut.v,^SCAN FAIL chain [0-9]+ cycle); \
+	$(call expect_failure,xprop,XPROP_NETLIST=$(FAULTS_DIR)/xprop_ack_feedback.v,^XPROP FAIL cycle [0-9]+: csr_ack); \
+	$(call expect_failure,shares,SHARES_EDIT=tests/cases/shares_slvt_swapped.tcl,^FAIL slvt); \
+	$(call expect_failure,clock,CLOCK_EDIT=tests/cases/clock_macro_late.tcl \
+		CLOCK_REPORT=$(FAULTS_DIR)/clock_arrivals.rpt,^FAIL skew); \
+	if [ $$status -ne 0 ]; then echo "check-faults: FAIL"; exit 1; fi; \
+	echo "check-faults: every check refused its bad input"
