@@ -1,7 +1,7 @@
 // Sizes and queue position arithmetic shared by the predictor units.
 
 `ifndef MDP_LQ_ENTRIES
-`define MDP_LQ_ENTRIES 64
+`define MDP_LQ_ENTRIES 62
 `endif
 
 package mdp_pkg;

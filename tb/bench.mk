@@ -24,11 +24,12 @@ VERILATOR_BENCH := verilator --binary --timing -j $(BENCH_JOBS) -Wno-fatal --tim
 
 .PHONY: bench bench-sizes bench-inject
 
-bench: $(BENCH_DIR)/lq64/mdp_tb
-	$(call bench_runs,64,$(BENCH_RUNS))
+bench: $(BENCH_DIR)/lq62/mdp_tb
+	$(call bench_runs,62,$(BENCH_RUNS))
 
-bench-sizes: $(BENCH_DIR)/lq48/mdp_tb $(BENCH_DIR)/lq80/mdp_tb
+bench-sizes: $(BENCH_DIR)/lq48/mdp_tb $(BENCH_DIR)/lq64/mdp_tb $(BENCH_DIR)/lq80/mdp_tb
 	$(call bench_runs,48,$(BENCH_RUNS))
+	$(call bench_runs,64,$(BENCH_RUNS))
 	$(call bench_runs,80,$(BENCH_RUNS))
 
 $(BENCH_DIR)/lq%/mdp_tb: $(BENCH_SOURCES)
@@ -56,11 +57,11 @@ define bench_runs
 endef
 
 # Every check of the bench, fed one bad input or one wrong output, must fail its run.
-bench-inject: $(BENCH_DIR)/lq64/mdp_tb
+bench-inject: $(BENCH_DIR)/lq62/mdp_tb
 	@status=0; \
 	for item in $(BENCH_INJECT_RUNS); do \
-	  fault=$${item%%:*}; test=$${item##*:}; log=$(BENCH_DIR)/lq64/inject.$$fault.log; \
-	  $(BENCH_DIR)/lq64/mdp_tb +test=$$test +seed=1 +inject=$$fault +verilator+error+limit+100 \
+	  fault=$${item%%:*}; test=$${item##*:}; log=$(BENCH_DIR)/lq62/inject.$$fault.log; \
+	  $(BENCH_DIR)/lq62/mdp_tb +test=$$test +seed=1 +inject=$$fault +verilator+error+limit+100 \
 	    +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	  if grep -q 'BENCH FAIL' $$log; then result=caught; else result=MISSED; status=1; fi; \
 	  printf 'inject %-18s on %-10s %s: %s\n' $$fault $$test $$result \
