@@ -305,6 +305,8 @@ Each row gives the outcome where two events meet in one cycle, or says that the 
      - the address is not written
    * - store resolve and load execute, same doubleword
      - compared (load-pipe bypass): the load counts as executed before the store
+   * - store resolve and a replay of a load (second execute) in the same cycle
+     - only the replayed load's new address is compared; the old CAM entry is not
    * - two store pipes, same store (an access split in halves)
      - both compare; a match sets the distance bit once
    * - two store pipes matching different loads

@@ -41,6 +41,13 @@ The bench first asked about the points below. The interface specification now an
 
 ## Limits of the bench
 
+- The `csr` run once keeps `csr_req` up in the cycle after `csr_ack`, which the core's rules forbid, to see the block ignore
+  that cycle as specified. The port rule is waived for that one case only.
+- Two mutants of the SQ flush range survive the sign-off draw (a column compared as its neighbour, where that makes a freed
+  store's column stay set). We found no legal traffic that shows them: a freed store's column is only read again once a new
+  store has taken the slot and set it anyway. The opposite error (a kept store's column cleared) is caught by the `flush` run.
+  Four control mutants that only keep a row clock gate or a read enable on also survive.
+
 - The reference model and the bench were written by one person from the specification, so a misreading shared by both would
   not show. The directed checks, which state the expected cycle from the specification, and the port rules in
   `mdp_port_rules` cut this risk but do not remove it.
