@@ -21,7 +21,7 @@ SLOW_LIBS := $(foreach vt,LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(wil
 
 export PLATFORM_DIR BUILD_DIR REPORTS_DIR FLOW_SDC TOP THREADS
 
-.PHONY: synth floorplan scan pdn place eqcheck eqcheck-place check-floorplan check-floorplan-bad early clean-flow FORCE
+.PHONY: synth floorplan scan pdn place cts hold groute route final gds eco eqcheck eqcheck-place check-floorplan check-floorplan-bad early clean-flow FORCE
 FORCE:
 .DELETE_ON_ERROR:
 
@@ -31,6 +31,23 @@ scan: $(BUILD_DIR)/3_scan.odb
 pdn: $(BUILD_DIR)/4_pdn.odb
 place: $(BUILD_DIR)/5_place.odb
 	@grep -h '^PLACE:' $(LOGS_DIR)/5_place.log
+
+cts: $(BUILD_DIR)/6_cts.odb
+	@grep -h '^CTS: slow' $(LOGS_DIR)/6_cts.log
+hold: $(BUILD_DIR)/7_hold.odb
+	@grep -h '^HOLD:' $(LOGS_DIR)/7_hold.log
+groute: $(BUILD_DIR)/8_groute.odb
+	@grep -h '^GROUTE:' $(LOGS_DIR)/8_groute.log
+route: $(BUILD_DIR)/9_route.odb
+	@grep -h '^ROUTE:' $(LOGS_DIR)/9_route.log
+
+# ROUTER OPTIONS
+# The tree builder spends skew on setup unless a limit is set; 40 ps leaves half of the specification's
+# 80 ps for routing and the fast corner.
+CTS_OPTIONS := -max_skew 40
+CTS_REPAIR_OPTIONS := -setup_margin 10
+HOLD_OPTIONS :=
+export CTS_OPTIONS CTS_REPAIR_OPTIONS HOLD_OPTIONS
 
 # CONTENT STAMPS
 # A stage reruns when the hash of its inputs changes, whatever their dates. The stamp is rewritten only
@@ -67,6 +84,15 @@ $(BUILD_DIR)/4_pdn.stamp: $(BUILD_DIR)/3_scan.odb FORCE
 $(BUILD_DIR)/5_place.stamp: $(BUILD_DIR)/4_pdn.odb FORCE
 	$(call stamp,$(BUILD_DIR)/4_pdn.odb flow/config.tcl flow/place.tcl $(FLOW_SDC),)
 
+$(BUILD_DIR)/6_cts.stamp: $(BUILD_DIR)/5_place.odb FORCE
+	$(call stamp,$(BUILD_DIR)/5_place.odb flow/config.tcl flow/cts.tcl $(FLOW_SDC),$(CTS_OPTIONS) $(CTS_REPAIR_OPTIONS))
+$(BUILD_DIR)/7_hold.stamp: $(BUILD_DIR)/6_cts.odb FORCE
+	$(call stamp,$(BUILD_DIR)/6_cts.odb flow/config.tcl flow/hold.tcl $(FLOW_SDC),$(HOLD_OPTIONS))
+$(BUILD_DIR)/8_groute.stamp: $(BUILD_DIR)/7_hold.odb FORCE
+	$(call stamp,$(BUILD_DIR)/7_hold.odb flow/config.tcl flow/global_route.tcl $(FLOW_SDC),$(GROUTE_OPTIONS))
+$(BUILD_DIR)/9_route.stamp: $(BUILD_DIR)/8_groute.odb FORCE
+	$(call stamp,$(BUILD_DIR)/8_groute.odb $(BUILD_DIR)/8_groute.guide flow/config.tcl flow/route.tcl $(FLOW_SDC),$(ROUTE_OPTIONS))
+
 # STAGES
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.stamp
 	@rm -rf $(BUILD_DIR)/synth_stages
@@ -89,6 +115,22 @@ $(BUILD_DIR)/4_pdn.odb: $(BUILD_DIR)/4_pdn.stamp
 $(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/5_place.stamp
 	$(call timed,5_place,$(PNR) flow/place.tcl)
 	$(call matched,5_place)
+
+$(BUILD_DIR)/6_cts.odb: $(BUILD_DIR)/6_cts.stamp
+	$(call timed,6_cts,$(PNR) flow/cts.tcl)
+	$(call matched,6_cts)
+
+$(BUILD_DIR)/7_hold.odb: $(BUILD_DIR)/7_hold.stamp
+	$(call timed,7_hold,$(PNR) flow/hold.tcl)
+	$(call matched,7_hold)
+
+$(BUILD_DIR)/8_groute.odb: $(BUILD_DIR)/8_groute.stamp
+	$(call timed,8_groute,$(PNR) flow/global_route.tcl)
+	$(call matched,8_groute)
+
+$(BUILD_DIR)/9_route.odb: $(BUILD_DIR)/9_route.stamp
+	$(call timed,9_route,$(PNR) flow/route.tcl)
+	$(call matched,9_route)
 
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real build
@@ -149,7 +191,7 @@ check-floorplan-bad: $(BUILD_DIR)/5_place.odb
 	else grep -h 'FAIL' $(LOGS_DIR)/check_floorplan_bad.log; echo "check-floorplan-bad: refused as expected"; fi
 
 early: $(BUILD_DIR)/5_place.odb
-	signoff run signoff/$(TOP).toml --early $(BUILD_DIR)/5_place.def
+	signoff run signoff/$(TOP).toml --early $(BUILD_DIR)/5_place.def --out build/signoff/early
 
 clean-flow:
 	rm -rf $(BUILD_DIR)
