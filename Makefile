@@ -4,3 +4,18 @@ include tools/bench.mk
 include model/Makefile
 include scripts/checks.mk
 include tools/poppy.mk
+
+.PHONY: ci function picture
+
+# CONTINUOUS INTEGRATION
+# The bench, coverage and mutants on the RTL, the flow through placement with its own checks, equivalence
+# of the synthesized and placed netlists with the RTL, the early sign-off on the placed design, and the
+# floorplan check together with its refusal of a bad floorplan.
+ci: function place eqcheck eqcheck-place early check-floorplan check-floorplan-bad
+	@echo "ci: every step passed"
+
+function:
+	signoff run signoff/mdp.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
+
+picture: $(BUILD_DIR)/5_place.odb
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/layout_picture.py -rd layout=$(BUILD_DIR)/5_place.def -rd out=$(BUILD_DIR)/5_place.png
