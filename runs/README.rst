@@ -1,0 +1,49 @@
+Runs
+====
+
+One row per run that decided something. Setup figures are at the slow corner (SS, 5% derates, 35 ps uncertainty, port budgets),
+hold at the stage's own corner. Area is the placed cell area plus macros. A dash means the stage did not produce that figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - trial placement, 64 entries
+     - 84e0973
+     - placement, trial global route
+     - 0 (slack +115.2)
+     - 0
+     - -9.3, ideal clocks, before repair
+     - 0 (trial global route, 21.8% of tracks)
+     - -
+     - 12,235 (55.8%)
+     - place_lq64.rst
+   * - size sweep, 48 to 64 entries
+     - 84e0973
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - size_sweep.rst
+   * - placement, 62 entries
+     - 2fb0dab
+     - placement
+     - 0 (slack +91.5)
+     - 0
+     - -9.2, ideal clocks, before repair
+     - -
+     - -
+     - 12,514 (57%)
+     - place_lq62.rst
