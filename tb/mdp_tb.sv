@@ -786,7 +786,7 @@ module mdp_tb;
   endtask
 
   task automatic test_flush();
-    max_cycles = 12000;
+    max_cycles = 20000;
     wait_initial_pass();
     core.squash_flush_percent = 0;
     for (int delay = 0; delay <= 5; delay++) flush_dispatch(delay);
@@ -795,6 +795,10 @@ module mdp_tb;
     csr(1'b1, 2'd0, 32'h3);
     for (int index = 0; index < SQ_ENTRIES; index++) flush_keeps_older_store(index, index[0]);
     for (int index = 0; index < SQ_ENTRIES; index++) flush_keeps_older_store(index, !index[0]);
+    // Freed ops are not dispatched again here, or the freed stores would take their columns back at once.
+    core.refetch = 1'b0;
+    for (int round = 0; round < 2 * SQ_ENTRIES; round++) flush_full_sq(round % SQ_ENTRIES);
+    core.refetch = 1'b1;
     csr(1'b1, 2'd0, 32'h1);
     for (int delay = 0; delay <= 4; delay++) begin
       flush_violation(delay, 1'b0);
@@ -929,6 +933,74 @@ module mdp_tb;
     wait_until(store.resolve_cycle + 3);
     expect_cycle("load released by its store", kept.ready_cycle, store.resolve_cycle + 2);
     case_number++;
+  endtask
+
+  // With force_wait, load L sits behind a full SQ whose head store H at the given index is the only one
+  // unresolved. Three flushes keep L and free, in turn, no store (the tail, one lap past H's position), every
+  // store but H, and H itself. Only the last one releases L, in exactly F+2. L is then flushed, because its
+  // SQ position lies past the SQ tail and the core could not retire it.
+  task automatic flush_full_sq(int index);
+    mdp_op head;
+    mdp_op load;
+    mdp_op filler [$];
+    longint settled;
+    longint flushed;
+    wait_idle();
+    pad_stores_to(index);
+    wait_idle();
+
+    // full SQ behind the load
+    head = new_store(traffic.fresh_addr(), 8'hff, -2);
+    core.push(head);
+    repeat (SQ_ENTRIES - 1) begin
+      mdp_op store = filler_store();
+      filler.push_back(store);
+      core.push(store);
+    end
+    load = new_load(pc_for_entry(113), traffic.fresh_addr(), 8'hff);
+    load.exec_delay = -1;
+    load.hold_retire = 1'b1;
+    load.group_end = 1'b1;
+    core.push(load);
+    wait_dispatched(load);
+    expect_true($sformatf("full SQ with its head at %0d", index),
+                core.sq_head % SQ_ENTRIES == index && core.sq_count() == SQ_ENTRIES);
+    foreach (filler[i]) while (filler[i].resolve_cycle < 0) @(posedge clk);
+    settled = cycle + 3;
+    if (settled < load.disp_cycle + 6) settled = load.disp_cycle + 6;
+    wait_until(settled);
+    expect_cycle($sformatf("load behind a full SQ with its head at %0d waits", index), load.ready_cycle, -1);
+
+    // flush at the tail
+    flush_stores_from(core.sq_tail, flushed);
+    wait_until(flushed + 6);
+    expect_cycle($sformatf("load kept waiting by a flush at the tail of a full SQ, head %0d", index), load.ready_cycle, -1);
+
+    // flush after the head store
+    flush_stores_from(sq_lin_wrap(head.sq + 1), flushed);
+    wait_until(flushed + 6);
+    expect_cycle($sformatf("load kept waiting by a flush at SQ %0d", sq_lin_wrap(head.sq + 1)), load.ready_cycle, -1);
+
+    // flush at the head store
+    flush_stores_from(head.sq, flushed);
+    wait_until(flushed + 3);
+    expect_cycle($sformatf("load released by the flush of its store at SQ %0d", head.sq), load.ready_cycle, flushed + 2);
+
+    // the load itself
+    core.flush_request = 1'b1;
+    core.flush_request_lq = load.lq;
+    core.flush_request_sq = core.sq_tail;
+    wait_cycles(1);
+    case_number++;
+  endtask
+
+  // A flush from the LQ tail, which frees only stores.
+  task automatic flush_stores_from(int sq, output longint flushed);
+    core.flush_request = 1'b1;
+    core.flush_request_lq = core.lq_tail;
+    core.flush_request_sq = sq;
+    flushed = cycle + 1;
+    wait_cycles(1);
   endtask
 
   // The load executes in cycle X and is flushed in X+delay; a store of the same address must then find nothing.

@@ -32,6 +32,10 @@ The bench first asked about the points below. The interface specification now an
   acknowledge would.
 - On a squash the core either flushes from the squashed load (with a probability set per run) and dispatches the flushed loads
   and stores again in program order, or it lets the load retire. Both are legal for the block.
+- The two flush positions are independent at the interface, and each only has to lie between the head and the tail of its
+  queue. The `flush` run uses this to keep a load while freeing the older stores that it waits on, and expects the load to be
+  ready two cycles after the flush. The core then flushes that load as well, because its SQ position lies past the SQ tail and
+  it could not retire.
 - A reset of the block alone is seen by the core when `disp_ready` falls. The core then restarts both queues empty at
   position 0 and keeps a held register request up. While `disp_ready` is low the `reset` run drives random values on every
   other input.
@@ -39,15 +43,29 @@ The bench first asked about the points below. The interface specification now an
   cleared them. The reference model holds zero there instead, which gives the same outputs because every read is forced to
   zero until the pass ends.
 
+## Mutants without an effect at the ports
+
+Four control mutants of the sign-off mutant check survive, and we found that none of them can change an output. They are
+listed here rather than tested.
+
+- The waiting flag of one matrix row held at 1 (while its row is zero, or during reset) and that row's clock-gate enable held
+  at 1. Both only clock the row in more cycles. A row is read only while its load is live and its row has been written, and in
+  that state the design already clocks it on every clear that reaches a set bit. An extra clock then loads `row & ~clear`,
+  which equals the row, or keeps a zero row at zero. A row of a free or pending load may change, but the next row write
+  replaces every bit before it is read.
+- The read enable of one table macro held at 1. The extra reads leave the memory unchanged. The read data is used only in
+  D+2 of a load whose entry lies in that macro, and for that load the enable was already high in D+1 with the same address.
+  In simulation an idle macro drives X, which the macro and half select discard.
+
+The twelve runs of `make bench` also pass on a copy of the RTL with all four changes made in every row and macro at once.
+
 ## Limits of the bench
 
 - The `csr` run once keeps `csr_req` up in the cycle after `csr_ack`, which the core's rules forbid, to see the block ignore
   that cycle as specified. The port rule is waived for that one case only.
-- Two mutants of the SQ flush range survive the sign-off draw (a column compared as its neighbour, where that makes a freed
-  store's column stay set). We found no legal traffic that shows them: a freed store's column is only read again once a new
-  store has taken the slot and set it anyway. The opposite error (a kept store's column cleared) is caught by the `flush` run.
-  Four control mutants that only keep a row clock gate or a read enable on also survive.
-
+- A freed store whose column stays set in the matrix is only visible through a flush that keeps a younger load. A core that
+  flushes both queues from one instruction never does that, and a freed store's column is next read only after a new store
+  has set it again. The `flush` run shows such errors with the split flush described above, at every SQ index.
 - The reference model and the bench were written by one person from the specification, so a misreading shared by both would
   not show. The directed checks, which state the expected cycle from the specification, and the port rules in
   `mdp_port_rules` cut this risk but do not remove it.
