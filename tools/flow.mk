@@ -40,6 +40,10 @@ groute: $(BUILD_DIR)/8_groute.odb
 	@grep -h '^GROUTE:' $(LOGS_DIR)/8_groute.log
 route: $(BUILD_DIR)/9_route.odb
 	@grep -h '^ROUTE:' $(LOGS_DIR)/9_route.log
+eco: $(BUILD_DIR)/10_eco.odb
+	@grep -h '^ECO:' $(LOGS_DIR)/10_eco.log
+final: $(BUILD_DIR)/final.def
+gds: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.png
 
 # ROUTER OPTIONS
 # The tree builder spends skew on setup unless a limit is set; 40 ps leaves half of the specification's
@@ -47,7 +51,10 @@ route: $(BUILD_DIR)/9_route.odb
 CTS_OPTIONS := -max_skew 40
 CTS_REPAIR_OPTIONS := -setup_margin 10
 HOLD_OPTIONS :=
-export CTS_OPTIONS CTS_REPAIR_OPTIONS HOLD_OPTIONS
+# A guard on the detailed route, which otherwise runs to its last iteration. The SRAM pins of every
+# third pair lie off the M3 tracks by 4 nm, so wires may leave the tracks to reach them.
+ROUTE_OPTIONS := -droute_time_limit 4200 -spread_off_track
+export CTS_OPTIONS CTS_REPAIR_OPTIONS HOLD_OPTIONS ROUTE_OPTIONS
 
 # CONTENT STAMPS
 # A stage reruns when the hash of its inputs changes, whatever their dates. The stamp is rewritten only
@@ -86,14 +93,22 @@ $(BUILD_DIR)/5_place.stamp: $(BUILD_DIR)/4_pdn.odb FORCE
 
 $(BUILD_DIR)/6_cts.stamp: $(BUILD_DIR)/5_place.odb FORCE
 	$(call stamp,$(BUILD_DIR)/5_place.odb flow/config.tcl flow/cts.tcl $(FLOW_SDC),$(CTS_OPTIONS) $(CTS_REPAIR_OPTIONS))
-$(BUILD_DIR)/7_hold.stamp: $(BUILD_DIR)/6_cts.odb FORCE
+$(BUILD_DIR)/7_hold.stamp: $(BUILD_DIR)/6_cts.odb $(BUILD_DIR)/lib/fakeregfile_128x64_fast.lib FORCE
 	$(call stamp,$(BUILD_DIR)/6_cts.odb flow/config.tcl flow/hold.tcl $(FLOW_SDC),$(HOLD_OPTIONS))
 $(BUILD_DIR)/8_groute.stamp: $(BUILD_DIR)/7_hold.odb FORCE
-	$(call stamp,$(BUILD_DIR)/7_hold.odb flow/config.tcl flow/global_route.tcl $(FLOW_SDC),$(GROUTE_OPTIONS))
+	$(call stamp,$(BUILD_DIR)/7_hold.odb flow/config.tcl flow/global_route.tcl $(FLOW_SDC),)
 $(BUILD_DIR)/9_route.stamp: $(BUILD_DIR)/8_groute.odb FORCE
-	$(call stamp,$(BUILD_DIR)/8_groute.odb $(BUILD_DIR)/8_groute.guide flow/config.tcl flow/route.tcl $(FLOW_SDC),$(ROUTE_OPTIONS))
+	$(call stamp,$(BUILD_DIR)/8_groute.odb flow/config.tcl flow/route.tcl $(FLOW_SDC),$(ROUTE_OPTIONS))
+$(BUILD_DIR)/10_eco.stamp: $(BUILD_DIR)/9_route.odb FORCE
+	$(call stamp,$(BUILD_DIR)/9_route.odb flow/config.tcl flow/eco.tcl $(FLOW_SDC),$(ROUTE_OPTIONS))
+$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/10_eco.odb FORCE
+	$(call stamp,$(BUILD_DIR)/10_eco.odb flow/config.tcl flow/final.tcl,)
 
 # STAGES
+$(BUILD_DIR)/lib/fakeregfile_128x64_fast.lib: $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+	@mkdir -p $(dir $@)
+	sed 's/^library(fakeregfile_128x64)/library(fakeregfile_128x64_fast)/' $< > $@
+
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.stamp
 	@rm -rf $(BUILD_DIR)/synth_stages
 	$(call timed,1_synth,env SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) \
@@ -131,6 +146,30 @@ $(BUILD_DIR)/8_groute.odb: $(BUILD_DIR)/8_groute.stamp
 $(BUILD_DIR)/9_route.odb: $(BUILD_DIR)/9_route.stamp
 	$(call timed,9_route,$(PNR) flow/route.tcl)
 	$(call matched,9_route)
+
+$(BUILD_DIR)/10_eco.odb: $(BUILD_DIR)/10_eco.stamp
+	$(call timed,10_eco,$(PNR) flow/eco.tcl)
+	$(call matched,10_eco)
+
+$(BUILD_DIR)/final.def: $(BUILD_DIR)/final.stamp
+	$(call timed,final,env FINAL_FROM=10_eco $(PNR) flow/final.tcl)
+	@grep -h '^FINAL:' $(LOGS_DIR)/final.log
+
+# GDS AND PICTURE
+# KLayout merges the routed DEF with the kit's cell layouts. The SRAM has a LEF view only and stays an
+# abstract in the GDS.
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+            $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT := klayout -zz
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def flow/gds.py
+	$(call timed,gds,env GDS_DEF=$< GDS_OUT=$@ GDS_LEFS="$(GDS_LEFS)" GDS_CELLS="$(GDS_CELLS)" \
+		GDS_ALLOW_EMPTY='^fakeregfile_' $(KLAYOUT) -r flow/gds.py)
+	@grep -h '^GDS:' $(LOGS_DIR)/gds.log
+
+$(BUILD_DIR)/final.png: $(BUILD_DIR)/final.gds flow/picture.py
+	$(call timed,picture,env QT_QPA_PLATFORM=offscreen PICTURE_GDS=$< PICTURE_PNG=$@ $(KLAYOUT) -r flow/picture.py)
 
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real build
