@@ -20,6 +20,18 @@ foreach vt {LVT SLVT} {
 lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
 lappend slow_libs $platform/lib/NLDM/$macro_master.lib
 
+# Fast corner for hold: the same Vt flavours at FF, with the SRAM's single view again.
+set fast_libs {}
+foreach vt {LVT SLVT} {
+    foreach group {SEQ INVBUF SIMPLE AO OA} {
+        lappend fast_libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_FF_nldm_*.lib*]
+    }
+}
+lappend fast_libs $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
+# The timer keeps one library of a name: read twice, the SRAM view would leave the slow corner without
+# its checks. The fast corner reads a copy under another library name, made by the make flow.
+lappend fast_libs $::env(BUILD_DIR)/lib/${macro_master}_fast.lib
+
 # Repair may use what synthesis may use, and never a scan flop or clock gate of its own.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL* *_ASAP7_75t_R}
 set free_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_SL}
@@ -72,3 +84,28 @@ set top_signal_layer M7
 
 # PLACEMENT
 set place_density 0.70
+
+# CLOCK TREE
+# The platform's clock wire estimate (51 ohm/um) is for thin layers. The tree is routed on M5 and above.
+set clock_wire_layer M5
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# An SRAM clock pin copies a register leaf buffer that lies within this distance.
+set macro_leaf_reach 40.0
+
+# HOLD
+set hold_margin 5
+set hold_buffer_limit 10
+
+# GLOBAL ROUTE
+set layer_adjustments {M2 0.35 M3 0.25 M4 0.15 M5 0.10 M6 0.10 M7 0.10}
+set groute_setup_margin 5
+
+# FILL
+# Filler must match the implant of its neighbours, so each flavour in use (taps are RVT) brings its own.
+set fill_masters {}
+foreach vt {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLERxp5} {
+        lappend fill_masters ${cell}_ASAP7_75t_$vt
+    }
+}
