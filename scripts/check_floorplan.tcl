@@ -50,7 +50,9 @@ set macros {}
 set unplaced 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+    if {![string match {FILLER*} [$master getName]] && ![string match {DECAP*} [$master getName]]} {
+        set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+    }
     if {[$master isBlock]} {
         lappend macros $inst
     }

@@ -113,7 +113,9 @@ verdict slvt [expr {$slvt_share <= $slvt_share_max}] \
     [format "%d of %d standard cells = %.2f%% (limit %s%%)" $slvt_count $logic_count $slvt_share $slvt_share_max]
 
 # UTILIZATION
-set core [$block getCoreArea]
+# The core is the die. The database's core box covers only the rows under the macro band, so the die
+# is taken instead.
+set core [$block getDieArea]
 set core_area [expr {[$core dx] * [$core dy] / $dbu / $dbu}]
 set utilization [expr {100.0 * ($placed_area + $macro_area) / $core_area}]
 verdict utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance && $unplaced == 0}] \

@@ -11,11 +11,11 @@ CHECKS_DIR ?= $(BUILD_DIR)/checks
 MODELS_DIR ?= $(CHECKS_DIR)/models
 
 # INPUTS
-SCAN_NETLIST ?= $(BUILD_DIR)/5_place.v
-XPROP_NETLIST ?= $(BUILD_DIR)/5_place.v
-SHARES_DEF ?= $(BUILD_DIR)/5_place.def
-CLOCK_DEF ?= $(BUILD_DIR)/6_cts.def
-CLOCK_SPEF ?= $(BUILD_DIR)/6_cts.spef
+SCAN_NETLIST ?= $(BUILD_DIR)/final.v
+XPROP_NETLIST ?= $(BUILD_DIR)/final.v
+SHARES_DEF ?= $(BUILD_DIR)/final.def
+CLOCK_DEF ?= $(BUILD_DIR)/final.def
+CLOCK_SPEF ?= $(BUILD_DIR)/final.spef
 CLOCK_REPORT ?= $(BUILD_DIR)/reports/clock_arrivals.rpt
 
 # LIMITS
