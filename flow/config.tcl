@@ -39,6 +39,10 @@ set free_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_SL}
 # FLOORPLAN
 set target_utilization 0.56
 set aspect_ratio 0.5
+# Outline frozen at RTL freeze: 56% of the first routed design's cells, taps and macros (12,888 um2),
+# at 2:1, rounded to a row count of 4 modulo 8. The floorplan no longer sizes the core from synthesis.
+set frozen_rows 396
+set frozen_sites 3960
 # Buffers and sizing that timing-driven placement and repair add, as a share of the cell area after
 # the scan swap (6.3% on the first placement of the full RTL). The clock tree and hold buffers are
 # not counted yet.
@@ -58,6 +62,7 @@ set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
 set pin_layer_horizontal M4
+set pin_column_clearance 0.5
 set pin_layer_vertical M5
 
 # SCAN

@@ -56,8 +56,14 @@ set site_width [expr {[$row_site getWidth] / double($dbu)}]
 set core_area [expr {($cell_area * (1 + $repair_allowance) + $macro_area) / $target_utilization}]
 set rows [expr {int(round(sqrt($core_area * $aspect_ratio) / $row_height))}]
 set rows [expr {$rows - ($rows % 8) + 4}]
+set sites [expr {int(round($rows * $row_height / $aspect_ratio / $site_width))}]
+if {[info exists frozen_rows]} {
+    puts [format "FLOORPLAN: outline frozen at %d rows and %d sites; synthesis alone would give %d rows" \
+        $frozen_rows $frozen_sites $rows]
+    set rows $frozen_rows
+    set sites $frozen_sites
+}
 set core_height [expr {$rows * $row_height}]
-set sites [expr {int(round($core_height / $aspect_ratio / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 puts [format "FLOORPLAN: cells %.1f um2 after scan swap, macros %.1f um2, core %.3f x %.3f um (%d rows)" \
     $cell_area $macro_area $core_width $core_height $rows]
@@ -185,7 +191,21 @@ for {set slot 0} {$slot < 4} {incr slot} {
 set_io_pin_constraint -pin_names [ports {csr_* disp_ready}] -region top:*
 set_io_pin_constraint -pin_names [ports {ldp_* stp_*}] -region left:2-[expr {$band_bottom - 2.0}]
 set_io_pin_constraint -pin_names [ports {squash_* ret_* scan_*}] -region bottom:*
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+# A north port over an SRAM's column of pins meets the pins' line ends on M4 at the die edge (23
+# end-of-line and spacing faults on the first route of the frozen outline), so the columns are kept free.
+set excluded {}
+foreach inst $macros {
+    set x_min 1e12
+    set x_max -1e12
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set box [$iterm getBBox]
+        set x_min [expr {min($x_min, [$box xMin] / double($dbu))}]
+        set x_max [expr {max($x_max, [$box xMax] / double($dbu))}]
+    }
+    lappend excluded -exclude [format "top:%.3f-%.3f" [expr {$x_min - $pin_column_clearance}] [expr {$x_max + $pin_column_clearance}]]
+}
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical {*}$excluded
 
 write_db $build/2_floorplan.odb
 write_def $build/2_floorplan.def

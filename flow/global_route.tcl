@@ -49,6 +49,26 @@ proc clear_of {box supply_boxes} {
     return 1
 }
 
+# Other ports count as obstacles too, so that a moved pin never lands on a neighbour.
+set port_boxes {}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[$box getTechLayer] eq $m5} {
+                lappend port_boxes [list [$bterm getName] [grown $box 0]]
+            }
+        }
+    }
+}
+proc clear_of_ports {box name port_boxes} {
+    foreach entry $port_boxes {
+        if {[lindex $entry 0] ne $name && [overlaps $box [lindex $entry 1]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 set pitch [$m5 getPitch]
 foreach bterm [$block getBTerms] {
     foreach bpin [$bterm getBPins] {
@@ -59,11 +79,14 @@ foreach bterm [$block getBTerms] {
             foreach step {1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
                 set shift [expr {$step * $pitch}]
                 set moved [list [expr {[lindex $near 0] + $shift}] [lindex $near 1] [expr {[lindex $near 2] + $shift}] [lindex $near 3]]
-                if {[clear_of $moved $supply_boxes]} break
+                if {[clear_of $moved $supply_boxes] && [clear_of_ports $moved [$bterm getName] $port_boxes]} break
             }
             set x [expr {(([$box xMin] + [$box xMax]) / 2.0 + $shift) / $dbu}]
             set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
             place_pin -pin_name [$bterm getName] -layer M5 -location [list $x $y] -force_to_die_boundary
+            set index [lsearch -index 0 $port_boxes [$bterm getName]]
+            set port_boxes [lreplace $port_boxes $index $index [list [$bterm getName] [list \
+                [expr {[$box xMin] + $shift}] [$box yMin] [expr {[$box xMax] + $shift}] [$box yMax]]]]
             puts "GROUTE: port [$bterm getName] moved [expr {double($shift) / $dbu}] um clear of the supply grid"
         }
     }
