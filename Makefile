@@ -5,7 +5,7 @@ include model/Makefile
 include scripts/checks.mk
 include tools/poppy.mk
 
-.PHONY: ci function picture
+.PHONY: ci function picture signoff own-checks
 
 # CONTINUOUS INTEGRATION
 # The bench, coverage and mutants on the RTL, the flow through placement with its own checks, equivalence
@@ -20,3 +20,16 @@ function:
 
 picture: $(BUILD_DIR)/5_place.odb
 	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/layout_picture.py -rd layout=$(BUILD_DIR)/5_place.def -rd out=$(BUILD_DIR)/5_place.png
+	if [ -f $(BUILD_DIR)/final.def ]; then QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/layout_picture.py \
+		-rd layout=$(BUILD_DIR)/final.def -rd out=$(BUILD_DIR)/final_units.png; fi
+
+# SIGN-OFF
+# Builds the layout to GDS from whatever is missing, runs the sign-off command on it and then the
+# project's own checks, each of which is also shown to refuse its bad input.
+signoff: gds
+	signoff run signoff/mdp.toml -j 8 --out build/signoff/full
+	$(MAKE) own-checks
+
+own-checks:
+	$(MAKE) check-scan check-xprop check-shares check-clock check-faults
+	@echo "own-checks: every check passed and every bad input was refused"
