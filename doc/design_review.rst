@@ -61,12 +61,14 @@ plan added S1 to S3. Each finding below was shown with a concrete case, and the 
      - serious
      - A deliberate early SRAM clock uses most of the 80 ps skew and adds to an insertion delay near its limit.
      - SRAM clock pins balanced with the flops; SRAM hold met with delay cells on nets shared per copy; HB cells allowed.
-     - own skew and insertion script at SS and FF (first routed run; not built yet)
+     - own clock check (``make check-clock``) at SS and FF over flops and SRAM clock pins: 72.6 and 47.0 ps of skew, 241.8 and
+       149.9 ps of insertion on the frozen outline; hold-buffer share in ``make check-shares``
    * - R9
      - minor
      - Holding ``scan_en`` at 1 in the flow's constraints leaves shift paths through the row gates untimed.
      - The flow's constraints leave ``scan_en`` free; only the sign-off shift mode holds it.
-     - sign-off shift mode at FF; scan shift simulation (first routed run; not built yet)
+     - sign-off shift-mode setup and hold at SS and FF; scan shift and capture through all 16 chains of the final netlist
+       (``make check-scan``)
    * - R10
      - minor
      - A slot freed by retire in R is reused in R; the next row write sees the new store as older.
@@ -76,12 +78,13 @@ plan added S1 to S3. Each finding below was shown with a concrete case, and the 
      - minor
      - The hold budget missed scan-shift buffers and assumed a delay cell the platform bars.
      - Budget SRAM inputs and scan explicitly; HB cells allowed; self-loops measured.
-     - hold-buffer share script on the first routed run (not built yet)
+     - hold-buffer share in ``make check-shares``: 2.65% of standard-cell area on the frozen outline
    * - R12
      - minor
      - 48,000 cells at 0.069 um2 each is below the smallest cells; the outline was too small.
      - Outline frozen from the measured area after the scan swap plus measured tree and repair.
-     - first placement's area report; floorplan check in CI
+     - size sweep and first routed area (runs/size_sweep.rst, runs/route_first.rst); outline frozen from them; floorplan check
+       in CI and utilisation in ``make check-shares``
    * - R13
      - minor
      - Cells in the macro channels sit in rows with no taps.
@@ -106,4 +109,4 @@ plan added S1 to S3. Each finding below was shown with a concrete case, and the 
      - The latency is taken from the macro's timing model, passed to the tree builder as sink insertion delay and added to pin
        arrivals in the skew report. The ``fakeregfile_128x64`` model has no internal latency term (its clock-to-output and
        checks refer to the pin), so the figure is 0 ps and pin arrival is the latency that counts.
-     - own skew script adds the model's figure to every macro pin (first routed run; not built yet)
+     - own clock check reads the latency from the macro's Liberty (0 ps) and adds it to every SRAM clock pin

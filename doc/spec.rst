@@ -17,7 +17,7 @@ Sizes
    * - item
      - size
    * - load queue positions (``LQ_ENTRIES``)
-     - 64 (48 to 80 accepted)
+     - 62, set at first synthesis to come nearest 48,000 cells (48 to 80 accepted)
    * - store queue positions
      - 48
    * - dispatch width
@@ -167,11 +167,41 @@ delay. Port budgets count from the mean clock arrival at the registers.
      - about 780 ps
      - clock-to-output 218 ps with the 10% derate of a typical-only view, then 4:1 and 2:1 select
 
+Size
+----
+
+Synthesis at the slow corner gave 38,457 cells at 48 entries, 48,064 at 62 and 49,331 at 64, about 680 cells per entry (a
+48-bit matrix row, a 45-bit CAM entry with two comparators, the LQ state and its share of the ready and squash logic). 62 entries
+come nearest the 48,000 cells of the requirements; the sweep is in runs/size_sweep.rst. With scan, the clock tree and repair, the
+first routed design holds 8,394 um2 of standard cells (taps included, fill and decap left out) and 4,494 um2 of macros.
+
+The RTL is frozen. Its last change is commit 2fb0dab (the size), and the freeze was declared with the outline at commit 51cbc3c.
+Later RTL changes need a reason from a report, a review or a failing test.
+
 Floorplan
 ---------
 
-The outline is a 2:1 rectangle at 56% utilisation, fixed at RTL freeze from the measured design. The first placement's outline and
-figures are in runs/.
+The outline is a 2:1 rectangle at 56% utilisation, frozen with the RTL. The first routed design (runs/route_first.rst) holds
+12,888 um2 of cells, taps and macros, which at 56% needs 23,014 um2, or 214.5 by 107.3 um. Rounded to whole rows, with a row count
+of 4 modulo 8 so that a macro flush with the north edge keeps its M4 pins on track, the core is 396 rows by 3,960 sites:
+
+.. list-table::
+   :header-rows: 1
+
+   * - die and core
+     - width
+     - height
+     - area
+     - utilisation of the first routed design
+   * - frozen outline
+     - 213.84 um
+     - 106.92 um
+     - 22,864 um2
+     - 56.4%
+
+The core is the whole die. Utilisation counts standard cells, taps and macros over the die, as the sign-off command's
+``utilisation_pct`` does (56.3% on the frozen outline). The macro band needs 197.76 um; the 16.08 um left at its east end is wide
+enough for rows with taps, so the rows reach the north edge there.
 
 - North band: the sixteen macros flush with the north edge, as eight mirrored pairs. A macro's pins are all on its left edge, so in
   each pair the west macro is mirrored and the pin edges face a shared channel of 6 to 8 um; backs abut between pairs. Copy s takes
@@ -182,7 +212,21 @@ figures are in runs/.
 - South-west: the CAM, next to the load and store pipe pins; the squash select under it toward the south pins.
 - South-east: the matrix, ready registers at the east end of each row facing the ``rdy_`` pins.
 - Centre: LQ and SQ state, training, sweep and registers.
-- Power: M8 and M9 mesh with via stacks to the M1 rails and to the macros' M4 pins; signals route on M1 to M7.
+- Power: M8 and M9 mesh with via stacks to the M1 rails and to the macros' M4 pins; signals route on M1 to M7. Each SRAM has its
+  own pair of M7 straps, and the rails climb to the core's M7 straps by via stacks.
+- North ports are kept off the SRAMs' pin columns, and M5 is blocked over each column, so the macro pins are reached on M4 from
+  the channel.
+
+Clock tree
+----------
+
+The SRAM clock pins are taken off the clock before the tree is built. The tree then serves the flops and the 124 row clock gates
+(62 matrix rows and 62 CAM rows), with every gated branch listed to the builder, and each SRAM clock pin is then hung on a buffer of
+its own, sized and placed so that its arrival matches the nearest register leaf. The macros' internal latency is 0 ps, so the skew
+counted over flops and SRAM clock pins is the spread of pin arrivals. On the frozen outline the own clock check reads 72.6 ps of
+skew and 241.8 ps of insertion at SS, 47.0 ps and 149.9 ps at FF (runs/signoff_freeze.rst). The constraints set no slew limit on
+clock paths, so no clock-slew measurement of our own is needed; the sign-off command holds clock pins to 60 ps at the typical
+corner.
 
 Power
 -----

@@ -47,3 +47,23 @@ hold at the stage's own corner. Area is the placed cell area plus macros. A dash
      - -
      - 12,514 (57%)
      - place_lq62.rst
+   * - first routed run, 62 entries
+     - 08bc009
+     - GDS, full sign-off (all but record passed)
+     - 0 (slack +56.9)
+     - 0
+     - +4.4 at FF
+     - 0
+     - 0
+     - 12,820 (58.4%)
+     - route_first.rst
+   * - RTL freeze, frozen outline
+     - 51cbc3c
+     - GDS, full sign-off: SIGNOFF PASS
+     - 0 (slack +101.5)
+     - 0
+     - +1.0 at FF
+     - 0
+     - 0
+     - 12,808 (56.3%)
+     - signoff_freeze.rst
