@@ -13,6 +13,7 @@ BUILD_DIR ?= build/$(TOP)
 REPORTS_DIR := $(BUILD_DIR)/reports
 LOGS_DIR := $(BUILD_DIR)/logs
 FLOW_SDC := constraints/mdp_flow.sdc
+VIEWS_SDC := constraints/mdp_views.sdc
 RTL_FILES ?= rtl/mdp_pkg.sv $(filter-out rtl/mdp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
@@ -21,7 +22,7 @@ SLOW_LIBS := $(foreach vt,LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(wil
 
 export PLATFORM_DIR BUILD_DIR REPORTS_DIR FLOW_SDC TOP THREADS
 
-.PHONY: synth floorplan scan pdn place cts hold groute route final gds eco eqcheck eqcheck-place check-floorplan check-floorplan-bad early clean-flow FORCE
+.PHONY: synth floorplan scan pdn place cts hold groute route final gds eco handoff check-handoff check-handoff-bad eqcheck eqcheck-place check-floorplan check-floorplan-bad early clean-flow FORCE
 FORCE:
 .DELETE_ON_ERROR:
 
@@ -81,26 +82,26 @@ define matched
 endef
 
 $(BUILD_DIR)/1_synth.stamp: FORCE
-	$(call stamp,$(RTL_FILES) tools/synth.tcl $(FLOW_SDC),$(RTL_FILES) $(shell $(SYNTH) --version))
+	$(call stamp,$(RTL_FILES) tools/synth.tcl $(FLOW_SDC) $(VIEWS_SDC),$(RTL_FILES) $(shell $(SYNTH) --version))
 $(BUILD_DIR)/2_floorplan.stamp: $(BUILD_DIR)/1_synth.v FORCE
-	$(call stamp,$(BUILD_DIR)/1_synth.v flow/config.tcl flow/floorplan.tcl $(FLOW_SDC),$(shell $(firstword $(PNR)) --version))
+	$(call stamp,$(BUILD_DIR)/1_synth.v flow/config.tcl flow/floorplan.tcl $(FLOW_SDC) $(VIEWS_SDC),$(shell $(firstword $(PNR)) --version))
 $(BUILD_DIR)/3_scan.stamp: $(BUILD_DIR)/2_floorplan.odb FORCE
 	$(call stamp,$(BUILD_DIR)/2_floorplan.odb flow/config.tcl flow/scan.tcl,)
 $(BUILD_DIR)/4_pdn.stamp: $(BUILD_DIR)/3_scan.odb FORCE
 	$(call stamp,$(BUILD_DIR)/3_scan.odb flow/config.tcl flow/pdn.tcl,)
 $(BUILD_DIR)/5_place.stamp: $(BUILD_DIR)/4_pdn.odb FORCE
-	$(call stamp,$(BUILD_DIR)/4_pdn.odb flow/config.tcl flow/place.tcl $(FLOW_SDC),)
+	$(call stamp,$(BUILD_DIR)/4_pdn.odb flow/config.tcl flow/place.tcl $(FLOW_SDC) $(VIEWS_SDC),)
 
 $(BUILD_DIR)/6_cts.stamp: $(BUILD_DIR)/5_place.odb FORCE
-	$(call stamp,$(BUILD_DIR)/5_place.odb flow/config.tcl flow/cts.tcl $(FLOW_SDC),$(CTS_OPTIONS) $(CTS_REPAIR_OPTIONS))
+	$(call stamp,$(BUILD_DIR)/5_place.odb flow/config.tcl flow/cts.tcl $(FLOW_SDC) $(VIEWS_SDC),$(CTS_OPTIONS) $(CTS_REPAIR_OPTIONS))
 $(BUILD_DIR)/7_hold.stamp: $(BUILD_DIR)/6_cts.odb $(BUILD_DIR)/lib/fakeregfile_128x64_fast.lib FORCE
-	$(call stamp,$(BUILD_DIR)/6_cts.odb flow/config.tcl flow/hold.tcl $(FLOW_SDC),$(HOLD_OPTIONS))
+	$(call stamp,$(BUILD_DIR)/6_cts.odb flow/config.tcl flow/hold.tcl $(FLOW_SDC) $(VIEWS_SDC),$(HOLD_OPTIONS))
 $(BUILD_DIR)/8_groute.stamp: $(BUILD_DIR)/7_hold.odb FORCE
-	$(call stamp,$(BUILD_DIR)/7_hold.odb flow/config.tcl flow/global_route.tcl $(FLOW_SDC),)
+	$(call stamp,$(BUILD_DIR)/7_hold.odb flow/config.tcl flow/global_route.tcl $(FLOW_SDC) $(VIEWS_SDC),)
 $(BUILD_DIR)/9_route.stamp: $(BUILD_DIR)/8_groute.odb FORCE
-	$(call stamp,$(BUILD_DIR)/8_groute.odb flow/config.tcl flow/route.tcl $(FLOW_SDC),$(ROUTE_OPTIONS))
+	$(call stamp,$(BUILD_DIR)/8_groute.odb flow/config.tcl flow/route.tcl $(FLOW_SDC) $(VIEWS_SDC),$(ROUTE_OPTIONS))
 $(BUILD_DIR)/10_eco.stamp: $(BUILD_DIR)/9_route.odb FORCE
-	$(call stamp,$(BUILD_DIR)/9_route.odb flow/config.tcl flow/eco.tcl $(FLOW_SDC),$(ROUTE_OPTIONS))
+	$(call stamp,$(BUILD_DIR)/9_route.odb flow/config.tcl flow/eco.tcl $(FLOW_SDC) $(VIEWS_SDC),$(ROUTE_OPTIONS))
 $(BUILD_DIR)/final.stamp: $(BUILD_DIR)/10_eco.odb FORCE
 	$(call stamp,$(BUILD_DIR)/10_eco.odb flow/config.tcl flow/final.tcl,)
 
@@ -170,6 +171,66 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def flow/gds.py
 
 $(BUILD_DIR)/final.png: $(BUILD_DIR)/final.gds flow/picture.py
 	$(call timed,picture,env QT_QPA_PLATFORM=offscreen PICTURE_GDS=$< PICTURE_PNG=$@ $(KLAYOUT) -r flow/picture.py)
+
+# HAND-OFF VIEWS
+# The views are taken from the layout as it was built, and never rebuild it. The layout is named by full
+# paths, which make keeps apart from the flow's own targets.
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_LAYOUT := $(addprefix $(abspath $(BUILD_DIR))/final.,odb def v spef gds)
+HANDOFF_SDC := constraints/mdp_func.sdc constraints/mdp_shift.sdc $(FLOW_SDC) $(VIEWS_SDC)
+HANDOFF_VIEWS := $(HANDOFF_DIR)/$(TOP).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib) \
+                 $(addprefix $(HANDOFF_DIR)/$(TOP).,gds v spef) $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SDC))
+STA := sta -no_init -no_splash -exit -threads $(THREADS)
+
+handoff: $(HANDOFF_VIEWS)
+	$(MAKE) check-handoff check-handoff-bad
+
+$(HANDOFF_DIR)/$(TOP).lef: flow/handoff.tcl flow/config.tcl $(HANDOFF_LAYOUT)
+	@mkdir -p $(dir $@)
+	$(call timed,handoff_lef,env HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=lef $(PNR) flow/handoff.tcl)
+
+# One session a corner, since a session with several corners gave every model the slow clock-to-output.
+$(HANDOFF_DIR)/$(TOP)_%.lib: flow/handoff.tcl flow/config.tcl $(VIEWS_SDC) $(HANDOFF_LAYOUT) $(BUILD_DIR)/lib/fakeregfile_128x64_fast.lib
+	@mkdir -p $(dir $@)
+	$(call timed,handoff_$*,env HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=$* $(PNR) flow/handoff.tcl)
+	$(call matched,handoff_$*)
+	@grep -h '^HANDOFF:' $(LOGS_DIR)/handoff_$*.log
+
+$(HANDOFF_DIR)/$(TOP).%: $(abspath $(BUILD_DIR))/final.%
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF_DIR)/constraints/%.sdc: constraints/%.sdc
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+check-handoff: $(HANDOFF_VIEWS)
+	@env CHECK_TOP=$(TOP) CHECK_CLOCK=clk CHECK_DEF=$(BUILD_DIR)/final.def CHECK_LEF=$(HANDOFF_DIR)/$(TOP).lef \
+		$(VIEWER) scripts/check_handoff_lef.tcl > $(LOGS_DIR)/check_handoff_lef.log 2>&1 \
+		|| { tail -5 $(LOGS_DIR)/check_handoff_lef.log; exit 1; }
+	@grep -h '^HANDOFF-LEF:' $(LOGS_DIR)/check_handoff_lef.log
+	@for corner in $(HANDOFF_CORNERS); do \
+		env CHECK_TOP=$(TOP) CHECK_CLOCK=clk CHECK_NETLIST=$(HANDOFF_DIR)/$(TOP).v CHECK_LIB=$(HANDOFF_DIR)/$(TOP)_$$corner.lib \
+			$(STA) scripts/check_handoff_lib.tcl > $(LOGS_DIR)/check_handoff_$$corner.log 2>&1 \
+			|| { tail -5 $(LOGS_DIR)/check_handoff_$$corner.log; exit 1; }; \
+		grep -h '^HANDOFF-LIB:' $(LOGS_DIR)/check_handoff_$$corner.log; \
+	done
+	@for file in $(addprefix $(TOP).,gds v spef) $(HANDOFF_SDC); do \
+		cmp -s $(HANDOFF_DIR)/$$file $$(echo $$file | sed 's|^$(TOP)\.|$(BUILD_DIR)/final.|') \
+			|| { echo "check-handoff: $(HANDOFF_DIR)/$$file differs from its source"; exit 1; }; \
+		echo "HANDOFF-COPY: $$file, $$(stat -c %s $(HANDOFF_DIR)/$$file) bytes, same as its source"; \
+	done
+
+# The bad case renames the clock pin of the slow model; the check must refuse it.
+check-handoff-bad: $(HANDOFF_DIR)/$(TOP)_ss.lib
+	@mkdir -p $(BUILD_DIR)/checks
+	sed 's/pin("clk")/pin("clk_renamed")/' $< > $(BUILD_DIR)/checks/handoff_clock_renamed.lib
+	@if env CHECK_TOP=$(TOP) CHECK_CLOCK=clk CHECK_NETLIST=$(HANDOFF_DIR)/$(TOP).v \
+		CHECK_LIB=$(BUILD_DIR)/checks/handoff_clock_renamed.lib $(STA) scripts/check_handoff_lib.tcl \
+		> $(LOGS_DIR)/check_handoff_bad.log 2>&1; then \
+		cat $(LOGS_DIR)/check_handoff_bad.log; echo "check-handoff-bad: the check passed a bad model"; exit 1; \
+	else grep -h '^HANDOFF-LIB:' $(LOGS_DIR)/check_handoff_bad.log; echo "check-handoff-bad: refused as expected"; fi
 
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real build
