@@ -67,3 +67,13 @@ hold at the stage's own corner. Area is the placed cell area plus macros. A dash
      - 0
      - 12,808 (56.3%)
      - signoff_freeze.rst
+   * - rerun with the views constraints
+     - a4352bd
+     - GDS, full sign-off: SIGNOFF PASS, record passed
+     - 0 (slack +101.5)
+     - 0
+     - +1.0 at FF
+     - 0
+     - 0
+     - 12,808 (56.3%)
+     - signoff_freeze.rst

@@ -69,3 +69,10 @@ Each own check also refused its bad input (``make check-faults``). Hold at FF ha
 which arrive at 0 ps minimum input delay; that is thin and is the first thing to watch after any change. Paths that touch
 ``fakeregfile_128x64`` rest on its typical-only view with the 10% derate and are estimates. The power figure takes the macros from
 their Liberty and the 1.5 mW each that the limits give.
+
+Rerun after the constraints were split for the hand-off views (commit a4352bd): the layout rebuilt unchanged, and
+``make signoff`` gave::
+
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS mdp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  own-checks: every check passed and every bad input was refused
