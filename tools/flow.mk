@@ -22,7 +22,7 @@ SLOW_LIBS := $(foreach vt,LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(wil
 
 export PLATFORM_DIR BUILD_DIR REPORTS_DIR FLOW_SDC TOP THREADS
 
-.PHONY: synth floorplan scan pdn place cts hold groute route final gds eco handoff check-handoff check-handoff-bad eqcheck eqcheck-place check-floorplan check-floorplan-bad early clean-flow FORCE
+.PHONY: synth floorplan scan pdn place cts hold groute route final gds eco handoff check-handoff check-handoff-bad equiv equiv-place check-floorplan check-floorplan-bad early clean-flow FORCE
 FORCE:
 .DELETE_ON_ERROR:
 
@@ -272,11 +272,11 @@ define equivalence
 	@grep -h 'Verdict' $(LOGS_DIR)/$(3).log
 endef
 
-eqcheck: $(BUILD_DIR)/eqcheck/report.json
+equiv: $(BUILD_DIR)/eqcheck/report.json
 $(BUILD_DIR)/eqcheck/report.json: $(BUILD_DIR)/1_synth.v
 	$(call equivalence,$(realpath $(BUILD_DIR))/eqcheck,$(BUILD_DIR)/1_synth.v,eqcheck,$(RTL_FILES),,mode: replace\nhints: ['in/stages']\n)
 
-eqcheck-place: $(BUILD_DIR)/eqcheck/report.json $(BUILD_DIR)/5_place.odb
+equiv-place: $(BUILD_DIR)/eqcheck/report.json $(BUILD_DIR)/5_place.odb
 	$(call equivalence,$(realpath $(BUILD_DIR))/eqcheck_place,$(BUILD_DIR)/5_place_func.v,eqcheck_place,$(BUILD_DIR)/1_synth.v,--remove-port scan_out,registers: paired\ncontrol_rule: off\n)
 
 # CHECKS
