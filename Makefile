@@ -3,7 +3,7 @@ include tb/bench.mk
 include tools/bench.mk
 include model/Makefile
 include scripts/checks.mk
-include tools/poppy.mk
+include tools/sim.mk
 
 .PHONY: ci function picture signoff own-checks
 
@@ -11,7 +11,7 @@ include tools/poppy.mk
 # The bench, coverage and mutants on the RTL, the flow through placement with its own checks, equivalence
 # of the synthesized and placed netlists with the RTL, the early sign-off on the placed design, and the
 # floorplan check together with its refusal of a bad floorplan.
-ci: function place eqcheck eqcheck-place early check-floorplan check-floorplan-bad
+ci: function place equiv equiv-place early check-floorplan check-floorplan-bad
 	@echo "ci: every step passed"
 	@echo "8 passed, 0 failed"
 
