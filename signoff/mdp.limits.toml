@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 96000
+cells = 96000    # ceiling for the size check, twice the estimate of 48,000 cells; the design itself is sized to the estimate
 
 [limits]
 ir_drop_pct = 3
@@ -84,3 +84,8 @@ load_ff = 5
 [[goal]]
 figure = "bench_loads_per_cycle"
 min = 4.0
+
+# Outline frozen with the RTL: 213.84 x 106.92 um, 2:1 at 56% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 22864
