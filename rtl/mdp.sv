@@ -258,6 +258,16 @@ module mdp
       .sweep_valid (sweep_valid),
       .sweep_word  (sweep_word)
     );
+
+    // READ CHECK
+    // An extra macro read changes no output, so it is caught only here. A macro reads only in the cycle
+    // after its slot carried a load, accepted and not discarded by a flush, whose table entry lies in it.
+    for (genvar m = 0; m < MACROS; m++) begin : g_read_check
+      macro_reads_for_entry: assert property (@(posedge clk)
+        !(disp_ld_valid[s] && disp_ready && !ret_flush
+          && (disp_ld_pc[s*PC_BITS+8 +: 2] ^ disp_ld_pc[s*PC_BITS+18 +: 2] ^ disp_ld_pc[s*PC_BITS+28 +: 2]) == 2'(m))
+        |=> !u_table.g_macro[m].u_sram.read_enable);
+    end
   end
 
   // QUEUE STATE

@@ -84,6 +84,14 @@ module mdp_wait_matrix
     end
 
     assign rdy_vec[r] = ready;
+
+    // GATE CHECKS
+    // An extra opening of the gate changes no output, so it is caught only here. The gate opens for a
+    // row write, or for a column clear while the row holds a set bit of a live load with a written row.
+    gate_opens_for_change: assert property (@(posedge clk)
+      u_clock_gate.enable |-> write || (clear_any && |row));
+    gate_closed_for_free_row: assert property (@(posedge clk)
+      reset || !valid_next[r] || pending_next[r] |=> !waiting && (write || !u_clock_gate.enable));
   end
 
 endmodule

@@ -43,21 +43,48 @@ The bench first asked about the points below. The interface specification now an
   cleared them. The reference model holds zero there instead, which gives the same outputs because every read is forced to
   zero until the pass ends.
 
-## Mutants without an effect at the ports
+## Row gates and macro reads
 
-Four control mutants of the sign-off mutant check survive, and we found that none of them can change an output. They are
-listed here rather than tested.
+The row clock gates of the wait matrix and the read enables of the table macros are there to save power. An extra row
+clock or macro read changes no output, so the bench cannot see one at the ports. Assertions in the RTL check both in every
+run instead, and a failed assertion fails the run.
 
-- The waiting flag of one matrix row held at 1 (while its row is zero, or during reset) and that row's clock-gate enable held
-  at 1. Both only clock the row in more cycles. A row is read only while its load is live and its row has been written, and in
-  that state the design already clocks it on every clear that reaches a set bit. An extra clock then loads `row & ~clear`,
-  which equals the row, or keeps a zero row at zero. A row of a free or pending load may change, but the next row write
-  replaces every bit before it is read.
-- The read enable of one table macro held at 1. The extra reads leave the memory unchanged. The read data is used only in
-  D+2 of a load whose entry lies in that macro, and for that load the enable was already high in D+1 with the same address.
-  In simulation an idle macro drives X, which the macro and half select discard.
+| assertion | placed in | rule |
+|---|---|---|
+| `gate_opens_for_change` | `mdp_wait_matrix`, every row | the gate opens only for a row write, or for a column clear while the row holds a set bit |
+| `gate_closed_for_free_row` | `mdp_wait_matrix`, every row | after a reset cycle, or a cycle in which the row's load is free or its row not yet written, `waiting` is low and the gate opens only for a row write |
+| `macro_reads_for_entry` | `mdp`, every copy and macro | a macro reads only in the cycle after its slot carried a load with `disp_ready` high and no flush, whose entry bits [9:8] select that macro |
 
-The twelve runs of `make bench` also pass on a copy of the RTL with all four changes made in every row and macro at once.
+The interface specification (Portage-MDP interface, Dispatch, Ready, Retire and flush) changes a row only by its row write in
+D+4 and by column clears, and the specification (Portage-MDP specification, Sizes and Pipelines) reads one macro of the copy
+in D+1. Neither says that a free, pending or zero row must stay unclocked on a clear, or that a macro must stay idle when no
+load needs it. Those rules come from the RTL notes (Wait matrix, Prediction tables), and the assertions hold the RTL to them.
+The reset of `waiting` follows the specification's rule that every control flop is reset synchronously (Portage-MDP
+specification, Clocking, reset and modes). Note that the gate still opens on a clear that misses every set bit of a waiting
+row. The RTL does this, so `gate_opens_for_change` allows it.
+
+Each surviving control mutant of the sign-off mutant check was made by hand in a copy of the RTL, at the row or macro of the
+draw, and the twelve runs of `make bench` were repeated on that copy.
+
+| mutant | change | runs failed | failing assertion |
+|---|---|---|---|
+| 90 | `~zero_next` held at 1 in `waiting` of row 11 | 11 of 12, all but `ordering` | `gate_opens_for_change` |
+| 94 | reset value of `waiting` of row 9 held at 1 | 12 of 12 | `gate_closed_for_free_row` |
+| 99 | read enable of macro 2 of copy 3 held at 1 | 12 of 12 | `macro_reads_for_entry` |
+| 102 | gate enable of row 11 held at 1 | 12 of 12 | `gate_opens_for_change`, `gate_closed_for_free_row` |
+
+Mutant 98 (`valid_next[r] & ~pending_next[r]` held at 1 in `waiting` of row 12), which the mutant check proves to change
+no output, fails all twelve runs on `gate_closed_for_free_row`.
+
+The sign-off mutant check (`signoff run signoff/mdp.toml --only mutants`) still lists 90, 94, 99 and 102 as survivors. It
+reads the RTL with assertions removed and simulates the mutated design that it writes, so no mutant run contains the
+assertions. Run again with the assertions in place, it gave the same draw and the same verdicts as before, 30 of 30 caught
+and 16 of 20 in control logic. The four remain survivors of that count, and the hand runs above are their test.
+
+The assertions do not change synthesis. The synthesis step writes the same netlist byte for byte with and without them, and
+the equivalence step proves the RTL with them against that netlist. Yosys `read_slang` accepts them only with
+`--ignore-assertions`, which the sign-off command passes. `make bench-sizes`, `make bench-inject`, the bench in the
+in-house simulator and `make check-xprop` also pass with them.
 
 ## Limits of the bench
 
@@ -66,8 +93,8 @@ The twelve runs of `make bench` also pass on a copy of the RTL with all four cha
 - A freed store whose column stays set in the matrix is only visible through a flush that keeps a younger load. A core that
   flushes both queues from one instruction never does that, and a freed store's column is next read only after a new store
   has set it again. The `flush` run shows such errors with the split flush described above, at every SQ index.
-- The reference model and the bench were written by one person from the specification, so a misreading shared by both would
-  not show. The directed checks, which state the expected cycle from the specification, and the port rules in
-  `mdp_port_rules` cut this risk but do not remove it.
+- The reference model and the bench rest on one reading of the specification, so a misreading shared by both would not
+  show. The directed checks, which state the expected cycle from the specification, and the port rules in `mdp_port_rules`
+  cut this risk but do not remove it.
 - The squash check at the port proves that a squash had a cause (an older overlapping store resolved three cycles earlier and
   the load had executed), not that it named the oldest matching load. Only the reference model judges the pick.
