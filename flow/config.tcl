@@ -95,8 +95,14 @@ set place_density 0.70
 set clock_wire_layer M5
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-# An SRAM clock pin copies a register leaf buffer that lies within this distance.
+# An SRAM pair's clock leaf is fed from a register tree net within this distance, and clock pins closer
+# than the pair reach in x share one leaf.
 set macro_leaf_reach 40.0
+set macro_pair_reach 10.0
+# The pair leaves aim this much later than the registers' mean. Aimed at the mean, they came out of
+# routing 10 ps ahead of it and set the earliest arrival at SS by 3 ps; aimed 10 ps later, they left the
+# SRAM inputs 10 ps more hold to repair, and the delay cells on the shared write data cost 37 ps of setup.
+set macro_clock_offset 5.0
 
 # HOLD
 set hold_margin 5

@@ -34,10 +34,11 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     {*}[expr {[info exists ::env(CTS_OPTIONS)] ? $::env(CTS_OPTIONS) : {}}]
 
 # LEAVES FOR THE SRAMS
-# Each SRAM clock pin gets a leaf buffer of its own, a copy of the nearest register leaf buffer whose
-# registers see about the mean arrival, on the same parent net and placed under the pin. One pin
-# (25 fF) loads it about as much as a leaf's registers do, so the SRAM is clocked with its neighbours
-# and not on a tree of its own.
+# The two macros of a pair face each other across their channel, so their four clock pins lie within a
+# few microns. Each pair gets one leaf buffer at the channel's mouth, driving its four pins (100 fF), and
+# the leaf is fed from a register tree net whose arrival, with the buffer's own delay, comes closest to
+# the registers' mean. At most two pairs share a feeding net: twenty leaves on one level-3 net once
+# slowed every register below it by 15 ps and set the latest clock arrival of the block.
 estimate_parasitics -placement
 
 proc pin_arrival {name} {
@@ -52,7 +53,7 @@ proc centre {box} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# A leaf behind a row gate is no model: a copy of it would gate the SRAM clock with that row.
+# A leaf behind a row gate is no source: a buffer on it would gate the SRAM clock with that row.
 proc ungated {net} {
     while {[set driver [$net getFirstOutput]] ne "NULL"} {
         set inst [$driver getInst]
@@ -64,6 +65,7 @@ proc ungated {net} {
     expr {[llength [$net getBTerms]] > 0}
 }
 
+# Register leaves on the ungated tree, with the mean arrival at their registers.
 set leaves {}
 set sum 0.0
 set count 0
@@ -84,86 +86,103 @@ foreach net [$block getNets] {
     if {![llength $arrivals] || ![ungated $net]} continue
     set sum [expr {$sum + [tcl::mathop::+ {*}$arrivals]}]
     incr count [llength $arrivals]
-    lappend leaves [list $buffer [centre [$buffer getBBox]] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+    lappend leaves [list $buffer [centre [$buffer getBBox]]]
 }
-set target [expr {$sum / $count}]
-puts [format "CTS: %d register leaves, mean register clock arrival %.1f ps" [llength $leaves] $target]
+set mean [expr {$sum / $count}]
+set target [expr {$mean + $macro_clock_offset}]
+puts [format "CTS: %d register leaves, mean register clock arrival %.1f ps, SRAM target %.1f ps" [llength $leaves] $mean $target]
 
-set reach [expr {$macro_leaf_reach * $dbu}]
-set index 0
-foreach iterm $macro_pins {
-    lassign [centre [$iterm getBBox]] x y
-    set best {}
-    set best_gap 1e9
+# Pairs: pins closer than the pair reach in x share a leaf.
+set pins_by_x [lsort -real -index 0 [lmap iterm $macro_pins { list [lindex [centre [$iterm getBBox]] 0] $iterm }]]
+set pairs {}
+set group {}
+set group_x {}
+foreach entry $pins_by_x {
+    lassign $entry x iterm
+    if {[llength $group] && $x - $group_x > $macro_pair_reach * $dbu} {
+        lappend pairs $group
+        set group {}
+    }
+    if {![llength $group]} {
+        set group_x $x
+    }
+    lappend group $iterm
+}
+lappend pairs $group
+puts "CTS: [llength $macro_pins] SRAM clock pins in [llength $pairs] pairs"
+
+# Feeding nets near a pair: each nearby leaf's input net and the two nets above it.
+proc feeds_near {x y} {
+    global leaves macro_leaf_reach dbu
+    set nets {}
     foreach leaf $leaves {
-        lassign $leaf buffer place mean
+        lassign $leaf buffer place
         lassign $place leaf_x leaf_y
-        if {abs($leaf_x - $x) + abs($leaf_y - $y) > $reach} continue
-        if {abs($mean - $target) < $best_gap} {
-            set best_gap [expr {abs($mean - $target)}]
-            set best $leaf
+        if {abs($leaf_x - $x) + abs($leaf_y - $y) > $macro_leaf_reach * $dbu} continue
+        set net [[$buffer findITerm A] getNet]
+        for {set level 0} {$level < 3 && [ungated $net]} {incr level} {
+            dict set nets [$net getName] $net
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+            set net [[[$driver getInst] findITerm A] getNet]
         }
     }
-    set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    if {$best eq {}} {
-        error "CTS: no register leaf within $macro_leaf_reach um of $pin_name"
-    }
-    set model [lindex $best 0]
-    set parent [[$model findITerm A] getNet]
-    set buffer [odb::dbInst_create $block [$model getMaster] clock_sram_buffer_$index]
+    dict values $nets
+}
+
+proc pair_arrival {pins} {
+    set arrivals [lmap iterm $pins { pin_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+    expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+set sizes {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set db [ord::get_db]
+set used {}
+set index 0
+foreach pins $pairs {
+    set xs [lmap iterm $pins { lindex [centre [$iterm getBBox]] 0 }]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set macro_bottom [tcl::mathfunc::min {*}[lmap iterm $pins { [[$iterm getInst] getBBox] yMin }]]
+    set buffer [odb::dbInst_create $block [$db findMaster [lindex $sizes 0]] clock_sram_buffer_$index]
     set net [odb::dbNet_create $block clock_sram_net_$index]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
     [$buffer findITerm Y] connect $net
-    $iterm connect $net
-    set macro_bottom [[[$iterm getInst] getBBox] yMin]
-    $buffer setLocation [expr {int($x)}] [expr {$macro_bottom - 2 * [[$model getMaster] getHeight]}]
+    foreach iterm $pins {
+        $iterm connect $net
+    }
+    $buffer setLocation [expr {int($x)}] [expr {$macro_bottom - 2 * [[$buffer getMaster] getHeight]}]
     $buffer setPlacementStatus PLACED
-    puts [format "CTS: %s driven by %s, a copy of %s on %s (leaf mean %.1f ps)" $pin_name [$buffer getName] \
-        [$model getName] [$parent getName] [lindex $best 2]]
+    set input [$buffer findITerm A]
+    set names [lmap iterm $pins { format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+
+    set feeds [lmap net [feeds_near $x $macro_bottom] { if {[llength [lsearch -all -exact $used [$net getName]]] >= 2} continue; set net }]
+    if {![llength $feeds]} {
+        error "CTS: no free register tree net within $macro_leaf_reach um of [lindex $names 0]"
+    }
+    set best_gap 1e9
+    foreach feed $feeds {
+        $input connect $feed
+        foreach size $sizes {
+            $buffer swapMaster [$db findMaster $size]
+            estimate_parasitics -placement
+            set gap [expr {abs([pair_arrival $pins] - $target)}]
+            if {$gap < $best_gap} {
+                set best_gap $gap
+                set best [list $feed $size]
+            }
+        }
+        $input disconnect
+    }
+    lassign $best feed size
+    $input connect $feed
+    $buffer swapMaster [$db findMaster $size]
+    lappend used [$feed getName]
+    estimate_parasitics -placement
+    puts [format "CTS: %s driven by %s (%s) on %s, arrival %.1f ps" [join $names {, }] [$buffer getName] $size \
+        [$feed getName] [pair_arrival $pins]]
     incr index
 }
 global_connect
-detailed_placement
-estimate_parasitics -placement
-
-# Each copy is then sized, and may move one level up the tree to its parent's own input net, so that
-# its pin's arrival comes closest to the registers' mean. The wire from the parent to a buffer under
-# the band otherwise leaves the SRAMs 10 to 30 ps late.
-set sizes {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set db [ord::get_db]
-for {set index 0} {$index < [llength $macro_pins]} {incr index} {
-    set buffer [$block findInst clock_sram_buffer_$index]
-    set iterm [lindex $macro_pins $index]
-    set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    set input [$buffer findITerm A]
-    set parents [list [$input getNet]]
-    set driver [[$input getNet] getFirstOutput]
-    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        set upper [[[$driver getInst] findITerm A] getNet]
-        if {[ungated $upper]} {
-            lappend parents $upper
-        }
-    }
-    set best_gap 1e9
-    foreach parent $parents {
-        $input disconnect
-        $input connect $parent
-        foreach size $sizes {
-            $buffer swapMaster [$db findMaster $size]
-            set gap [expr {abs([pin_arrival $pin_name] - $target)}]
-            if {$gap < $best_gap} {
-                set best_gap $gap
-                set best [list $parent $size]
-            }
-        }
-    }
-    lassign $best parent size
-    $input disconnect
-    $input connect $parent
-    $buffer swapMaster [$db findMaster $size]
-    puts [format "CTS: %s at %.1f ps with %s on %s" $pin_name [pin_arrival $pin_name] $size [$parent getName]]
-}
 detailed_placement
 
 # GATED BRANCHES

@@ -31,11 +31,15 @@ proc cell_places {} {
     return $places
 }
 
-# The port budgets refer to the register nearest the mean clock arrival, so the constraints are read
-# again on every extraction, as sign-off reads them.
+# Extracted wires are read back from SPEF, which gives both corners the same wires as sign-off's
+# one-corner sessions; annotated straight from extraction, this two-corner session timed hold 24 ps
+# worse and setup 140 ps better than sign-off. The port budgets refer to the register nearest the mean
+# clock arrival, so the constraints are read again on every extraction, as sign-off reads them.
 proc extract_and_time {} {
-    global platform
+    global platform build
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $build/10_eco.spef
+    read_spef $build/10_eco.spef
     read_sdc $::env(FLOW_SDC)
     set_propagated_clock [all_clocks]
 }
@@ -61,9 +65,9 @@ proc save {} {
 # changed or moved loses its wires, so that the router takes it up again from the incremental global
 # routes. The rerouted wires move hold by up to 15 ps, so the patch aims past the flow's hold margin
 # and a second round takes up what is left. A round also runs while hold at the fast corner is under
-# 3 ps, since sign-off read the port paths up to 2 ps worse than this session.
+# the flow's hold margin.
 set setup_margin 5
-set hold_floor 3
+set hold_floor $hold_margin
 set patch_hold_margin 10
 set rounds 3
 save

@@ -38,10 +38,17 @@ write_def $build/9_route.def
 # TIMING ON EXTRACTED WIRES
 # Extraction refuses a layout with shorts. The stage still hands on its database, so that the patch
 # stage can take up the faults, and says that no timing was read.
+# Extracted wires are read back from SPEF: annotated straight from extraction in a session with two
+# corners, they gave the slow corner 140 ps more setup slack and the fast corner 24 ps less hold slack
+# than either corner alone.
 if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
     puts "ROUTE: no timing read, extraction refused ($message)"
     exit 0
 }
+write_spef $build/9_route.spef
+read_spef $build/9_route.spef
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
     report_clock_skew -corner $corner -digits 1 > $reports/route_skew_$corner.rpt
     report_clock_latency -corner $corner -digits 1 > $reports/route_latency_$corner.rpt
