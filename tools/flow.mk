@@ -50,7 +50,10 @@ gds: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.png
 # The tree builder spends skew on setup unless a limit is set; 40 ps leaves half of the specification's
 # 80 ps for routing and the fast corner.
 CTS_OPTIONS := -max_skew 40
-CTS_REPAIR_OPTIONS := -setup_margin 10
+# Repair after the tree works on every path under 80 ps of slack. At 10 ps it left the buffer chain that
+# placement built on each copy's shared write data (one register, 256 SRAM pins), whose delay moves by
+# 40 ps with the tree and set the worst setup slack at 44 to 81 ps.
+CTS_REPAIR_OPTIONS := -setup_margin 80
 HOLD_OPTIONS :=
 # A guard on the detailed route, which otherwise runs to its last iteration. The SRAM pins of every
 # third pair lie off the M3 tracks by 4 nm, so wires may leave the tracks to reach them.
