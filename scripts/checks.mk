@@ -17,6 +17,7 @@ SHARES_DEF ?= $(BUILD_DIR)/final.def
 CLOCK_DEF ?= $(BUILD_DIR)/final.def
 CLOCK_SPEF ?= $(BUILD_DIR)/final.spef
 CLOCK_REPORT ?= $(BUILD_DIR)/reports/clock_arrivals.rpt
+CLOCK_MACRO_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
 # LIMITS
 # The specification's targets for the hold buffers, the Vt mix, the outline and the clock tree. The
@@ -100,21 +101,24 @@ check-shares:
 		echo "check-shares: FAIL on $(SHARES_DEF) (log $(CHECKS_DIR)/shares.log)"; exit 1; fi
 
 # CLOCK TREE
-# One timer session a corner, then the figures and the hand-off report from both.
+# One timer session a corner, then the figures and the hand-off report from all three. A macro's
+# internal clock latency comes from its timing model (CLOCK_MACRO_LIBS names another model).
 CLOCK_DIR = $(CHECKS_DIR)/clock
 
 check-clock:
 	@rm -rf $(CLOCK_DIR) && mkdir -p $(CLOCK_DIR)
 	@status=0; \
-	for corner in SS FF; do \
+	for corner in SS TT FF; do \
 		env PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_CORNER=$$corner CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_SPEF) \
 			CLOCK_ARRIVALS=$(CLOCK_DIR)/arrivals_$$corner.tsv $(if $(CLOCK_EDIT),CLOCK_EDIT=$(CLOCK_EDIT)) \
+			$(if $(CLOCK_MACRO_LIBS),CLOCK_MACRO_LIBS="$(CLOCK_MACRO_LIBS)") \
 			$(CHECK_TIMEOUT) $(CHECK_VIEWER) scripts/clock_arrivals.tcl > $(CLOCK_DIR)/$$corner.log 2>&1 || \
 			{ grep -h '^FAIL\|ERROR' $(CLOCK_DIR)/$$corner.log || tail -5 $(CLOCK_DIR)/$$corner.log; status=1; }; \
 		grep -h '^CLOCK' $(CLOCK_DIR)/$$corner.log; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "check-clock: FAIL, no arrivals from $(CLOCK_DEF)"; exit 1; fi
-	@python3 scripts/clock_report.py --corner SS $(CLOCK_DIR)/arrivals_SS.tsv --corner FF $(CLOCK_DIR)/arrivals_FF.tsv \
+	@python3 scripts/clock_report.py --corner SS $(CLOCK_DIR)/arrivals_SS.tsv --corner TT $(CLOCK_DIR)/arrivals_TT.tsv \
+		--corner FF $(CLOCK_DIR)/arrivals_FF.tsv \
 		--skew-limit $(CLOCK_SKEW_MAX) --insertion-limit $(CLOCK_INSERTION_MAX) --report $(CLOCK_REPORT) || \
 		{ echo "check-clock: FAIL on $(CLOCK_DEF)"; exit 1; }
 
@@ -124,8 +128,8 @@ check-clock:
 FAULTS_DIR = $(CHECKS_DIR)/faults
 
 define expect_failure
-log=$(FAULTS_DIR)/$(1).log; \
-if $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) check-$(1) $(2) CHECKS_DIR=$(FAULTS_DIR)/$(1) \
+log=$(FAULTS_DIR)/$(or $(4),$(1)).log; \
+if $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) check-$(1) $(2) CHECKS_DIR=$(FAULTS_DIR)/$(or $(4),$(1)) \
 	MODELS_DIR=$(abspath $(MODELS_DIR)) > $$log 2>&1; then \
 	echo "check-faults: check-$(1) passed its bad input (log $$log)"; status=1; \
 elif line=$$(grep -h -m1 -E '$(3)' $$log); then \
@@ -147,5 +151,10 @@ check-faults: $(MODELS_DIR)/functions.json
 	$(call expect_failure,shares,SHARES_EDIT=tests/cases/shares_slvt_swapped.tcl,^FAIL slvt); \
 	$(call expect_failure,clock,CLOCK_EDIT=tests/cases/clock_macro_late.tcl \
 		CLOCK_REPORT=$(FAULTS_DIR)/clock_arrivals.rpt,^FAIL skew); \
+	$(call planted,tests/cases/clock_macro_latency.sed,$(CLOCK_MACRO_LIB),$(FAULTS_DIR)/clock_macro_latency.lib); \
+	$(call expect_failure,clock,CLOCK_MACRO_LIBS=$(abspath $(FAULTS_DIR))/clock_macro_latency.lib \
+		CLOCK_REPORT=$(FAULTS_DIR)/clock_latency.rpt,^FAIL skew SS: .*latest [^ ]*u_ram/rclk,clock_latency); \
+	$(call expect_failure,clock,CLOCK_MACRO_LIBS=tests/cases/no_such_model.lib \
+		CLOCK_REPORT=$(FAULTS_DIR)/clock_no_model.rpt,^FAIL clock cannot read the timing model,clock_no_model); \
 	if [ $$status -ne 0 ]; then echo "check-faults: FAIL"; exit 1; fi; \
 	echo "check-faults: every check refused its bad input"

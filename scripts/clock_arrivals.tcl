@@ -21,6 +21,14 @@ foreach vt {LVT SLVT} {
 }
 lappend libs {*}[glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_*.lib*]
 set macro_libs [lmap lef $macro_lefs { string map {/lef/ /lib/NLDM/ .lef .lib} $lef }]
+if {[info exists ::env(CLOCK_MACRO_LIBS)]} {
+    set macro_libs $::env(CLOCK_MACRO_LIBS)
+}
+foreach lib $macro_libs {
+    if {![file readable $lib]} {
+        stop "cannot read the timing model $lib"
+    }
+}
 if {[llength $libs] != 11} {
     stop "found [llength $libs] Liberty files for corner $corner, not 11"
 }
@@ -72,7 +80,9 @@ proc group_body {text start} {
 }
 
 proc macro_clock_pins {lib cell} {
-    set handle [open $lib]
+    if {[catch {open $lib} handle]} {
+        stop "cannot read the timing model $lib ($handle)"
+    }
     set text [read $handle]
     close $handle
     set scale 1000.0
@@ -97,6 +107,9 @@ proc macro_clock_pins {lib cell} {
                 foreach value [split [string map {\" "" \\ "" \n ""} $list] ,] {
                     lappend values [expr {[string trim $value] * $scale}]
                 }
+            }
+            if {![llength $values]} {
+                stop "the ${which}_clock_tree_path arc of $cell/$name in $lib has no values"
             }
             if {[llength $values]} {
                 dict set latency $which [expr {$which eq "max" ? [tcl::mathfunc::max {*}$values] : [tcl::mathfunc::min {*}$values]}]
@@ -204,6 +217,13 @@ foreach inst [$block getInsts] {
 
 set handle [open $output w]
 puts $handle "# corner $corner, layout $layout, parasitics $extraction"
+dict for {master pins} $internal {
+    dict for {pin latency} $pins {
+        puts $handle [format "# internal latency %s/%s min %.1f ps, max %.1f ps (%s)" $master $pin \
+            [dict get $latency min] [dict get $latency max] \
+            [expr {[dict get $latency max] == 0 && [dict get $latency min] == 0 ? "the model states no clock tree path, so 0 ps is taken; an estimate" : "from the model's clock tree path arcs"}]]
+    }
+}
 set missing {}
 foreach sink $sinks {
     lassign $sink kind name pin behind_gate internal_min internal_max sta_pin

@@ -7,8 +7,12 @@ from pathlib import Path
 
 def read_arrivals(path):
     header = None
+    latencies = []
     sinks = []
     for line in Path(path).read_text().splitlines():
+        if line.startswith("# internal latency "):
+            latencies.append(line[len("# internal latency "):].strip())
+            continue
         if line.startswith("#"):
             header = line[1:].strip()
             continue
@@ -20,7 +24,11 @@ def read_arrivals(path):
                       "early": float(early), "late": float(late)})
     if not sinks:
         raise ValueError(f"{path}: no clock pins")
-    return header, sinks
+    if header is None:
+        raise ValueError(f"{path}: no header line")
+    if not latencies and any(sink["kind"] == "macro" for sink in sinks):
+        raise ValueError(f"{path}: macro clock pins but no internal latency lines")
+    return header, sinks, latencies
 
 
 def group(sink):
@@ -54,6 +62,7 @@ def main():
     # it, so that it includes the constraints' derates on the tree.
     failures = 0
     lines = []
+    extremes = []
     for name in names:
         sinks = corners[name][1]
         early = min(sinks, key=lambda sink: sink["early"])
@@ -72,6 +81,8 @@ def main():
         print(f"{'PASS' if insertion_ok else 'FAIL'} insertion {name}: {insertion:.1f} ps "
               f"(limit {arguments.insertion_limit:g}) at {late['instance']}/{late['pin']}")
         lines.append(f"{name:<6} {skew:8.1f} {insertion:11.1f}   {corners[name][0]}")
+        extremes.append(f"{name:<6} earliest {early['kind']} {early['instance']}/{early['pin']} {early['early']:.1f}, "
+                        f"latest {late['kind']} {late['instance']}/{late['pin']} {late['late']:.1f}")
 
     # HAND-OFF REPORT
     # Early arrivals are the shortest clock paths with the early derate, late ones the longest with the late
@@ -83,6 +94,14 @@ def main():
         "",
         "corner     skew   insertion   source",
         *lines,
+        "",
+        "Pins that set the skew",
+        "",
+        *extremes,
+        "",
+        "Internal clock latency of the macros, from their timing models",
+        "",
+        *sorted(set(latency for name in names for latency in corners[name][2])),
         "",
         "Macros",
         "",
