@@ -61,8 +61,8 @@ plan added S1 to S3. Each finding below was shown with a concrete case, and the 
      - serious
      - A deliberate early SRAM clock uses most of the 80 ps skew and adds to an insertion delay near its limit.
      - SRAM clock pins balanced with the flops; SRAM hold met with delay cells on nets shared per copy; HB cells allowed.
-     - own clock check (``make check-clock``) at SS and FF over flops and SRAM clock pins: 72.6 and 47.0 ps of skew, 241.8 and
-       149.9 ps of insertion on the frozen outline; hold-buffer share in ``make check-shares``
+     - own clock check (``make check-clock``) at SS, TT and FF over flops and SRAM clock pins: 59.0, 46.7 and 41.8 ps of skew,
+       228.4, 174.0 and 144.9 ps of insertion on the frozen outline (commit 62ef56a); hold-buffer share in ``make check-shares``
    * - R9
      - minor
      - Holding ``scan_en`` at 1 in the flow's constraints leaves shift paths through the row gates untimed.
@@ -78,12 +78,12 @@ plan added S1 to S3. Each finding below was shown with a concrete case, and the 
      - minor
      - The hold budget missed scan-shift buffers and assumed a delay cell the platform bars.
      - Budget SRAM inputs and scan explicitly; HB cells allowed; self-loops measured.
-     - hold-buffer share in ``make check-shares``: 2.65% of standard-cell area on the frozen outline
+     - hold-buffer share in ``make check-shares``: 3.49% of standard-cell area on the frozen outline (commit 62ef56a)
    * - R12
      - minor
      - 48,000 cells at 0.069 um2 each is below the smallest cells; the outline was too small.
      - Outline frozen from the measured area after the scan swap plus measured tree and repair.
-     - size sweep and first routed area (runs/size_sweep.rst, runs/route_first.rst); outline frozen from them; floorplan check
+     - size sweep and first routed area (run records Size sweep at first synthesis and First routed run); outline frozen from them; floorplan check
        in CI and utilisation in ``make check-shares``
    * - R13
      - minor

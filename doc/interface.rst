@@ -9,10 +9,10 @@ This note gives everything that is visible at the ports and registers. Internal 
 Sizes and positions
 -------------------
 
-``LQ_ENTRIES`` is 64 (48 to 80 accepted; package ``mdp_pkg``, define ``MDP_LQ_ENTRIES``). The store queue has 48 slots.
+``LQ_ENTRIES`` is 62 (48 to 80 accepted; package ``mdp_pkg``, define ``MDP_LQ_ENTRIES``), as the specification's size section derives. The store queue has 48 slots.
 
 A queue position is ``{wrap, index}``. The index runs from 0 to N-1 (N = ``LQ_ENTRIES`` or 48) and the wrap bit toggles each
-time the index wraps to 0. ``LQ_POS`` is ``$clog2(LQ_ENTRIES) + 1`` bits (7 at 64 entries) and ``SQ_POS`` is 7 bits. We write
+time the index wraps to 0. ``LQ_POS`` is ``$clog2(LQ_ENTRIES) + 1`` bits (7 at 62 entries) and ``SQ_POS`` is 7 bits. We write
 ``lin(x) = wrap * N + index`` and ``dist(x, r) = (lin(x) - lin(r)) mod 2N``. Position x is at or after position f, seen from
 head h, when ``dist(x, h) >= dist(f, h)``.
 

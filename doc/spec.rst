@@ -172,16 +172,17 @@ Size
 
 Synthesis at the slow corner gave 38,457 cells at 48 entries, 48,064 at 62 and 49,331 at 64, about 680 cells per entry (a
 48-bit matrix row, a 45-bit CAM entry with two comparators, the LQ state and its share of the ready and squash logic). 62 entries
-come nearest the 48,000 cells of the requirements; the sweep is in runs/size_sweep.rst. With scan, the clock tree and repair, the
+come nearest the 48,000 cells of the requirements (run record Size sweep at first synthesis). With scan, the clock tree and repair, the
 first routed design holds 8,394 um2 of standard cells (taps included, fill and decap left out) and 4,494 um2 of macros.
 
-The RTL is frozen. Its last change is commit 2fb0dab (the size), and the freeze was declared with the outline at commit 51cbc3c.
+The RTL is frozen. Its last logic change is commit 2fb0dab (the size), and the freeze was declared with the outline at commit
+51cbc3c. Commit 984d52d added assertions on the row clock gates and the macro read enables, which leave the netlist unchanged.
 Later RTL changes need a reason from a report, a review or a failing test.
 
 Floorplan
 ---------
 
-The outline is a 2:1 rectangle at 56% utilisation, frozen with the RTL. The first routed design (runs/route_first.rst) holds
+The outline is a 2:1 rectangle at 56% utilisation, frozen with the RTL. The first routed design (run record First routed run) holds
 12,888 um2 of cells, taps and macros, which at 56% needs 23,014 um2, or 214.5 by 107.3 um. Rounded to whole rows, with a row count
 of 4 modulo 8 so that a macro flush with the north edge keeps its M4 pins on track, the core is 396 rows by 3,960 sites:
 
@@ -221,14 +222,164 @@ Clock tree
 ----------
 
 The SRAM clock pins are taken off the clock before the tree is built. The tree then serves the flops and the 124 row clock gates
-(62 matrix rows and 62 CAM rows), with every gated branch listed to the builder, and each SRAM clock pin is then hung on a buffer of
-its own, sized and placed so that its arrival matches the nearest register leaf. The macros' internal latency is 0 ps, so the skew
-counted over flops and SRAM clock pins is the spread of pin arrivals. On the frozen outline the own clock check reads 72.6 ps of
-skew and 241.8 ps of insertion at SS, 47.0 ps and 149.9 ps at FF (runs/signoff_freeze.rst). The constraints set no slew limit on
-clock paths, so no clock-slew measurement of our own is needed; the sign-off command holds clock pins to 60 ps at the typical
-corner.
+(62 matrix rows and 62 CAM rows), with every gated branch listed to the builder. The macros of a pair face each other across their
+channel, so their four clock pins lie within 8 um. Each pair then gets one leaf buffer at the channel's mouth, fed from a register
+tree net up to two levels above a nearby register leaf, and sized so that the pair arrives 5 ps after the registers' mean arrival
+(routing brought the pairs in about 10 ps early when they aimed at the mean). At most two pairs share a feeding net, because a net
+that fed twenty SRAM buffers once slowed every register below it by 15 ps.
+
+Skew is counted over every flop and SRAM clock pin, as the latest late arrival less the earliest early one, with the constraints'
+derates. A macro pin adds its internal latency, read from the ``max_clock_tree_path`` and ``min_clock_tree_path`` arcs of its
+timing model. The ASAP7 SRAM view states none, so 0 ps is taken and the skew figure is an estimate that rests on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - skew (limit 80 ps)
+     - insertion (limit 350 ps)
+     - pins that set the skew
+   * - SS
+     - 59.0 ps
+     - 228.4 ps
+     - flops at both ends
+   * - TT
+     - 46.7 ps
+     - 174.0 ps
+     - latest is an SRAM write clock of copy 1, 0.1 ps after the latest flop
+   * - FF
+     - 41.8 ps
+     - 144.9 ps
+     - latest is an SRAM write clock of copy 1, 1.1 ps after the latest flop
+
+These are ``make check-clock`` figures at commit 62ef56a (run record Hold margin and clock skew on the frozen outline). A macro view
+stating less than 21 ps of internal latency would still meet the limit at every corner. The constraints set no slew limit on clock
+paths, so no clock-slew measurement of our own is needed; the sign-off command holds clock pins to 60 ps at the typical corner.
 
 Power
 -----
 
 Each SRAM is taken at 1.5 mW. Static IR drop must stay within 3% per rail.
+
+Each rail carries the whole current of the block, in on VDD and back on VSS. The logic figure is the workload test at TT in the
+sign-off run (``make signoff`` at commit b6077a2), made up of the clock tree (2.58 mW), the registers (4.41 mW) and the
+combinational cells (4.14 mW). It is an estimate. Sign-off names its power and drop figures so, because the SRAM's view is
+typical only, and its activity comes from a simulation without cell delays, which leaves glitch power out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - power
+     - current at 0.70 V (TT)
+   * - sixteen SRAMs at 1.5 mW
+     - 24.0 mW
+     - 34.3 mA, 2.14 mA per SRAM
+   * - logic, workload test at TT
+     - 11.1 mW
+     - 15.9 mA
+   * - each rail
+     - 35.1 mW
+     - 50.2 mA
+
+The grid is a mesh of M8 and M9 straps over M7 straps and the M1 and M2 rails, with the same pitch and the same centres on every
+strap layer. VDD and VSS alternate every half pitch, VSS first at a quarter pitch from the west and south edges. Signals keep to
+M1 to M7, so M8 and M9 carry power only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width
+     - pitch per rail
+     - straps (VDD, VSS)
+     - centres
+   * - M9
+     - vertical
+     - 1.6 um
+     - 8 um
+     - 26, 27, full height
+     - VSS x = 2 + 8k, VDD x = 6 + 8k
+   * - M8
+     - horizontal
+     - 1.6 um
+     - 8 um
+     - 13, 14, full width
+     - VSS y = 2 + 8k, VDD y = 6 + 8k
+   * - M7, logic
+     - vertical
+     - 0.544 um
+     - 8 um
+     - as M9, over the logic, the channels and the east end of the band
+     - as M9
+   * - M7, SRAMs
+     - vertical
+     - 0.544 um
+     - one pair per SRAM
+     - 16, 16
+     - VSS 1.5 um and VDD 5.5 um east of the macro's west edge
+   * - M1, M2
+     - horizontal
+     - 0.018 um
+     - every row
+     - 198, 199 on each layer
+     - on the cell rails
+
+The SRAM's supply pins are 45 M4 bars per rail across the macro, 0.096 um wide and 0.768 um apart, with VDD and VSS alternating.
+Each SRAM's pair of M7 straps crosses 44 bars of each rail, and the mesh's M8 straps cross the pair above. A core strap could land
+on a macro's edge and miss its bars, which is why the SRAMs have straps of their own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - connection
+     - cuts per level
+     - stacks (VDD, VSS)
+   * - M1 rail to M2 rail
+     - V1 along the whole rail
+     - one array per rail
+   * - M2 rail to a logic M7 strap
+     - V2 2, V3 2, V4 2, V5 1, V6 2
+     - 3,559, 3,748
+   * - SRAM M4 bar to its M7 strap
+     - V4 7, V5 1, V6 7
+     - 704, 704 (44 per SRAM)
+   * - M7 to M8
+     - V7 14 x 5
+     - 327, 353
+   * - M8 to M9
+     - V8 14 x 14
+     - 338, 378 (every crossing)
+
+An SRAM's 2.14 mA thus shares 44 stacks per rail, about 49 uA each. The stacks to the logic straps are limited to two columns so
+that they take few of the vertical signal tracks. M8 meets only M7 and M9, because a full M8 strap would cut every rail under it
+off from M9. Settings are in ``flow/config.tcl`` and ``flow/pdn.tcl``. Counts and positions are read from the routed
+layout of the frozen outline.
+
+Sign-off solves the static drop of each rail with ideal supplies on the 26 VDD and 27 VSS M9 straps, which are the block's supply
+pins. It loads each SRAM with the power that its Liberty view gives on the workload (4.97 mW) plus the 1.5 mW, and the logic as
+above, 114.7 mW in all (163.8 mA per rail). Every instance therefore carries at least its share of the 35.1 mW load, so the drop
+under that load is no larger at any node than the drop measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - worst drop
+     - limit
+     - where
+     - run
+   * - VDD
+     - 6.36 mV, 0.91%
+     - 3%, 21 mV
+     - ``g_copy[3].u_table.g_macro[1]``, (168.86, 89.98) um
+     - ``make signoff`` at b6077a2, an estimate
+   * - VSS
+     - 7.78 mV, 1.11%
+     - 3%, 21 mV
+     - ``g_copy[3].u_table.g_macro[1]``, (168.86, 90.36) um
+     - ``make signoff`` at b6077a2, an estimate
+
+The drop measured leaves more than 60% of the limit on either rail for the tile's own grid above M9, which the sign-off does not
+include.

@@ -77,3 +77,23 @@ hold at the stage's own corner. Area is the placed cell area plus macros. A dash
      - 0
      - 12,808 (56.3%)
      - signoff_freeze.rst
+   * - clock tree and hold trials 1 to 5 (SRAM pair leaves, SPEF read back, repair margin)
+     - 984d52d with flow changes
+     - GDS, own clock check
+     - 0 (slack +44.0 to +148.2)
+     - 0
+     - +6.4 to +12.1 at FF
+     - 0
+     - 0 (router)
+     - 12,886 (56.6%, trial 5)
+     - closure_hold_clock.rst
+   * - closure of hold and skew, fresh clone
+     - 62ef56a
+     - GDS, full sign-off: SIGNOFF PASS, record written
+     - 0 (slack +154.3)
+     - 0
+     - +10.4 at FF
+     - 0
+     - 0
+     - 12,886 (56.6%)
+     - closure_hold_clock.rst
