@@ -181,13 +181,14 @@ $(BUILD_DIR)/final.png: $(BUILD_DIR)/final.gds flow/picture.py
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_LAYOUT := $(addprefix $(abspath $(BUILD_DIR))/final.,odb def v spef gds)
-HANDOFF_SDC := constraints/mdp_func.sdc constraints/mdp_shift.sdc $(FLOW_SDC) $(VIEWS_SDC)
 HANDOFF_VIEWS := $(HANDOFF_DIR)/$(TOP).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib) \
-                 $(addprefix $(HANDOFF_DIR)/$(TOP).,gds v spef) $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SDC))
+                 $(addprefix $(HANDOFF_DIR)/$(TOP).,gds v spef) $(HANDOFF_DIR)/$(TOP)_clock.rpt
 STA := sta -no_init -no_splash -exit -threads $(THREADS)
 
+# The constraints are written with their port budgets resolved, one file a mode and corner
+# (scripts/handoff.mk), and the model comparison runs on its own: its bad case runs here.
 handoff: $(HANDOFF_VIEWS)
-	$(MAKE) check-handoff check-handoff-bad
+	$(MAKE) check-handoff check-handoff-bad handoff-sdc check-handoff-sdc check-handoff-sdc-bad check-models-bad
 
 $(HANDOFF_DIR)/$(TOP).lef: flow/handoff.tcl flow/config.tcl $(HANDOFF_LAYOUT)
 	@mkdir -p $(dir $@)
@@ -204,9 +205,11 @@ $(HANDOFF_DIR)/$(TOP).%: $(abspath $(BUILD_DIR))/final.%
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-$(HANDOFF_DIR)/constraints/%.sdc: constraints/%.sdc
+# The clock report comes from the own clock check on the same layout.
+$(HANDOFF_DIR)/$(TOP)_clock.rpt: $(abspath $(BUILD_DIR))/final.def $(abspath $(BUILD_DIR))/final.spef
+	$(MAKE) check-clock
 	@mkdir -p $(dir $@)
-	cp $< $@
+	cp $(BUILD_DIR)/reports/clock_arrivals.rpt $@
 
 check-handoff: $(HANDOFF_VIEWS)
 	@env CHECK_TOP=$(TOP) CHECK_CLOCK=clk CHECK_DEF=$(BUILD_DIR)/final.def CHECK_LEF=$(HANDOFF_DIR)/$(TOP).lef \
@@ -219,7 +222,7 @@ check-handoff: $(HANDOFF_VIEWS)
 			|| { tail -5 $(LOGS_DIR)/check_handoff_$$corner.log; exit 1; }; \
 		grep -h '^HANDOFF-LIB:' $(LOGS_DIR)/check_handoff_$$corner.log; \
 	done
-	@for file in $(addprefix $(TOP).,gds v spef) $(HANDOFF_SDC); do \
+	@for file in $(addprefix $(TOP).,gds v spef); do \
 		cmp -s $(HANDOFF_DIR)/$$file $$(echo $$file | sed 's|^$(TOP)\.|$(BUILD_DIR)/final.|') \
 			|| { echo "check-handoff: $(HANDOFF_DIR)/$$file differs from its source"; exit 1; }; \
 		echo "HANDOFF-COPY: $$file, $$(stat -c %s $(HANDOFF_DIR)/$$file) bytes, same as its source"; \
