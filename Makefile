@@ -1,4 +1,5 @@
 include tools/flow.mk
+include scripts/handoff.mk
 include tb/bench.mk
 include tools/bench.mk
 include model/Makefile
