@@ -262,7 +262,7 @@ Power
 Each SRAM is taken at 1.5 mW. Static IR drop must stay within 3% per rail.
 
 Each rail carries the whole current of the block, in on VDD and back on VSS. The logic figure is the workload test at TT in the
-sign-off run (``make signoff`` at commit b6077a2), made up of the clock tree (2.58 mW), the registers (4.41 mW) and the
+sign-off run (``make signoff`` at commit 62ef56a), made up of the clock tree (2.50 mW), the registers (4.40 mW) and the
 combinational cells (4.14 mW). It is an estimate. Sign-off names its power and drop figures so, because the SRAM's view is
 typical only, and its activity comes from a simulation without cell delays, which leaves glitch power out.
 
@@ -276,11 +276,11 @@ typical only, and its activity comes from a simulation without cell delays, whic
      - 24.0 mW
      - 34.3 mA, 2.14 mA per SRAM
    * - logic, workload test at TT
-     - 11.1 mW
-     - 15.9 mA
+     - 11.0 mW
+     - 15.8 mA
    * - each rail
-     - 35.1 mW
-     - 50.2 mA
+     - 35.0 mW
+     - 50.1 mA
 
 The grid is a mesh of M8 and M9 straps over M7 straps and the M1 and M2 rails, with the same pitch and the same centres on every
 strap layer. VDD and VSS alternate every half pitch, VSS first at a quarter pitch from the west and south edges. Signals keep to
@@ -359,7 +359,7 @@ layout of the frozen outline.
 
 Sign-off solves the static drop of each rail with ideal supplies on the 26 VDD and 27 VSS M9 straps, which are the block's supply
 pins. It loads each SRAM with the power that its Liberty view gives on the workload (4.97 mW) plus the 1.5 mW, and the logic as
-above, 114.7 mW in all (163.8 mA per rail). Every instance therefore carries at least its share of the 35.1 mW load, so the drop
+above, 114.6 mW in all (163.7 mA per rail). Every instance therefore carries at least its share of the 35.0 mW load, so the drop
 under that load is no larger at any node than the drop measured.
 
 .. list-table::
@@ -374,12 +374,12 @@ under that load is no larger at any node than the drop measured.
      - 6.36 mV, 0.91%
      - 3%, 21 mV
      - ``g_copy[3].u_table.g_macro[1]``, (168.86, 89.98) um
-     - ``make signoff`` at b6077a2, an estimate
+     - ``make signoff`` at 62ef56a, an estimate
    * - VSS
      - 7.78 mV, 1.11%
      - 3%, 21 mV
      - ``g_copy[3].u_table.g_macro[1]``, (168.86, 90.36) um
-     - ``make signoff`` at b6077a2, an estimate
+     - ``make signoff`` at 62ef56a, an estimate
 
 The drop measured leaves more than 60% of the limit on either rail for the tile's own grid above M9, which the sign-off does not
 include.

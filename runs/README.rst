@@ -97,3 +97,13 @@ hold at the stage's own corner. Area is the placed cell area plus macros. A dash
      - 0
      - 12,886 (56.6%)
      - closure_hold_clock.rst
+   * - release 1.0, clean checkout
+     - 52fdfa0
+     - GDS, hand-off views, full sign-off with ``--release``: SIGNOFF PASS
+     - 0 (slack +154.3)
+     - 0
+     - +10.4 at FF
+     - 0
+     - 0
+     - 12,886 (56.6%)
+     - release_1_0.rst

@@ -1,0 +1,403 @@
+Portage-MDP integration
+=======================
+
+Portage-MDP is placed once in each core tile, twelve times on the chip. It is a flat hard block of 213.84 by 106.92 um in ASAP7,
+closed at 1,111 ps, with sixteen ``fakeregfile_128x64`` SRAMs in a band along its north edge. The ports and their cycle behaviour
+are in the interface note (Portage-MDP interface), and the structure of the block is in the specification (Portage-MDP
+specification).
+
+The layout described here is the one rebuilt at commit 62ef56a, with one clock leaf per SRAM pair and the hold patch (run record
+Hold margin and clock skew on the frozen outline). Every figure names the run that made it, and all of them read that layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it is
+   * - sign-off, commit 62ef56a
+     - ``signoff run signoff/mdp.toml`` within ``make signoff``, sign-off command 1.6d, verdict PASS
+   * - clock report, commit 62ef56a
+     - ``mdp_clock.rpt``, written by the project's clock check (``make check-clock``), which ``make signoff`` and
+       ``make handoff`` both run
+   * - scan check, commit 62ef56a
+     - ``make check-scan`` within ``make signoff``
+   * - make handoff, commit 52fdfa0
+     - the views in ``build/mdp/handoff/`` and their checks, ``make check-models`` included
+
+The release run (README, section Release 1.0) ran ``make signoff`` and ``make handoff`` in a clean checkout of commit 52fdfa0. It
+rebuilt the same ``final.def`` and ``final.spef`` byte for byte and gave the same figures and the same clock report.
+
+The SRAM has a typical view only, so the figures that rest on it are estimates. The section Views lists them.
+
+Abstract
+--------
+
+The abstract (``mdp.lef``) is a ``CLASS BLOCK`` macro named ``mdp`` with its origin at the south-west corner. Each signal pin is
+one shape on the edge of the outline, 0.024 by 0.084 um on M5 along the north and south edges and 0.084 by 0.024 um on M4 along
+the east and west edges. Positions are pin centres in um, x from the west edge and y from the south edge (make handoff, commit
+52fdfa0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - side
+     - position (um)
+     - pins
+   * - dispatch, slot s
+     - slot s bits of ``disp_ld_valid``, ``disp_ld_pc``, ``disp_ld_lq``, ``disp_ld_sq``, ``disp_st_valid``, ``disp_st_sq``
+     - north
+     - slot 0 at x 8.940 to 40.524, slot 1 at 58.380 to 89.964, slot 2 at 107.820 to 138.828, slot 3 at 157.260 to 188.556
+     - 4 x 55
+   * - dispatch ready
+     - ``disp_ready``
+     - north
+     - x 84.780
+     - 1
+   * - register port
+     - ``csr_*``
+     - north
+     - x 138.060 to 185.100, and ``csr_wdata[31:24]`` (unread) at x 9.036 to 9.708
+     - 69
+   * - load pipes
+     - ``ldp_*``
+     - west
+     - y 8.076 to 48.684
+     - 159
+   * - store pipes
+     - ``stp_*``
+     - west
+     - y 6.828 to 54.636
+     - 106
+   * - ready vector
+     - ``rdy_vec[61:0]``
+     - east
+     - y 71.340 (bit 0) down to 1.980 (bit 61), in bit order, 1.104 or 1.152 apart
+     - 62
+   * - clock, reset
+     - ``clk``, ``rst_n``
+     - south
+     - x 106.908, 107.100
+     - 2
+   * - retire and flush
+     - ``ret_*``
+     - south
+     - x 97.356 to 148.332
+     - 21
+   * - squash
+     - ``squash_valid``, ``squash_lq``
+     - south
+     - x 83.340 to 98.796
+     - 8
+   * - scan
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - south
+     - ``scan_en`` at x 102.924, ``scan_in`` in both corners, ``scan_out`` at x 139.404 to 140.844 (section Scan)
+     - 33
+
+The dispatch pins of slot s sit above table copy s. Apart from ``rdy_vec``, the pin placer chose the order of the bits, so the
+tile must take each position from the abstract.
+
+The abstract obstructs the whole outline on M1 to M9 and on the six Vt implant layers, so tile signals must route around the
+block. The block itself keeps its signals and clock on M1 to M7 (no wire on M8 or M9 in sign-off, commit 62ef56a), and M8 and M9
+carry only the power mesh. Routing over the block between the straps would need an abstract whose M8 and M9 obstructions follow
+them.
+
+Power
+-----
+
+VDD and VSS enter on M9. The abstract gives each supply as pins on its full-height M9 straps, 1.6 um wide (make handoff, commit
+52fdfa0):
+
+====  ======  ============================
+net   straps  centres (um)
+====  ======  ============================
+VSS   27      x = 2 + 8k, 2 to 210
+VDD   26      x = 6 + 8k, 6 to 206
+====  ======  ============================
+
+The abstract also lists short pieces of M8, M7, M2 and M1 where those layers meet the outline, and the tile connects to none of
+them. The tile's M9 straps must continue the block's across its north and south edges with the same width, pitch and phase, so
+the block's origin must lie on the tile's M9 grid. The grid below M9 and the current per rail are derived in the specification
+(Portage-MDP specification, section Power).
+
+Sign-off loads each SRAM with the power of its Liberty view on the workload test plus 1.5 mW, and the logic with the same test at
+TT. That comes to 114.6 mW at 0.70 V, of which 103.5 mW is in the SRAMs. The analysis holds the M9 straps at the ideal supply, so
+the drop below is the block's own, and the tile's drop down to M9 adds to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - worst drop (limit 3%)
+     - where
+   * - VDD
+     - 6.36 mV, 0.91%
+     - ``g_copy[3].u_table.g_macro[1]``, (168.86, 89.98) um
+   * - VSS
+     - 7.78 mV, 1.11%
+     - ``g_copy[3].u_table.g_macro[1]``, (168.86, 90.36) um
+
+Power and drop are from sign-off, commit 62ef56a, and are estimates.
+
+Clock
+-----
+
+``clk`` enters on M5 at the middle of the south edge. There is one clock and no asynchronous domain. The mean register arrival
+below is the point from which the port budgets count.
+
+The clock check times all flop clock pins and the 32 SRAM clock pins (rclk, wclk) under the functional constraints, port driver
+included. Skew is the latest late arrival less the earliest early one, and insertion is the latest late arrival. The SRAM view
+states no internal clock latency, so the check takes 0 ps for it, and the skew figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - skew, insertion (limits 80, 350)
+     - earliest pin
+     - latest pin
+     - SRAM clock pins
+     - flop groups (group means)
+     - model clock-tree path, min / max
+     - mean register arrival
+   * - SS
+     - 59.0, 228.4
+     - flop ``g_copy[3].u_predict.capture_hash[4]``, 169.4
+     - flop ``g_copy[3].u_table.write_mask[14]``, 228.4
+     - 173.3 to 226.5
+     - 169.4 to 228.4 (206.9 to 222.9)
+     - 165.7 / 202.0
+     - 197.6
+   * - TT
+     - 46.7, 174.0
+     - flop ``u_matrix.g_row[4].row[7]``, 127.3
+     - ``g_copy[1].u_table.g_macro[0]`` wclk, 174.0
+     - 131.5 to 174.0
+     - 127.3 to 173.9 (155.5 to 168.5)
+     - 127.4 / 157.5
+     - 149.7
+   * - FF
+     - 41.8, 144.9
+     - flop ``u_matrix.g_row[4].row[7]``, 103.2
+     - ``g_copy[1].u_table.g_macro[0]`` wclk, 144.9
+     - 107.4 to 144.9
+     - 103.2 to 143.8 (126.8 to 138.1)
+     - 104.9 / 133.2
+     - 123.1
+
+All figures are in ps. Skew, insertion, pins and ranges are from the clock report, commit 62ef56a. Its ranges run from the earliest
+early to the latest late arrival, over the SRAM pins and over the 15 flop groups, with the range of the group means in brackets.
+The mean register arrival is ``clock_arrival_clk_func_*`` of sign-off, commit 62ef56a. The clock-tree path arcs are those of
+``mdp_ss.lib``, ``mdp_tt.lib`` and ``mdp_ff.lib`` on ``clk`` at 20 ps of input transition, rising, from make handoff, commit
+52fdfa0. The models are written without the port driver and the other columns with it. Per-pin and per-group arrivals are in
+``mdp_clock.rpt``.
+
+Sign-off, commit 62ef56a, also holds each of the 569 port registers to within 55.55 ps of the mean arrival. The furthest,
+``g_copy[0].u_predict.capture_lq[1]``, is 13.6, 12.5 and 11.8 ps late at SS, TT and FF. Clock slew is 30.8 ps at TT, against a
+limit of 60 ps.
+
+Reset
+-----
+
+``rst_n`` is active low and asynchronous to the block. It enters on M5 at x = 107.100 um, next to ``clk``, and is sampled only by
+the two-flop synchroniser ``u_reset_sync``, after which every flop resets synchronously. The constraints bound its wire to the
+first stage at 500 ps (``set_max_delay -ignore_clock_latency``) and give it no hold check. That path is the worst setup path of the
+shift mode, +451.3 ps at SS (sign-off, commit 62ef56a).
+
+``rst_n`` must be low for at least four rising edges. ``disp_ready`` goes to 0 in the third cycle after the first edge that samples
+``rst_n`` low and returns to 1 in the third cycle after the first edge that samples it high. The ports ignore their inputs until
+then. The exact cycles are in Portage-MDP interface, section Reset.
+
+The core can reset the block alone. The block then drops all its loads, rows, addresses, unresolved stores, registers and
+pipeline stages, so the core must restart its load and store queues empty at position ``{0, 0}``. The prediction tables are not
+reset. The first sweep pass clears them, and predictions read zero until it ends (Portage-MDP interface, section Sweep).
+
+Port timing
+-----------
+
+Each budget is a delay outside the block, counted from the mean register arrival of the section Clock. Inputs are registered
+first and all outputs are driven by flip-flops. The minimum delay is 0 ps at all ports, so hold is checked with data that
+changes at the mean arrival. The block keeps 1,076 ps less the budget (Portage-MDP specification, section Timing budgets).
+Outputs are loaded with 5 fF, and the constraints drive all inputs from ``BUFx2_ASAP7_75t_R``.
+
+================================  ===================================================  =======  ========
+interface                         ports                                                dir      budget
+================================  ===================================================  =======  ========
+dispatch                          ``disp_ld_*``, ``disp_st_*``                         in       445 ps
+dispatch ready                    ``disp_ready``                                       out      445 ps
+register port                     ``csr_req``, ``csr_write``, ``csr_addr``,            in       390 ps
+                                  ``csr_wdata``
+register port                     ``csr_ack``, ``csr_rdata``                           out      390 ps
+load and store pipes              ``ldp_*``, ``stp_*``                                 in       500 ps
+retire and flush                  ``ret_*``                                            in       445 ps
+ready vector                      ``rdy_vec``                                          out      555 ps
+squash                            ``squash_valid``, ``squash_lq``                      out      610 ps
+scan, functional mode             ``scan_en``, ``scan_in``, ``scan_out``               in, out  500 ps
+all ports, shift mode (10 ns)     all                                                  in, out  2,000 ps
+================================  ===================================================  =======  ========
+
+Sign-off, commit 62ef56a, meets all budgets in both modes at SS, TT and FF. The least output margins are +258.9 ps of setup at SS
+(``rdy_vec[2]``) and +40.1 ps of hold at FF (``scan_out[4]``). The worst hold of the whole block, +10.4 ps at FF, is on an internal
+path into an SRAM write mask, so no input port has less.
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+- There are six files, ``mdp_func_ss.sdc`` to ``mdp_shift_ff.sdc``, one a mode and corner, because the register nearest the mean
+  clock arrival differs between corners. Each file names that register's clock pin as the ``-reference_pin`` of each port delay
+  (``u_matrix.g_row[22].row[23]`` in ``mdp_func_ss.sdc``).
+- The project's constraints are written out in full, and the sign-off command's procedure that finds the mean arrival is
+  replaced by the reference pin that it returned, so the files source nothing. They load in a plain timer with ``mdp.v``,
+  ``mdp.spef`` and the kit's libraries, and need no outside file.
+- They keep the port driver, the 5 fF loads, the 5% derate, the SRAM's 10% derate and ``scan_en`` held at 0 (functional) or 1
+  (shift).
+- ``make check-handoff-sdc`` times each file against the project's constraints on the same netlist, parasitics and
+  libraries. All six pass, with a largest difference of 0.000 ps over 2,728 values (tolerance 0.1 ps). ``make
+  check-handoff-sdc-bad`` refuses a file whose ``stp_*`` hold budget was raised from 0 to 5 ps (make handoff, commit
+  52fdfa0).
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written in a session of its own with one corner loaded. It is made from the flow's constraints without the port
+driver, because a model would count the driver into every arc and the chip's timing adds the real one. Setup and hold arcs include
+the block's derates. Clock-to-output arcs are written without the 5% derate, so the chip must apply its own OCV derate to them.
+All three models read the one extracted SPEF, so they differ in their libraries, not in their parasitics.
+
+==============  ==============  ==================  ===================================
+model           corner          ``minimum_period``  worst setup, hold in its session
+==============  ==============  ==================  ===================================
+``mdp_ss.lib``  0.63 V, 100 C   963.1 ps            +148.2 ps, +13.9 ps
+``mdp_tt.lib``  0.70 V, 25 C    697.5 ps            +315.3 ps, +12.2 ps
+``mdp_ff.lib``  0.77 V, 0 C     564.4 ps            +366.4 ps, +8.2 ps
+==============  ==============  ==================  ===================================
+
+``make check-models`` compares the port arcs of each model with flat timing of the routed design at the same corner, with no
+input slew and 5 fF and again with 40 ps and 20 fF, to a tolerance of 1 ps. It fails at all three corners, on 50, 216 and 236 of
+5,276 arc values at SS, TT and FF, and on two groups of arcs only (make handoff, commit 52fdfa0):
+
+- The ``disp_ld_pc`` hold arcs are smaller than flat timing, by up to 5.96 ps at FF (``disp_ld_pc[45]``). The models are
+  optimistic there.
+- The ``ret_flush_lq`` setup arcs are larger, by up to 8.04 ps at SS (``ret_flush_lq[2]``). The models are pessimistic there.
+
+In flat timing at FF every ``disp_ld_pc`` path keeps 23.2 ps or more of hold slack against the interface budget. When the chip
+times the block with the models, it must therefore either keep ``disp_ld_pc`` to the interface's hold budget (minimum 0 ps) or
+allow 6 ps of extra hold margin on those ports. Flat timing with ``mdp.v`` and ``mdp.spef`` has no such difference. The cause lies
+in the router's model writer (Tools, section Notes), and the difference stays listed among the project's open items.
+
+Scan
+----
+
+Every flop is a scan flop (``SDFH``), 8,834 in all, on 16 chains. Each chain runs from ``scan_in[i]`` through the SI pins of its
+flops to ``scan_out[i]``, each flop's QN feeding the next SI. ``scan_en`` is active high and also drives the test enable of the row
+clock gates, so all rows are clocked while it is 1. The shift mode holds it at 1 and runs at 10 ns with 2 ns at each port.
+Sign-off, commit 62ef56a, passes the shift mode at all three corners, with +451.3 ps of setup at SS (on the reset path), +7,658.7
+ps at ``scan_out[1]`` and the same +10.4 ps of hold at FF as the functional mode.
+
+The flops are cut into 16 vertical strips of equal count, and the strips go to the chains in the west-to-east order of their
+``scan_in`` pins. Each chain runs north up the west half of its strip and back south down the east half, so it starts and ends
+near the south edge. The two synchroniser stages are the last two flops of chain 1. Chains 1 and 9 have an odd number of flops
+and present the complement of the shifted data at ``scan_out``.
+
+=====  ===============  ================  =====  ==================
+chain  ``scan_in`` x    ``scan_out`` x    flops  x of its flops
+=====  ===============  ================  =====  ==================
+0      0.780            140.652           552    0.1 to 16.6
+10     0.876            140.748           552    16.6 to 31.2
+11     0.972            139.596           552    30.8 to 43.4
+12     1.068            140.268           552    43.1 to 57.6
+13     1.164            139.692           552    57.2 to 69.7
+14     1.260            140.460           552    69.3 to 81.1
+15     1.356            139.788           552    80.9 to 92.8
+1      1.452            139.884           553    92.4 to 112.2
+2      1.548            140.364           552    108.0 to 123.5
+3      1.644            139.500           552    123.4 to 135.6
+4      1.740            140.076           552    135.3 to 147.2
+5      1.836            140.556           552    147.0 to 158.7
+6      212.364          139.980           552    158.2 to 169.3
+7      212.460          139.404           552    169.1 to 179.7
+8      212.556          140.844           552    179.2 to 189.6
+9      212.652          140.172           553    189.3 to 205.5
+=====  ===============  ================  =====  ==================
+
+Positions are in um. Chain lengths are from the scan check, commit 62ef56a, which shifts and captures each chain on ``final.v``.
+The flop extents are read from the placement in ``final.def`` of the same layout, and the pin positions from ``mdp.lef`` (make
+handoff, commit 52fdfa0).
+
+Views
+-----
+
+All views are in ``build/mdp/handoff/`` and comes from the routed layout that ``make gds`` built. ``make handoff`` never rebuilds
+that layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - made by
+     - checked by
+     - estimates
+   * - abstract
+     - ``mdp.lef``
+     - ``make handoff``, every occupied layer obstructed in full
+     - ``make check-handoff`` against ``final.def``: outline, 683 of 683 ports, none without shapes, ``clk`` present,
+       obstruction layers. The check does not compare pin positions. A one-off comparison of ``mdp.lef`` with ``final.def``,
+       outside the flow, found all 681 signal pins on the same layer and at the same place.
+     - none
+   * - timing models
+     - ``mdp_ss.lib``, ``mdp_tt.lib``, ``mdp_ff.lib``
+     - ``make handoff``, one session a corner
+     - ``make check-handoff`` against ``mdp.v``: 681 of 681 ports, ``clk`` present, 2,646 arcs in each. ``make
+       check-handoff-bad`` refuses a model with a renamed clock pin. ``make check-models`` fails (section Port timing), and
+       ``make check-models-bad`` refuses a model whose ``squash_valid`` clock-to-output arcs were moved to the falling
+       edge.
+     - arcs that start or end at an SRAM, ``minimum_period``
+   * - constraints
+     - ``mdp_func_ss.sdc`` to ``mdp_shift_ff.sdc``
+     - ``make handoff-sdc``, within ``make handoff``, from the project's constraints, sourcing nothing
+     - ``make check-handoff-sdc`` and ``make check-handoff-sdc-bad``. Sign-off times the layout with the project's
+       functional and shift constraints.
+     - none
+   * - clock report
+     - ``mdp_clock.rpt``
+     - ``make check-clock``, within ``make handoff``
+     - the same check, against the limits of 80 ps of skew and 350 ps of insertion
+     - skew and SRAM pin arrivals
+   * - netlist
+     - ``mdp.v``
+     - copy of ``final.v``
+     - byte comparison in ``make check-handoff``, sign-off equivalence and gate-level simulation
+     - none
+   * - parasitics
+     - ``mdp.spef``
+     - copy of ``final.spef``, one extraction with the kit's rules
+     - byte comparison in ``make check-handoff``
+     - none
+   * - layout
+     - ``mdp.gds``
+     - copy of ``final.gds``, which merges ``final.def`` with the kit's cell layouts
+     - byte comparison in ``make check-handoff``, sign-off DRC and LVS
+     - none
+
+Sign-off, commit 62ef56a, also runs two equivalence checks, against the synthesized netlist and against the RTL. Both prove 104
+outputs, 8,834 registers and 2,336 SRAM inputs equal, with ``scan_en`` at 0 and without the ``scan_out`` ports. Sign-off also runs
+the bench on the synthesized and the final netlists.
+
+The GDS holds no layout for ``fakeregfile_128x64``, so the chip's merge must supply it. Sign-off took the SRAM as a black box with
+its LEF pins. Its DRC ran 258 rules on 49 of the die's 242 windows and found nothing beyond 43,776 markers in 14 rules that stock
+blocks also break, which it does not judge. The kit has no LVS deck, so the LVS check traces metal and vias to the cells' pins (0
+shorts, 0 of 59,122 nets open) and extracts no device.
+
+These figures rest on the typical-only SRAM view, derated by 10% in the constraints, and are estimates:
+
+- the model arcs that start or end at an SRAM, and each model's ``minimum_period``
+- the worst setup path of the block, +154.3 ps at SS from ``g_copy[3].u_table.write_ones`` to the write data of
+  ``g_copy[3].u_table.g_macro[0]`` (sign-off, commit 62ef56a), and its worst hold path, which also ends at an SRAM
+  (section Port timing)
+- the power and the IR drop of the section Power
+- the skew and the SRAM pin arrivals of the section Clock, because the view states no internal clock latency
+
+The port budgets, the mean register arrival and the timing of paths between ports and flops do not depend on the SRAM view.
