@@ -18,7 +18,8 @@ BENCH_INJECT_RUNS := none:unknown model:workload expect:latency expect_true:work
                      count_over:workload retire_early:workload retire_unready:reset \
                      retire_order_load:workload retire_order_store:workload reuse_early:retire slot_gap:workload \
                      load_sq_out:workload flush_range:workload ldp_dead:workload ldp_twice:workload \
-                     stp_dead:workload csr_drop:csr csr_hold:csr flush_past_group:ordering
+                     stp_dead:workload csr_drop:csr csr_hold:csr flush_past_group:ordering \
+                     replay_dropped:alias replay_old_entry:alias
 
 VERILATOR_BENCH := verilator --binary --timing -j $(BENCH_JOBS) -Wno-fatal --timescale 1ns/1ps --top-module mdp_tb
 

@@ -59,6 +59,8 @@ package mdp_bench_pkg;
     int        replay_delay;    // second execution this many cycles after the first, -1 none
     bit [36:0] replay_addr;
     bit [7:0]  replay_mask;
+    longint    replay_at;       // directed second execution, -1 none
+    int        pipe;            // load pipe of a directed replay, store pipe of a directed resolve, -1 any
     bit        exec_on_ready;
     int        resolve_delay;   // -1 retired unresolved, -2 resolved only at resolve_at
     longint    exec_at;
@@ -73,7 +75,9 @@ package mdp_bench_pkg;
     longint    disp_cycle;
     longint    exec_cycle;
     longint    replay_cycle;
+    int        replay_pipe;
     longint    resolve_cycle;
+    int        resolve_pipe;
     longint    retire_cycle;
     longint    ready_cycle;
     longint    squash_cycle;
@@ -92,6 +96,8 @@ package mdp_bench_pkg;
       replay_delay = -1;
       replay_addr = '0;
       replay_mask = '0;
+      replay_at = -1;
+      pipe = -1;
       exec_on_ready = 1'b1;
       resolve_delay = 1;
       exec_at = -1;
@@ -109,7 +115,9 @@ package mdp_bench_pkg;
       disp_cycle = -1;
       exec_cycle = -1;
       replay_cycle = -1;
+      replay_pipe = -1;
       resolve_cycle = -1;
+      resolve_pipe = -1;
       retire_cycle = -1;
       ready_cycle = -1;
       squash_cycle = -1;
@@ -195,6 +203,9 @@ package mdp_bench_pkg;
     longint    discarded_groups;
     longint    resets_seen;
     longint    replays;
+    longint    replays_at_resolve;
+    longint    replays_old_overlap;
+    longint    replays_new_overlap;
     longint    lq_full_cycles;
     longint    sq_full_cycles;
     longint    reuse_after_retire;
@@ -257,6 +268,9 @@ package mdp_bench_pkg;
       discarded_groups = 0;
       resets_seen = 0;
       replays = 0;
+      replays_at_resolve = 0;
+      replays_old_overlap = 0;
+      replays_new_overlap = 0;
       lq_full_cycles = 0;
       sq_full_cycles = 0;
       reuse_after_retire = 0;
@@ -555,24 +569,47 @@ package mdp_bench_pkg;
           used++;
         end
 
-      // A replay stays out of cycles with a store resolve: the interface leaves open whether that resolve
-      // compares the old entry, the new address or both.
-      if (in.stp_valid == 0)
-        for (int k = 0; k < lq_count() && used < load_pipes; k++) begin
-          mdp_op load = lq_slot[(lq_head + k) % LQ_ENTRIES];
-          if (load == null) continue;
-          if (load.exec_cycle < 0 || load.exec_cycle >= now || load.replay_delay < 0 || load.replay_cycle >= 0) continue;
-          if (now < load.exec_cycle + load.replay_delay) continue;
-          in.ldp_valid[pipes[used]] = 1'b1;
-          in.ldp_lq[pipes[used]] = lq_from_lin(load.lq);
-          in.ldp_addr[pipes[used]] = load.replay_addr;
-          in.ldp_mask[pipes[used]] = load.replay_mask;
-          load.addr = load.replay_addr;
-          load.mask = load.replay_mask;
-          load.replay_cycle = now;
-          replays++;
-          used++;
+      // replays, a directed one on its own pipe
+      for (int k = 0; k < lq_count() && used < load_pipes; k++) begin
+        mdp_op load = lq_slot[(lq_head + k) % LQ_ENTRIES];
+        int pipe = -1;
+        bit old_overlaps;
+        bit new_overlaps;
+        if (load == null) continue;
+        if (load.exec_cycle < 0 || load.exec_cycle >= now || load.replay_delay < 0 || load.replay_cycle >= 0) continue;
+        if ((load.replay_at >= 0) ? (now < load.replay_at) : (now < load.exec_cycle + load.replay_delay)) continue;
+        if (load.pipe >= 0) begin
+          if (!in.ldp_valid[load.pipe]) pipe = load.pipe;
+        end else begin
+          for (int p = 2; p >= 0; p--)
+            if (!in.ldp_valid[pipes[p]]) pipe = pipes[p];
         end
+        if (pipe < 0) continue;
+        old_overlaps = older_store_overlaps(in, load, load.addr, load.mask);
+        new_overlaps = older_store_overlaps(in, load, load.replay_addr, load.replay_mask);
+        in.ldp_valid[pipe] = 1'b1;
+        in.ldp_lq[pipe] = lq_from_lin(load.lq);
+        in.ldp_addr[pipe] = load.replay_addr;
+        in.ldp_mask[pipe] = load.replay_mask;
+        load.addr = load.replay_addr;
+        load.mask = load.replay_mask;
+        load.replay_cycle = now;
+        load.replay_pipe = pipe;
+        replays++;
+        if (in.stp_valid != 0) replays_at_resolve++;
+        if (old_overlaps && !new_overlaps) replays_old_overlap++;
+        if (new_overlaps) replays_new_overlap++;
+        used++;
+      end
+    endfunction
+
+    // Does a store older than the load resolve in this cycle with an overlapping address?
+    function bit older_store_overlaps(mdp_inputs_t in, mdp_op load, bit [36:0] addr, bit [7:0] mask);
+      for (int p = 0; p < 2; p++)
+        if (in.stp_valid[p] && in.stp_addr[p] == addr && (in.stp_mask[p] & mask) != 0 &&
+            sq_span(load.sq, sq_head) > sq_span(sq_lin(in.stp_sq[p]), sq_head))
+          return 1'b1;
+      return 1'b0;
     endfunction
 
     function void resolve(ref mdp_inputs_t in);
@@ -601,7 +638,12 @@ package mdp_bench_pkg;
             in.stp_mask[1] = store.mask_high;
             used = 2;
           end else begin
-            int pipe = (first + used) % 2;
+            int pipe = (store.pipe >= 0) ? store.pipe : (first + used) % 2;
+            if (in.stp_valid[pipe]) begin
+              if (store.pipe >= 0) continue;
+              pipe = 1 - pipe;
+            end
+            store.resolve_pipe = pipe;
             in.stp_valid[pipe] = 1'b1;
             in.stp_sq[pipe] = sq_from_lin(store.sq);
             in.stp_addr[pipe] = store.addr;
@@ -940,7 +982,7 @@ package mdp_bench_pkg;
         else if (load_first_exec[r] < 0 || load_first_exec[r] > now - 3)
           bench_log::fail($sformatf("squash names LQ %0d, which had not executed by cycle %0d", lin, now - 3));
         else begin
-          // the address that the CAM held at the search: a replay after the store resolved does not count
+          // The address searched: a replay in the store's cycle counts with its new address, a later one not at all.
           bit [36:0] addr = (load_exec[r] <= now - 3) ? load_addr[r] : load_first_addr[r];
           bit [7:0] mask = (load_exec[r] <= now - 3) ? load_mask[r] : load_first_mask[r];
           for (int p = 0; p < 2; p++)

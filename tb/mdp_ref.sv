@@ -229,6 +229,19 @@ package mdp_ref_pkg;
     longint       csr_reads [4];
     longint       csr_writes [4];
 
+    // meetings of two events in one port cycle
+    longint       retire_with_flush;
+    longint       resolve_with_flush;
+    longint       execute_with_flush;
+    longint       bypass_matches;
+    longint       split_resolves;
+    longint       split_matches;
+    longint       pipes_matching_apart;
+    longint       squashes_flushed;
+    longint       rows_cleared_at_write;
+    longint       ctrl_writes_at_dispatch;
+    longint       full_groups;
+
     function new();
       sync_first = 1'b0;
       sync_second = 1'b0;
@@ -253,6 +266,17 @@ package mdp_ref_pkg;
       read_sweep_same_word = 0;
       loads_read_during_initial = 0;
       last_initial_write_cycle = -1;
+      retire_with_flush = 0;
+      resolve_with_flush = 0;
+      execute_with_flush = 0;
+      bypass_matches = 0;
+      split_resolves = 0;
+      split_matches = 0;
+      pipes_matching_apart = 0;
+      squashes_flushed = 0;
+      rows_cleared_at_write = 0;
+      ctrl_writes_at_dispatch = 0;
+      full_groups = 0;
       for (int a = 0; a < 4; a++) begin
         csr_reads[a] = 0;
         csr_writes[a] = 0;
@@ -364,6 +388,14 @@ package mdp_ref_pkg;
       for (int p = 0; p < 2; p++)
         if (captured.stp_valid[p]) clears[sq_index(captured.stp_sq[p])] = 1'b1;
       gone = retired_loads | freed_loads;
+      if (captured.ret_flush && (captured.ret_ld_count != 0 || captured.ret_st_count != 0)) retire_with_flush++;
+      for (int p = 0; p < 2; p++)
+        if (captured.stp_valid[p] && captured.ret_flush &&
+            sq_dist(captured.stp_sq[p], sq_head_next) >= sq_dist(captured.ret_flush_sq, sq_head_next))
+          resolve_with_flush++;
+      for (int q = 0; q < 3; q++)
+        if (captured.ldp_valid[q] && freed_loads[lq_index(captured.ldp_lq[q])]) execute_with_flush++;
+      if (captured.disp_ld_valid == 4'hf) full_groups++;
 
       // table reads of the group applied now, ahead of this edge's writes
       for (int s = 0; s < 4; s++) begin
@@ -428,24 +460,36 @@ package mdp_ref_pkg;
         end
       end
 
-      // CAM search of the stores captured last cycle, with the load-pipe bypass
+      // CAM search of the stores captured last cycle, with the load-pipe bypass.
+      // A load on a load pipe in the store's cycle is compared with its new address only, also when it replays.
       for (int p = 0; p < 2; p++) begin
         match_next[p] = '0;
         if (captured.stp_valid[p]) begin
           int store_dist = sq_dist(captured.stp_sq[p], sq_head);
           for (int r = 0; r < LQ_ENTRIES; r++) begin
-            bit hit = load_executed[r] && (load_addr[r] == captured.stp_addr[p]) &&
-                      ((load_mask[r] & captured.stp_mask[p]) != 0);
+            bit on_pipe = 1'b0;
+            bit hit = 1'b0;
             for (int q = 0; q < 3; q++)
-              if (captured.ldp_valid[q] && (lq_index(captured.ldp_lq[q]) == r) &&
-                  (captured.ldp_addr[q] == captured.stp_addr[p]) &&
-                  ((captured.ldp_mask[q] & captured.stp_mask[p]) != 0))
-                hit = 1'b1;
-            if (hit && load_valid[r] && !gone[r] && (sq_dist(load_sq[r], sq_head) > store_dist))
+              if (captured.ldp_valid[q] && (lq_index(captured.ldp_lq[q]) == r)) begin
+                on_pipe = 1'b1;
+                if ((captured.ldp_addr[q] == captured.stp_addr[p]) && ((captured.ldp_mask[q] & captured.stp_mask[p]) != 0))
+                  hit = 1'b1;
+              end
+            if (!on_pipe && load_executed[r] && (load_addr[r] == captured.stp_addr[p]) &&
+                ((load_mask[r] & captured.stp_mask[p]) != 0))
+              hit = 1'b1;
+            if (hit && load_valid[r] && !gone[r] && (sq_dist(load_sq[r], sq_head) > store_dist)) begin
               match_next[p][r] = 1'b1;
+              if (on_pipe) bypass_matches++;
+            end
           end
         end
       end
+      if (captured.stp_valid == 2'b11 && captured.stp_sq[0] == captured.stp_sq[1]) begin
+        split_resolves++;
+        if ((match_next[0] | match_next[1]) != 0) split_matches++;
+      end
+      if (match_next[0] != 0 && match_next[1] != 0 && match_next[0] != match_next[1]) pipes_matching_apart++;
 
       // squash pick from last cycle's matches
       candidates = (match[0] | match[1]) & ~freed_loads;
@@ -455,6 +499,14 @@ package mdp_ref_pkg;
       squash_pos_next = '0;
       squash_hash_next = '0;
       squash_bits_next = '0;
+      // oldest match dropped by a flush
+      for (int k = 0; k < LQ_ENTRIES; k++) begin
+        int r = (lq_index(lq_head) + k) % LQ_ENTRIES;
+        if (match[0][r] || match[1][r]) begin
+          if (!candidates[r]) squashes_flushed++;
+          break;
+        end
+      end
       for (int k = 0; k < LQ_ENTRIES && !squash_next; k++) begin
         int r = (lq_index(lq_head) + k) % LQ_ENTRIES;
         if (candidates[r]) begin
@@ -473,7 +525,9 @@ package mdp_ref_pkg;
       for (int s = 0; s < 4; s++)
         if (pipe_valid[2][s] && !freed_loads[pipe_index[2][s]]) begin
           int r = pipe_index[2][s];
-          row[r] = pipe_wait[2][s] & unresolved & sq_window(sq_head, pipe_sq[2][s]) & ~clears;
+          columns_t written = pipe_wait[2][s] & unresolved & sq_window(sq_head, pipe_sq[2][s]);
+          if ((written & clears) != 0) rows_cleared_at_write++;
+          row[r] = written & ~clears;
           load_pending[r] = 1'b0;
           row_writes++;
         end
@@ -554,6 +608,9 @@ package mdp_ref_pkg;
              csr_state = 1;
            end
         1: begin
+             if (csr_write_q && csr_addr_q == 2'd0 &&
+                 (captured.disp_ld_valid != 0 || (ready_now && !in.ret_flush && in.disp_ld_valid != 0)))
+               ctrl_writes_at_dispatch++;
              if (csr_write_q) begin
                csr_writes[csr_addr_q]++;
                if (csr_addr_q == 2'd0) begin

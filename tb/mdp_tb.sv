@@ -107,6 +107,9 @@ module mdp_tb;
   int            case_number;
   bit            expect_injected;
   longint        first_release;
+  longint        replay_squash_cycle;
+  longint        old_entry_cycle;
+  lq_pos_t       old_entry_lq;
 
   assign rst_n         = drive.rst_n;
   assign disp_ld_valid = drive.disp_ld_valid;
@@ -230,6 +233,16 @@ module mdp_tb;
         end
       "csr_rdata_idle":
         if (cycle > 300 && !seen.csr_ack) seen.csr_rdata = 32'h1;
+      "replay_dropped":
+        if (cycle == replay_squash_cycle) begin
+          seen.squash_valid = 1'b0;
+          seen.squash_lq = '0;
+        end
+      "replay_old_entry":
+        if (cycle == old_entry_cycle) begin
+          seen.squash_valid = 1'b1;
+          seen.squash_lq = old_entry_lq;
+        end
       default: ;
     endcase
   endfunction
@@ -530,6 +543,12 @@ module mdp_tb;
     end
     alias_two_pipes();
     alias_split_store();
+    for (int load_pipe = 0; load_pipe < 3; load_pipe++)
+      for (int store_pipe = 0; store_pipe < 2; store_pipe++)
+        for (int variant = 0; variant < 3; variant++) begin
+          alias_replay(load_pipe, store_pipe, variant, 1'b1);
+          alias_replay(load_pipe, store_pipe, variant, 1'b0);
+        end
     wait_idle();
   endtask
 
@@ -605,6 +624,74 @@ module mdp_tb;
     resolved = store.resolve_cycle;
     wait_until(resolved + 6);
     expect_cycle("squash from the high half of a split store", load.squash_cycle, resolved + 3);
+    case_number++;
+  endtask
+
+  // A load executed one to three cycles earlier executes again on load_pipe in the cycle N in which a store
+  // resolves on store_pipe. Variant 0 overlaps the store with the old CAM entry only, 1 with the new address only,
+  // 2 with both. The address that misses is in the store's doubleword with other bytes, or in another doubleword.
+  // Only the new address is compared, so a younger load is squashed in N+3 exactly when the new address overlaps,
+  // and an older load never.
+  task automatic alias_replay(int load_pipe, int store_pipe, int variant, bit younger);
+    mdp_op store;
+    mdp_op load;
+    bit [36:0] addr = traffic.fresh_addr();
+    bit [36:0] apart = store_pipe[0] ? traffic.fresh_addr() : addr;
+    bit [7:0] apart_mask = store_pipe[0] ? 8'hff : 8'hc3;
+    bit old_overlaps = (variant != 1);
+    bit new_overlaps = (variant != 0);
+    bit squash = younger && new_overlaps;
+    string order = "older";
+    string part = "both";
+    string what;
+    longint executed;
+    longint resolved;
+    if (younger) order = "younger";
+    if (variant == 0) part = "old entry";
+    if (variant == 1) part = "new address";
+    what = $sformatf("%s load replayed on pipe %0d with store pipe %0d, %s overlapping", order, load_pipe, store_pipe, part);
+    wait_idle();
+    store = new_store(addr, 8'h3c, -2);
+    store.pipe = store_pipe;
+    load = new_load(pc_for_entry(960 + case_number % 64), old_overlaps ? addr : apart, old_overlaps ? 8'h0c : apart_mask);
+    load.exec_delay = -1;
+    load.replay_delay = 0;
+    load.replay_addr = new_overlaps ? addr : apart;
+    load.replay_mask = new_overlaps ? 8'h30 : apart_mask;
+    load.pipe = load_pipe;
+    if (younger) begin
+      core.push(store);
+      core.push(filler_store());
+      core.push(load);
+      load.group_end = 1'b1;
+    end else begin
+      core.push(load);
+      core.push(filler_store());
+      core.push(store);
+      store.group_end = 1'b1;
+    end
+    wait_dispatched(load);
+    wait_dispatched(store);
+    executed = cycle + 2;
+    resolved = executed + 1 + case_number % 3;
+    load.exec_at = executed;
+    load.replay_at = resolved;
+    store.resolve_at = resolved;
+    if (squash) replay_squash_cycle = resolved + 3;
+    if (younger && variant == 0) begin
+      old_entry_cycle = resolved + 3;
+      old_entry_lq = lq_from_lin(load.lq);
+    end
+    wait_until(resolved + 6);
+    expect_cycle("first execution", load.exec_cycle, executed);
+    expect_cycle("replay", load.replay_cycle, resolved);
+    expect_cycle("store resolve", store.resolve_cycle, resolved);
+    expect_true($sformatf("replay on load pipe %0d and resolve on store pipe %0d", load_pipe, store_pipe),
+                load.replay_pipe == load_pipe && store.resolve_pipe == store_pipe);
+    if (squash) expect_cycle({"squash of the ", what}, load.squash_cycle, resolved + 3);
+    else expect_cycle({"no squash of the ", what}, load.squash_cycle, -1);
+    replay_squash_cycle = -1;
+    old_entry_cycle = -1;
     case_number++;
   endtask
 
@@ -1872,6 +1959,15 @@ module mdp_tb;
     $display("full LQ %0d cycles, full SQ %0d cycles, reuse after retire %0d, after flush %0d, groups discarded %0d, replays %0d",
              core.lq_full_cycles, core.sq_full_cycles, core.reuse_after_retire, core.reuse_after_flush, core.discarded_groups,
              core.replays);
+    $display("replays in a resolve cycle %0d, meeting an older overlapping store with the old entry only %0d, with the new address %0d",
+             core.replays_at_resolve, core.replays_old_overlap, core.replays_new_overlap);
+    $display("retire and flush %0d, resolve and flush of the store %0d, execute and flush of the load %0d, bypass matches %0d",
+             model.retire_with_flush, model.resolve_with_flush, model.execute_with_flush, model.bypass_matches);
+    $display("split resolves %0d (matching %0d), pipes matching different loads %0d, squash picks dropped by a flush %0d",
+             model.split_resolves, model.split_matches, model.pipes_matching_apart, model.squashes_flushed);
+    $display("row writes met by a clear %0d, reads of a word being trained %0d or swept %0d, CTRL writes at dispatch %0d, full groups %0d",
+             model.rows_cleared_at_write, model.read_train_same_word, model.read_sweep_same_word, model.ctrl_writes_at_dispatch,
+             model.full_groups);
     if (bench_log::errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
   endtask
@@ -1894,6 +1990,9 @@ module mdp_tb;
     case_number = 0;
     expect_injected = 1'b0;
     first_release = 4;
+    replay_squash_cycle = -1;
+    old_entry_cycle = -1;
+    old_entry_lq = '0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "random";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("inject=%s", inject)) inject = "";

@@ -14,16 +14,16 @@ The bench first asked about the points below. The interface specification now an
   counts as a last write, also when it meets the end of a wait.
 - `squash_lq` is 0 whenever `squash_valid` is 0, so the bench judges it in every cycle.
 - A load that executes again replaces its CAM entry, and a load that never executes never matches.
+- A store resolve and a replay of a load in the same cycle compare the load's new address only, not its old CAM entry. The
+  reference model does the same, and the port rules explain a squash from the new address. The `alias` run drives the case on
+  each load pipe with both store pipes, with the old entry, the new address or both overlapping the store, for a load younger
+  and older than the store, and expects a squash in N+3 only for a younger load whose new address overlaps. The traffic
+  generator replays loads in resolve cycles as well.
 - Not every load executes, and a store may retire without having resolved. The `workload` run retires one load in four without
   a load-pipe access (three load pipes for four loads a cycle) and two stores in four unresolved (two store pipes).
-
-## Open questions
-
-- **A replay in the cycle of a store resolve.** When a load executes again on a load pipe in cycle N and a store resolves in
-  the same cycle N, the search in N+1 holds the load's old CAM entry and its new address in the load-pipe register. The
-  specification does not say which one counts. The bench never replays a load in a cycle with a store resolve.
-- **`scan_out`.** The RTL ties it low, but after the scan stitch it carries the last flop of each chain, also in functional
-  mode. The bench does not judge it, so that the same bench runs on netlists.
+- In functional mode `scan_out[i]` carries the last flop of chain i after the scan stitch, or its complement, and changes with
+  the block's state. The core ignores it, and the RTL drives 0. Neither the bench nor the equivalence steps compare it, so the
+  same bench runs on the netlists.
 
 ## Assumptions about the core
 
@@ -98,3 +98,8 @@ in-house simulator and `make check-xprop` also pass with them.
   cut this risk but do not remove it.
 - The squash check at the port proves that a squash had a cause (an older overlapping store resolved three cycles earlier and
   the load had executed), not that it named the oldest matching load. Only the reference model judges the pick.
+- In `make bench` the `random` runs draw no split stores and put no dispatch group on the port in a flush cycle, and none of
+  their replays meets an older overlapping store with the old entry alone. Those cases rest on the directed cases of `alias`,
+  `flush` and `ordering` (the in-house simulator draws other knobs from the same seeds, and its first `random` run has all
+  three). No run lets both halves of a split store match one load, and no run
+  probes the distance bit trained from a split store's match.
