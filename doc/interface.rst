@@ -155,7 +155,11 @@ Vectors are packed, slot or pipe k in bits ``[W*k + W-1 : W*k]`` where W is the 
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1, 16, 16
-     - scan shift enable and 16 chains; 0 in functional mode
+     - scan shift enable and 16 chains; ``scan_en`` 0 in functional mode
+
+In functional mode ``scan_out[i]`` shows the last flop of chain i, or its complement, and changes with the block's state; the core
+ignores it. The RTL drives ``scan_out`` to 0, and the chains are stitched in the layout, so neither the bench nor the equivalence
+steps compare it.
 
 Every output is driven by a flip-flop. Budgets at the port, counted from the mean clock arrival at the block's registers: inputs
 ``disp_`` and ``ret_`` 445 ps, ``ldp_`` and ``stp_`` 500 ps, ``csr_`` 390 ps; outputs ``disp_ready`` 445 ps, ``csr_`` 390 ps,
@@ -277,11 +281,35 @@ dispatched from cycle C+1 on.
      - [23:0] interval, others read 0
      - 1,000,000
      - idle cycles between sweep passes; 0 stops the periodic sweep
-   * - 2, 3
-     - none
-     - read 0, writes ignored
-     -
-     - acknowledged like the others
+   * - 2
+     - SQUASHES
+     - [31:0] count
+     - 0
+     - cycles with ``squash_valid`` 1
+   * - 3
+     - WAITS
+     - [31:0] count
+     - 0
+     - dispatched loads whose row was written with at least one bit set
+
+Release 1.0 has no register at addresses 2 and 3: they read 0 and ignore writes, and bits 31 to 24 of ``csr_wdata`` reach no
+register. The counters come with release 1.1.
+
+Counters
+~~~~~~~~
+
+SQUASHES counts the cycles in which ``squash_valid`` is 1 on the port. WAITS counts the loads whose row is written in D+4 with at
+least one bit set, by prediction or by CTRL.force_wait alike, up to four in one cycle. A load that the flush of its dispatch cycle
+discards, or that a flush on the port in D+1 or D+2 frees, has no row write and is not counted. A flush from D+3 on does not take a
+count back. Neither counter looks at CTRL, but with CTRL.enable and CTRL.force_wait both 0 every row is zero, so WAITS stands still.
+
+Both counters are 32 bits, reset to 0 and stop at all ones (0xFFFFFFFF) until a write or a reset. A write sets the counter to
+``csr_wdata``. A row write is counted one cycle after it, so for a request captured in cycle C:
+
+- a read returns the squash cycles up to and including cycle C, and the rows written up to cycle C-1 (loads dispatched up to
+  cycle C-5);
+- a write sets the counter at edge C+1, and the events that edge would count are lost: a squash on the port in cycle C+1, or rows
+  written in cycle C. Counting goes on from the next cycle's events, on top of the written value, which the write returns.
 
 Requests meeting on one resource
 --------------------------------
@@ -321,6 +349,12 @@ Each row gives the outcome where two events meet in one cycle, or says that the 
      - the read returns the old word
    * - CTRL write and dispatch
      - a load dispatched in cycle C+1 or later uses the new bits (C: the request's capture cycle)
+   * - counter write and counted events in the same cycle
+     - the write wins; the events are lost, up to four row writes for WAITS (section Counters gives the cycles)
+   * - counter read and counted events
+     - the read returns the events before the cycles given in section Counters; later events count after the read
+   * - counter at or near all ones and new events
+     - the counter stops at all ones; four row writes on a count of 0xFFFFFFFD give 0xFFFFFFFF
    * - four loads of one group
      - independent: each slot has its own table copy and row-write port
    * - two loads on the same LQ position

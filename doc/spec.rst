@@ -383,3 +383,96 @@ under that load is no larger at any node than the drop measured.
 
 The drop measured leaves more than 60% of the limit on either rail for the tile's own grid above M9, which the sign-off does not
 include.
+
+Counters (release 1.1)
+----------------------
+
+Release 1.1 adds the SQUASHES and WAITS counters at register addresses 2 and 3 (Portage-MDP interface, section Counters). The
+request came after release 1.0 was signed off, so the change is made as a functional ECO on the routed 1.0 layout. The 1.0 RTL and
+flow stay as they are, and the RTL and bench changes are patches that the build applies to a copy.
+
+RTL
+~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - change
+   * - ``mdp_counters`` (new)
+     - the two counters, with write, saturation and reset, and the registered row-write events
+   * - ``mdp_wait_matrix``
+     - new output ``row_set``: per slot, a row write whose row has a set bit, taken from the zero test that the row write
+       already uses
+   * - ``mdp_csr``
+     - write data and read data widen to 32 bits; write strobes for addresses 2 and 3; the read mux takes both counters
+   * - ``mdp``
+     - connects ``squash_valid`` and ``row_set`` to the counters, and the counters to the register port
+
+A row write in cycle W sets its slot's bit in a 4-bit event register at edge W. WAITS adds the bit count of that register (0 to 4)
+at edge W+1, and SQUASHES adds ``squash_valid`` at the edge that ends its cycle. The event register keeps the 48-bit zero test of
+the row off the counter's 32-bit adder, since that test already sits at the end of the row-write path. Each counter's next value
+is the written value while a write is performed, otherwise the saturated sum: all ones when the sum carries out of bit 31. A read
+returns the counter register, and a write returns the written value, so the 32-bit adders stay off the read path.
+
+New flops: 64 counter bits, 4 event bits, and bits 31 to 24 of the write-data and read-data registers (16), 84 in all.
+
+ECO plan
+~~~~~~~~
+
+Synthesis of the patched copy gives the new netlist. Registers keep their names through synthesis and layout, so the ECO compares
+the two netlists register by register. Every new register, and every old register whose next-state function changed, takes its
+fan-in cone from the new netlist. The cone stops at nets of the routed 1.0 netlist with the same function (found by simulating both
+netlists from the same register, port and macro values, and proved afterwards by the equivalence steps). Cells of the 1.0 layout
+that then drive nothing are removed. The routed 1.0 database is read, and the new cells are placed in free sites near their
+sources and loads with every 1.0 cell locked. New flops join the nearest register leaf of the clock tree and five or six of them
+join each scan chain, where the chain passes closest. Only nets whose pins change are routed again. Timing and hold are then
+repaired as in the patch stage of the flow, with every 1.0 cell locked and kept from sizing, so that repair only adds buffers.
+A 1.0 cell that moves or changes master fails the stage.
+
+- Clock: a new flop joins the nearest register leaf that has taken fewer than four new flops. A leaf buffer of the tree slows
+  by about 0.45 ps per fF at SS, so four SDFH clock pins (1.8 fF) and their wire move a leaf by a few picoseconds, where 84
+  flops on one leaf would move it by over 25 ps and push its slew at TT past 60 ps (design review C1).
+- Scan: 8,834 + 84 flops make six chains of 558 and ten of 557. The two 553-flop chains and the four shortest others take five
+  or six as needed, and the new flops, sorted west to east, go to the chains in the same order. The chains are vertical strips
+  and the new flops sit together, so most groups reach their chain over 100 to 200 um of new scan wire, about 3.6 mm in all
+  (design review C4). A chain of odd length presents the complement of the shifted data at ``scan_out``.
+
+Estimates, from the 1.0 netlist's cell sizes and the same synthesis of the counter logic, which are the bases of the ECO's goals in
+its sign-off configuration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - estimate
+     - basis
+   * - flops added
+     - 84
+     - the RTL above
+   * - cells added
+     - 800 at most
+     - two 32-bit saturating counters with write mux and the event count (about 350 cells), a 32-bit read mux in place of
+       the 1.0 mux for 24 bits (about 170), 84 flops, and about 125 repair and hold buffers, for the eight new port inputs
+       (225 um each), the new scan links and the counters' inputs (design review C3)
+   * - cells removed
+     - 80 at most
+     - the 1.0 read mux that the new one replaces, and the tie cell of ``csr_rdata[31:24]``; the port buffers of
+       ``csr_rdata[31:24]`` stay and take the new read-data flops
+   * - cells moved, cells resized
+     - 0
+     - every 1.0 cell is locked and kept from sizing through placement and repair (design review C5)
+   * - nets routed again
+     - 1,000 at most
+     - the new nets, plus the old nets whose pins change (sources of the cones, clock leaves, scan stitches, port nets)
+
+The new paths at SS are the event register from the row write's zero test (the row write path plus one gate), the counter's
+next value (about 16 levels, near 780 ps without wires against about 1,020 ps), the read mux from a counter to the read-data
+register (90 to 120 um), and the two new port paths (design review C2). ``csr_wdata[31:24]`` enter at x 9.0 to 9.7 um on the
+north edge, inside the channel of copy 0 where no cell can be placed, about 225 um from the register port, within a 686 ps
+budget after the 390 ps of the port. ``csr_rdata[31:24]`` leave at x 138.1 to 139.4 um, about 100 um from it.
+
+Release 1.0 statements that change with the ECO (design review C6): the sign-off configuration allows ``csr_rdata[31:24]``
+as constant outputs and ``csr_wdata[31:24]`` as unread inputs, which the ECO's configuration drops; the integration notes'
+flop count, chain table and ``scan_out`` polarity; the timing models, which gain arcs on ``csr_wdata[31:24]`` and
+``csr_rdata[31:24]``. In release 1.0 ``csr_rdata[31:24]`` come from a tie cell through their port buffers, not from a flop.
