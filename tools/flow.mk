@@ -15,6 +15,8 @@ LOGS_DIR := $(BUILD_DIR)/logs
 FLOW_SDC := constraints/mdp_flow.sdc
 VIEWS_SDC := constraints/mdp_views.sdc
 RTL_FILES ?= rtl/mdp_pkg.sv $(filter-out rtl/mdp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# The stage that the final database is written from: the patch stage, or an ECO stage on its result.
+FINAL_FROM ?= 10_eco
 
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 SLOW_LIBS := $(foreach vt,LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
@@ -22,7 +24,7 @@ SLOW_LIBS := $(foreach vt,LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(wil
 
 export PLATFORM_DIR BUILD_DIR REPORTS_DIR FLOW_SDC TOP THREADS
 
-.PHONY: synth floorplan scan pdn place cts hold groute route final gds eco handoff check-handoff check-handoff-bad equiv equiv-place check-floorplan check-floorplan-bad early clean-flow FORCE
+.PHONY: synth floorplan scan pdn place cts hold groute route final gds eco handoff check-handoff check-handoff-bad equiv equiv-place check-floorplan check-floorplan-final check-floorplan-bad early clean-flow FORCE
 FORCE:
 .DELETE_ON_ERROR:
 
@@ -105,8 +107,8 @@ $(BUILD_DIR)/9_route.stamp: $(BUILD_DIR)/8_groute.odb FORCE
 	$(call stamp,$(BUILD_DIR)/8_groute.odb flow/config.tcl flow/route.tcl $(FLOW_SDC) $(VIEWS_SDC),$(ROUTE_OPTIONS))
 $(BUILD_DIR)/10_eco.stamp: $(BUILD_DIR)/9_route.odb FORCE
 	$(call stamp,$(BUILD_DIR)/9_route.odb flow/config.tcl flow/eco.tcl $(FLOW_SDC) $(VIEWS_SDC),$(ROUTE_OPTIONS))
-$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/10_eco.odb FORCE
-	$(call stamp,$(BUILD_DIR)/10_eco.odb flow/config.tcl flow/final.tcl,)
+$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/$(FINAL_FROM).odb FORCE
+	$(call stamp,$(BUILD_DIR)/$(FINAL_FROM).odb flow/config.tcl flow/final.tcl,)
 
 # STAGES
 $(BUILD_DIR)/lib/fakeregfile_128x64_fast.lib: $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
@@ -156,7 +158,7 @@ $(BUILD_DIR)/10_eco.odb: $(BUILD_DIR)/10_eco.stamp
 	$(call matched,10_eco)
 
 $(BUILD_DIR)/final.def: $(BUILD_DIR)/final.stamp
-	$(call timed,final,env FINAL_FROM=10_eco $(PNR) flow/final.tcl)
+	$(call timed,final,env FINAL_FROM=$(FINAL_FROM) $(PNR) flow/final.tcl)
 	@grep -h '^FINAL:' $(LOGS_DIR)/final.log
 
 # GDS AND PICTURE
@@ -288,6 +290,10 @@ equiv-place: $(BUILD_DIR)/eqcheck/report.json $(BUILD_DIR)/5_place.odb
 # CHECKS
 check-floorplan: $(BUILD_DIR)/5_place.odb
 	CHECK_DEF=$(BUILD_DIR)/5_place.def $(VIEWER) scripts/check_floorplan.tcl
+
+# The same check on the routed layout, for an ECO that places cells after the flow.
+check-floorplan-final: $(BUILD_DIR)/final.def
+	CHECK_DEF=$(BUILD_DIR)/final.def $(VIEWER) scripts/check_floorplan.tcl
 
 # The bad case moves one dispatch pin to the south edge; the check must refuse it.
 check-floorplan-bad: $(BUILD_DIR)/5_place.odb
