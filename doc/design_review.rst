@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed before design work by reading and arithmetic, on the requirements and the plan alone. A second round on the
-plan added S1 to S3. Each finding below was shown with a concrete case, and the plan was fixed. The last column names the bench run
+plan added S1 to S3. The release 1.1 counters were reviewed the same way, on the requirements, the specification and the change's
+plan, before their RTL was written (C1 to C6). No functional fault was found in the counters' definition. Each finding below was shown with a concrete case, and the plan was fixed. The last column names the bench run
 (``+test=NAME`` of ``mdp_tb``), model or layout run that covers it, and its state.
 
 .. list-table::
@@ -110,3 +111,39 @@ plan added S1 to S3. Each finding below was shown with a concrete case, and the 
        arrivals in the skew report. The ``fakeregfile_128x64`` model has no internal latency term (its clock-to-output and
        checks refer to the pin), so the figure is 0 ps and pin arrival is the latency that counts.
      - own clock check reads the latency from the macro's Liberty (0 ps) and adds it to every SRAM clock pin
+   * - C1
+     - serious
+     - The 84 new flops sit together, so all would join the same nearest clock leaf (49 sinks, 29.5 fF): about 68 to 88 fF,
+       +26 ps of arrival at SS (skew near the 80 ps limit) and 67 ps of clock slew at TT.
+     - A leaf takes at most four new flops; among the leaves within 30 um the latest at SS is taken, so the new flops share
+       nearly one arrival.
+     - own clock check on the ECO layout (``make eco-own-checks``); sign-off clocks and slack of the ECO configuration
+   * - C2
+     - minor
+     - The plan timed the new logic over 120 um, but ``csr_wdata[31:24]`` enter at x 9 to 10 um inside copy 0's blocked
+       channel, about 225 um from the register port, and need hold cells like the other ``csr_`` inputs.
+     - Both port paths listed in the plan with their budgets; repair on the ECO's own nets.
+     - sign-off slack and port budgets of the ECO configuration; ``report_checks`` through the new nets in the ECO stage
+   * - C3
+     - minor
+     - 604 cells before repair and about 125 repair, hold and scan-detour cells leave no margin under 700.
+     - Cells-added goal raised to 800 with this tally as its basis.
+     - ``cells_added`` goal of the ECO configuration
+   * - C4
+     - minor
+     - Five or six flops a chain inserted where each vertical strip passes nearest the new flops give about 3.6 mm of new scan
+       wire, and a six on a 553-flop chain makes a 559-flop chain.
+     - The shortest chains take the sixes (six of 558, ten of 557); the detours are accepted and stated.
+     - own scan shift through all 16 chains of the ECO netlist (``make eco-own-checks``)
+   * - C5
+     - minor
+     - Repair upsizes a 1.0 driver of a new load, and legalization then moves it, against "cells moved 0".
+     - 1.0 cells are locked and kept from sizing through every repair round; the stage fails if one moves or changes master.
+     - ``cells_moved`` and ``cells_resized`` goals and ``[frozen]`` placement of the ECO configuration
+   * - C6
+     - minor
+     - The 1.0 allowances for constant ``csr_rdata[31:24]`` and unread ``csr_wdata[31:24]``, the flop count, chain table and
+       ``scan_out`` polarity of the integration notes, and the timing models become wrong with the ECO.
+     - The ECO's configuration drops both allowances; the notes and the hand-off views are updated for release 1.1.
+     - sign-off structure check of the ECO configuration; ``make eco-handoff``
+

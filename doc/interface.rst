@@ -300,16 +300,17 @@ Counters
 
 SQUASHES counts the cycles in which ``squash_valid`` is 1 on the port. WAITS counts the loads whose row is written in D+4 with at
 least one bit set, by prediction or by CTRL.force_wait alike, up to four in one cycle. A load that the flush of its dispatch cycle
-discards, or that a flush on the port in D+1 or D+2 frees, has no row write and is not counted. A flush from D+3 on does not take a
-count back. Neither counter looks at CTRL, but with CTRL.enable and CTRL.force_wait both 0 every row is zero, so WAITS stands still.
+discards, or that a flush on the port in D+1 or D+2 frees, has no row write and is not counted. A load freed by a flush on the
+port in D+3 or later still has its row written in D+4, and counts if that row has a set bit. Neither counter looks at CTRL, but with CTRL.enable and CTRL.force_wait both 0 every row is zero, so WAITS stands still.
 
 Both counters are 32 bits, reset to 0 and stop at all ones (0xFFFFFFFF) until a write or a reset. A write sets the counter to
 ``csr_wdata``. A row write is counted one cycle after it, so for a request captured in cycle C:
 
 - a read returns the squash cycles up to and including cycle C, and the rows written up to cycle C-1 (loads dispatched up to
   cycle C-5);
-- a write sets the counter at edge C+1, and the events that edge would count are lost: a squash on the port in cycle C+1, or rows
-  written in cycle C. Counting goes on from the next cycle's events, on top of the written value, which the write returns.
+- a write sets the counter to ``csr_wdata`` at edge C+1. The count up to that edge is replaced, and the events that the edge
+  would add (a squash on the port in cycle C+1, rows written in cycle C) are lost. Counting goes on from the next cycle's events,
+  on top of the written value, which the write returns.
 
 Requests meeting on one resource
 --------------------------------

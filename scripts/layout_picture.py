@@ -1,5 +1,6 @@
 # Draws the placed or routed block from its DEF: die, macros and every cell coloured by its top-level unit.
-# Usage: klayout -zz -r scripts/layout_picture.py -rd layout=DEF -rd out=PNG [-rd width=PIXELS]
+# With a start DEF, cells that it does not hold are drawn in one colour over the others in light grey.
+# Usage: klayout -zz -r scripts/layout_picture.py -rd layout=DEF -rd out=PNG [-rd width=PIXELS] [-rd start=DEF]
 import glob
 import os
 import re
@@ -34,6 +35,19 @@ for lef in lefs:
         elif len(words) >= 4 and words[0] == "SIZE" and name:
             sizes[name] = (float(words[1]), float(words[3]))
 
+# ECO VIEW
+start_def = globals().get("start")
+start_cells = None
+if start_def:
+    start_text = open(start_def).read()
+    start_components = re.search(r"\nCOMPONENTS \d+ ;(.*?)\nEND COMPONENTS", start_text, re.S).group(1)
+    start_cells = set(re.findall(r"^\s*- (\S+) ", start_components, re.M))
+    UNITS = [
+        ("added by the ECO", None, 0xd62728),
+        ("clock tree", r"(clkbuf|cts|clkload)", 0x000000),
+        ("1.0 cells", r".", 0xd0d0d0),
+    ]
+
 # DEF
 text = open(layout).read()
 units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -62,6 +76,12 @@ for name, master, x, y, orient in placed:
         continue
     clean = name.replace("\\", "")
     for index, (label, pattern, colour) in enumerate(UNITS):
+        if pattern is None:
+            if start_cells is not None and name not in start_cells:
+                top.shapes(unit_layers[index]).insert(box)
+                counts[index] += 1
+                break
+            continue
         if re.search(pattern, clean):
             top.shapes(unit_layers[index]).insert(box)
             counts[index] += 1

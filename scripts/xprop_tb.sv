@@ -252,6 +252,11 @@ module xprop_tb;
     ret_flush_sq = 7'd3;
     step();
 
+    // COUNTERS
+    // Addresses 2 and 3, after the squash and the row writes above.
+    register_access(1'b0, 2'd2, 'x);
+    register_access(1'b0, 2'd3, 'x);
+
     while (cycle < CYCLES + 2) begin
       step();
     end
@@ -259,12 +264,12 @@ module xprop_tb;
     // SUMMARY
     $display("XPROP %0d cycles checked from reset, %0d acknowledges, %0d squashes, %0d ready rises, %0d unknown",
              CYCLES, acknowledges, squashes, ready_rises, unknown);
-    if (unknown == 0 && acknowledges == 3) begin
+    if (unknown == 0 && acknowledges == 5) begin
       $display("XPROP PASS");
     end
     else begin
-      if (acknowledges != 3) begin
-        $display("XPROP FAIL %0d acknowledges for 3 requests", acknowledges);
+      if (acknowledges != 5) begin
+        $display("XPROP FAIL %0d acknowledges for 5 requests", acknowledges);
       end
       $display("XPROP FAIL");
     end

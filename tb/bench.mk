@@ -4,8 +4,9 @@
 RTL_FILES ?= $(addprefix rtl/,mdp_pkg.sv mdp_sram.sv mdp_clock_gate.sv mdp_reset_sync.sv mdp_csr.sv mdp_sweep.sv \
                mdp_predict.sv mdp_table.sv mdp_train.sv mdp_wait_matrix.sv mdp_cam.sv mdp_squash.sv \
                mdp_lq_state.sv mdp_sq_state.sv mdp.sv)
-BENCH_MODELS := $(sort $(wildcard tb/models/*.sv))
-BENCH_FILES := tb/mdp_ref.sv tb/mdp_driver.sv tb/mdp_tb.sv
+TB_DIR ?= tb
+BENCH_MODELS := $(sort $(wildcard $(TB_DIR)/models/*.sv))
+BENCH_FILES := $(addprefix $(TB_DIR)/,mdp_ref.sv mdp_driver.sv mdp_tb.sv)
 BENCH_SOURCES := $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES)
 BENCH_DIR ?= build/bench
 BENCH_PERIOD_NS ?= 1.111
@@ -20,6 +21,8 @@ BENCH_INJECT_RUNS := none:unknown model:workload expect:latency expect_true:work
                      load_sq_out:workload flush_range:workload ldp_dead:workload ldp_twice:workload \
                      stp_dead:workload csr_drop:csr csr_hold:csr flush_past_group:ordering \
                      replay_dropped:alias replay_old_entry:alias
+# A patched bench in TB_DIR may bring faults of its own checks.
+-include $(TB_DIR)/bench_inject.mk
 
 VERILATOR_BENCH := verilator --binary --timing -j $(BENCH_JOBS) -Wno-fatal --timescale 1ns/1ps --top-module mdp_tb
 

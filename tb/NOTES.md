@@ -76,6 +76,9 @@ draw, and the twelve runs of `make bench` were repeated on that copy.
 Mutant 98 (`valid_next[r] & ~pending_next[r]` held at 1 in `waiting` of row 12), which the mutant check proves to change
 no output, fails all twelve runs on `gate_closed_for_free_row`.
 
+The sign-off mutant check of the release 1.1 copy (`signoff/mdp_counters.toml`) draws the same four survivors. The four hand
+runs, repeated on the patched RTL with the patched bench, fail the same runs on the same assertions as in the table above.
+
 The sign-off mutant check (`signoff run signoff/mdp.toml --only mutants`) still lists 90, 94, 99 and 102 as survivors. It
 reads the RTL with assertions removed and simulates the mutated design that it writes, so no mutant run contains the
 assertions. Run again with the assertions in place, it gave the same draw and the same verdicts as before, 30 of 30 caught
@@ -85,6 +88,40 @@ The assertions do not change synthesis. The synthesis step writes the same netli
 the equivalence step proves the RTL with them against that netlist. Yosys `read_slang` accepts them only with
 `--ignore-assertions`, which the sign-off command passes. `make bench-sizes`, `make bench-inject`, the bench in the
 in-house simulator and `make check-xprop` also pass with them.
+
+## Counters of release 1.1
+
+The bench of `eco/counters/02_bench.patch` follows the interface specification (Portage-MDP interface, Counters) and assumes
+the following where it leaves a reading open.
+
+- A load freed by a flush on the port in D+3 is counted when its row write in D+4 has a set bit. The Counters section says
+  that a flush from D+3 on "does not take a count back", but the count of that row lands at edge D+5, after the flush has
+  freed the load in D+4, and the Dispatch section says that freed loads lose their row. The bench takes the Counters
+  section literally. The row is judged like any other, from the clears of D+4, so a flush in D+3 that also frees the store
+  the load waits on leaves no set bit and no count. The `flush` run checks both, and the model counts such rows in every run.
+- SQUASHES counts every cycle with `squash_valid` 1, also a squash that names a load freed by a flush in the same cycle,
+  which the core ignores.
+- The port rules bound WAITS by the loads dispatched while CTRL.enable or CTRL.force_wait was 1, with the CTRL bits that the
+  port rules hold for the cycle after dispatch. This rests on the rule that every row is zero with both bits 0.
+- Events in the cycles from A to A+2 of a reset (rst_n first sampled low at edge A) are not pinned by a directed case. The
+  `reset` run checks that both counters read 0 from T+3 on, after a squash in A+1 and four rows written in A. Any earlier
+  read is judged by the model compare, which resets the counters at the edge where the internal reset acts.
+
+Limits of the counter checks:
+
+- Row bits are not visible at the ports, so the port rules hold WAITS only between a floor and a ceiling. A miscount inside
+  those bounds is seen by the model compare and the directed cases alone. The `waits_missed` fault of `bench-inject` is such
+  a miscount.
+- No run reaches all ones by events alone. Saturation is reached by writes of values a few counts below it.
+- The `random` runs read the counters but do not write them. Counter writes under traffic come from the `csr` run.
+- The sign-off function checks of the patched copy (`signoff run signoff/mdp_counters.toml --only
+  lock,design,bench,coverage,mutants`) cover 417 of 417 lines and 117 of 117 branches and catch 30 of 30 mutants and 16 of
+  20 in control logic. Their draw holds a single mutant of the counter module (caught by `csr`). Text mutants of the counter
+  module and of the counter lines of the register port were therefore also made, one at a time, in copies of the patched
+  RTL and run through the twelve runs. Of the 20 counter-module mutants that compile, 19 fail one to seven runs. The one
+  that fails `csr` alone stops the count at 0 instead of all ones, and only `csr` saturates. The twentieth changes the
+  bound of the doubling loop in the saturating add from `<` to `<=`, which unrolls to the same steps (1 to 16, all below 29)
+  and changes nothing. All 12 register-port mutants fail four to nine runs.
 
 ## Limits of the bench
 
