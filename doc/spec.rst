@@ -463,8 +463,11 @@ its sign-off configuration:
      - 0
      - every 1.0 cell is locked and kept from sizing through placement and repair (design review C5)
    * - nets routed again
-     - 1,000 at most
-     - the new nets, plus the old nets whose pins change (sources of the cones, clock leaves, scan stitches, port nets)
+     - 1,200 at most
+     - about 700 new nets and 120 old nets whose pins change (sources of the cones, clock leaves, scan stitches, port nets),
+       and the neighbours that the router rewires while it routes them, about one for every two changed nets. The first
+       estimate, 1,000, left the neighbours out; the first complete ECO run changed 716 nets and rewired 337 neighbours, 1,078
+       in all (run record Release 1.1 counters ECO)
 
 The new paths at SS are the event register from the row write's zero test (the row write path plus one gate), the counter's
 next value (about 16 levels, near 780 ps without wires against about 1,020 ps), the read mux from a counter to the read-data

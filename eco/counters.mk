@@ -10,7 +10,7 @@ ECO_START := build/mdp/final.odb
 ECO_RTL = $(ECO_SRC)/rtl/mdp_pkg.sv $(filter-out $(ECO_SRC)/rtl/mdp_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))
 ECO_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) FINAL_FROM=11_$(ECO_NAME) RTL_FILES='$(ECO_RTL)'
 
-.PHONY: eco-src eco-synth eco-patch eco-bench eco-gds eco-function eco-signoff eco-own-checks eco-handoff eco-equiv
+.PHONY: eco-picture eco-src eco-synth eco-patch eco-bench eco-gds eco-function eco-signoff eco-own-checks eco-handoff eco-equiv
 
 # PATCHED COPY
 # The copy holds the RTL, the bench and design.json, with the paths of design.json pointing into it.
@@ -72,3 +72,8 @@ eco-handoff: eco-gds
 
 eco-equiv: eco-synth
 	$(ECO_MAKE) equiv
+
+# The ECO's cells in colour over the 1.0 layout in grey (runs/layout_eco_counters.png).
+eco-picture: eco-gds
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/layout_picture.py -rd layout=$(ECO_DIR)/final.def \
+		-rd start=build/mdp/final.def -rd out=$(ECO_DIR)/final_eco.png
