@@ -401,3 +401,29 @@ These figures rest on the typical-only SRAM view, derated by 10% in the constrai
 - the skew and the SRAM pin arrivals of the section Clock, because the view states no internal clock latency
 
 The port budgets, the mean register arrival and the timing of paths between ports and flops do not depend on the SRAM view.
+
+Release 1.1
+-----------
+
+Release 1.1 is the same block with the SQUASHES and WAITS counters (Portage-MDP interface, Counters), made as an ECO on the
+routed layout of release 1.0 (run record Release 1.1 counters ECO). Its views are in ``build/mdp_counters/handoff/`` and come
+from ``make eco-handoff``, which writes and checks the same views as ``make handoff``. For the core tile:
+
+- Outline, pins and abstract: unchanged. Every port keeps its shape, layer and place, which the ECO's sign-off holds
+  (``[frozen]`` ports, pins, pin order and outline). ``make eco-handoff`` checks the new ``mdp.lef`` against the ECO's
+  ``final.def`` (683 of 683 ports) and it obstructs the same layers.
+- ``csr_wdata[31:24]`` are now read, and ``csr_rdata[31:24]`` are now driven by the read-data register through the same port
+  buffers, so every output is driven by a flip-flop. The ports keep the 390 ps budgets of the register port. In release 1.0
+  ``csr_rdata[31:24]`` came from a tie cell.
+- Timing models: 2,710 arcs in each model against 2,646, the new ones being the setup and hold arcs of ``csr_wdata[31:24]``
+  and the clock-to-output arcs of ``csr_rdata[31:24]``. Worst setup and hold in the sessions that wrote them: +24.2 and
+  +15.4 ps at SS, +310.1 and +8.4 ps at TT, +353.3 and +5.4 ps at FF. The difference from flat timing described under
+  Timing models applies to these models too; ``make check-models`` was not run on them, and ``make check-models-bad``
+  refuses a model with a moved arc as for release 1.0.
+- Clock: 8,918 flops; the 84 new flops sit on ungated register leaves. Skew and insertion at SS, TT and FF are 59.0 / 229.1 ps,
+  46.9 / 174.2 ps and 41.9 / 145.1 ps (``mdp_clock.rpt``, ``make eco-own-checks``, estimates as for release 1.0).
+- Scan: the new flops join all 16 chains, five or six each, so chains 1 and 5 to 9 hold 558 flops and the others 557. Chains of
+  557 flops present the complement of the shifted data at ``scan_out``, chains of 558 the data itself. ``make eco-own-checks``
+  shifts and captures through every chain of the ECO netlist.
+- Sign-off of the ECO layout: ``signoff run signoff/mdp_counters.toml`` (README, Release 1.1), with +59.6 ps of setup at SS and
+  +8.2 ps of hold at FF.

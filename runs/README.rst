@@ -107,3 +107,23 @@ hold at the stage's own corner. Area is the placed cell area plus macros. A dash
      - 0
      - 12,886 (56.6%)
      - release_1_0.rst
+   * - release 1.1 counters ECO, trials (scan enable, ripple adder, unproved cut, gated and late clock leaves)
+     - 42c1503 to 4c92255 with flow changes
+     - ECO stage, GDS, ECO sign-off
+     - -89.3 to 0 (slack up to +144.7)
+     - -4,767 to 0
+     - +7.1 to +12.1 at FF
+     - 0
+     - 0 (router)
+     - -
+     - eco_counters.rst
+   * - release 1.1 counters ECO
+     - 4c92255
+     - ECO stage, GDS, ECO sign-off: all passed but the nets-rerouted goal (1,078 against 1,000) and the record
+     - 0 (slack +59.6)
+     - 0
+     - +8.2 at FF
+     - 0
+     - 0
+     - 13,012 (56.9%)
+     - eco_counters.rst
