@@ -13,3 +13,19 @@ mdp,setup_slack_ns,0.15433
 mdp,synth_cells,48048
 mdp,timed_endpoints,40416
 mdp,wire_length_um,516247
+mdp_counters,bench_loads_per_cycle,4
+mdp_counters,bench_squashes,128
+mdp_counters,bench_waits,2889
+mdp_counters,cell_area_um2,8463.56
+mdp_counters,core_area_um2,22863.8
+mdp_counters,die_area_um2,22863.8
+mdp_counters,excepted_endpoints,4
+mdp_counters,exceptions,6
+mdp_counters,hold_slack_ns,0.008186
+mdp_counters,max_delays_ns,0.5
+mdp_counters,period_ns,1.111
+mdp_counters,power_mw,114.789
+mdp_counters,setup_slack_ns,0.059584
+mdp_counters,synth_cells,48590
+mdp_counters,timed_endpoints,40768
+mdp_counters,wire_length_um,531599
