@@ -412,7 +412,9 @@ RTL
 A row write in cycle W sets its slot's bit in a 4-bit event register at edge W. WAITS adds the bit count of that register (0 to 4)
 at edge W+1, and SQUASHES adds ``squash_valid`` at the edge that ends its cycle. The event register keeps the 48-bit zero test of
 the row off the counter's 32-bit adder, since that test already sits at the end of the row-write path. Each counter's next value
-is the written value while a write is performed, otherwise the saturated sum: all ones when the sum carries out of bit 31. A read
+is the written value while a write is performed, otherwise the saturated sum: all ones when the sum carries out of bit 31.
+The sum adds the events to the three low bits and increments the upper 29 bits by their carry through a prefix AND, since a plain
+add was mapped to a ripple of 30 gates that missed setup by 89 ps in the ECO (run record Release 1.1 counters ECO). A read
 returns the counter register, and a write returns the written value, so the 32-bit adders stay off the read path.
 
 New flops: 64 counter bits, 4 event bits, and bits 31 to 24 of the write-data and read-data registers (16), 84 in all.
