@@ -1,6 +1,5 @@
 include tools/flow.mk
 include scripts/handoff.mk
-include eco/counters.mk
 include tb/bench.mk
 include tools/bench.mk
 include model/Makefile
@@ -11,12 +10,11 @@ include tools/sim.mk
 
 # CONTINUOUS INTEGRATION
 # The bench, coverage and mutants on the RTL, the flow through placement with its own checks, equivalence
-# of the synthesized and placed netlists with the RTL, the early sign-off on the placed design, the
-# floorplan check together with its refusal of a bad floorplan, and the lock, design, bench, coverage and
-# mutants of the release 1.1 RTL.
-ci: function place equiv equiv-place early check-floorplan check-floorplan-bad eco-function
+# of the synthesized and placed netlists with the RTL, the early sign-off on the placed design, and the
+# floorplan check together with its refusal of a bad floorplan.
+ci: function place equiv equiv-place early check-floorplan check-floorplan-bad
 	@echo "ci: every step passed"
-	@echo "9 passed, 0 failed"
+	@echo "8 passed, 0 failed"
 
 function:
 	signoff run signoff/mdp.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
@@ -28,13 +26,11 @@ picture: $(BUILD_DIR)/5_place.odb
 
 # SIGN-OFF
 # Builds the layout to GDS from whatever is missing, runs the sign-off command on it and then the
-# project's own checks, each of which is also shown to refuse its bad input. Then the same for the
-# release 1.1 ECO on that layout (eco/counters.mk).
+# project's own checks, each of which is also shown to refuse its bad input.
 signoff: gds
 	signoff run signoff/mdp.toml -j 8 --out build/signoff/full
 	$(MAKE) own-checks
-	$(MAKE) eco-signoff
 
 own-checks:
-	$(MAKE) check-scan check-xprop check-shares check-clock check-faults
+	$(MAKE) check-scan check-xprop check-shares check-clock check-faults check-floorplan-final
 	@echo "own-checks: every check passed and every bad input was refused"

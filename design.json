@@ -6,6 +6,7 @@
   "rtl/mdp_clock_gate.sv",
   "rtl/mdp_reset_sync.sv",
   "rtl/mdp_csr.sv",
+  "rtl/mdp_counters.sv",
   "rtl/mdp_sweep.sv",
   "rtl/mdp_predict.sv",
   "rtl/mdp_table.sv",

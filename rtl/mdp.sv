@@ -84,6 +84,12 @@ module mdp
   logic                                 ctrl_force_wait;
   logic [INTERVAL_BITS-1:0]             sweep_interval;
   logic                                 sweep_written;
+  logic [CSR_BITS-1:0]                  squashes;
+  logic [CSR_BITS-1:0]                  waits;
+  logic                                 squashes_written;
+  logic                                 waits_written;
+  logic [CSR_BITS-1:0]                  csr_write_data;
+  logic [SLOTS-1:0]                     row_set;
   logic                                 sweep_valid;
   logic [WORD_ADDR_BITS-1:0]            sweep_word;
   logic                                 initial_pass;
@@ -184,19 +190,36 @@ module mdp
 
   // REGISTER PORT AND SWEEP
   mdp_csr u_csr (
-    .clk             (clk),
-    .reset           (reset),
-    .accept          (disp_ready),
-    .csr_req         (csr_req),
-    .csr_write       (csr_write),
-    .csr_addr        (csr_addr),
-    .csr_wdata       (csr_wdata),
-    .csr_ack         (csr_ack),
-    .csr_rdata       (csr_rdata),
-    .ctrl_enable     (ctrl_enable),
-    .ctrl_force_wait (ctrl_force_wait),
-    .sweep_interval  (sweep_interval),
-    .sweep_written   (sweep_written)
+    .clk              (clk),
+    .reset            (reset),
+    .accept           (disp_ready),
+    .csr_req          (csr_req),
+    .csr_write        (csr_write),
+    .csr_addr         (csr_addr),
+    .csr_wdata        (csr_wdata),
+    .csr_ack          (csr_ack),
+    .csr_rdata        (csr_rdata),
+    .ctrl_enable      (ctrl_enable),
+    .ctrl_force_wait  (ctrl_force_wait),
+    .sweep_interval   (sweep_interval),
+    .sweep_written    (sweep_written),
+    .squashes         (squashes),
+    .waits            (waits),
+    .squashes_written (squashes_written),
+    .waits_written    (waits_written),
+    .write_data       (csr_write_data)
+  );
+
+  mdp_counters u_counters (
+    .clk              (clk),
+    .reset            (reset),
+    .squash_valid     (squash_valid),
+    .row_set          (row_set),
+    .squashes_written (squashes_written),
+    .waits_written    (waits_written),
+    .write_data       (csr_write_data),
+    .squashes         (squashes),
+    .waits            (waits)
   );
 
   mdp_sweep u_sweep (
@@ -319,7 +342,8 @@ module mdp
     .clear        (clear),
     .valid_next   (valid_next),
     .pending_next (pending_next),
-    .rdy_vec      (rdy_vec)
+    .rdy_vec      (rdy_vec),
+    .row_set      (row_set)
   );
 
   // VIOLATION DETECTION

@@ -1,4 +1,4 @@
-// Register port with the CTRL and SWEEP registers.
+// Register port with the CTRL, SWEEP, SQUASHES and WAITS registers.
 
 module mdp_csr
   import mdp_pkg::*;
@@ -9,32 +9,38 @@ module mdp_csr
   input  logic                     csr_req,
   input  logic                     csr_write,
   input  logic [1:0]               csr_addr,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [CSR_BITS-1:0]      csr_wdata,  // bits 31:24 reach no register
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [CSR_BITS-1:0]      csr_wdata,
   output logic                     csr_ack,
   output logic [CSR_BITS-1:0]      csr_rdata,
   output logic                     ctrl_enable,
   output logic                     ctrl_force_wait,
   output logic [INTERVAL_BITS-1:0] sweep_interval,
-  output logic                     sweep_written
+  output logic                     sweep_written,
+  input  logic [CSR_BITS-1:0]      squashes,
+  input  logic [CSR_BITS-1:0]      waits,
+  output logic                     squashes_written,
+  output logic                     waits_written,
+  output logic [CSR_BITS-1:0]      write_data
 );
 
   localparam logic [1:0] ADDR_CTRL = 2'd0;
   localparam logic [1:0] ADDR_SWEEP = 2'd1;
+  localparam logic [1:0] ADDR_SQUASHES = 2'd2;
+  localparam logic [1:0] ADDR_WAITS = 2'd3;
 
   logic                     request;     // captured request, performed this cycle
   logic                     quiet;       // cycle after the acknowledge, port ignored
   logic                     write;
   logic [1:0]               address;
-  logic [INTERVAL_BITS-1:0] write_data;
   logic                     idle;
   logic                     ctrl_selected;
   logic                     sweep_selected;
+  logic                     squashes_selected;
+  logic                     waits_selected;
   logic [1:0]               ctrl_next;
   logic [INTERVAL_BITS-1:0] interval_next;
-  logic [INTERVAL_BITS-1:0] read_value;
-  logic [INTERVAL_BITS-1:0] read_data;   // bits 31:24 of every register read 0
+  logic [CSR_BITS-1:0]      read_value;
+  logic [CSR_BITS-1:0]      read_data;
 
   // CAPTURE
   // Only the request is qualified in front of its register. Write, address and data are taken raw
@@ -55,13 +61,17 @@ module mdp_csr
   always_ff @(posedge clk) begin
     write <= csr_write;
     address <= csr_addr;
-    write_data <= csr_wdata[INTERVAL_BITS-1:0];
+    write_data <= csr_wdata;
   end
 
   // PERFORM
   assign ctrl_selected = address == ADDR_CTRL;
   assign sweep_selected = address == ADDR_SWEEP;
+  assign squashes_selected = address == ADDR_SQUASHES;
+  assign waits_selected = address == ADDR_WAITS;
   assign sweep_written = request & write & sweep_selected;
+  assign squashes_written = request & write & squashes_selected;
+  assign waits_written = request & write & waits_selected;
 
   always_comb begin
     ctrl_next = {ctrl_force_wait, ctrl_enable};
@@ -73,7 +83,7 @@ module mdp_csr
   always_comb begin
     interval_next = sweep_interval;
     if (sweep_written) begin
-      interval_next = write_data;
+      interval_next = write_data[INTERVAL_BITS-1:0];
     end
   end
 
@@ -91,7 +101,8 @@ module mdp_csr
   end
 
   // ACKNOWLEDGE
-  // A write returns the value the register holds after it.
+  // A write returns the value the register holds after it. A counter read returns the count register
+  // itself, which keeps the counters' adders off this path.
   always_comb begin
     read_value = '0;
     if (ctrl_selected) begin
@@ -99,6 +110,12 @@ module mdp_csr
     end
     if (sweep_selected) begin
       read_value[INTERVAL_BITS-1:0] = interval_next;
+    end
+    if (squashes_selected) begin
+      read_value = write ? write_data : squashes;
+    end
+    if (waits_selected) begin
+      read_value = write ? write_data : waits;
     end
   end
 
@@ -113,6 +130,6 @@ module mdp_csr
     end
   end
 
-  assign csr_rdata = {{(CSR_BITS-INTERVAL_BITS){1'b0}}, read_data};
+  assign csr_rdata = read_data;
 
 endmodule

@@ -14,7 +14,8 @@ module mdp_wait_matrix
 
   input  logic [LQ_ENTRIES-1:0]         valid_next,
   input  logic [LQ_ENTRIES-1:0]         pending_next,
-  output logic [LQ_ENTRIES-1:0]         rdy_vec
+  output logic [LQ_ENTRIES-1:0]         rdy_vec,
+  output logic [SLOTS-1:0]              row_set      // row written with a set bit, for WAITS
 );
 
   logic             clear_any;
@@ -29,6 +30,8 @@ module mdp_wait_matrix
       slot_zero[s] = ~|row_data[s*SQ_ENTRIES +: SQ_ENTRIES];
     end
   end
+
+  assign row_set = row_valid & ~slot_zero;
 
   for (genvar r = 0; r < LQ_ENTRIES; r++) begin : g_row
     logic [SLOTS-1:0] write_slot;

@@ -193,6 +193,7 @@ package mdp_bench_pkg;
     bit [1:0]  csr_addr;
     bit [31:0] csr_wdata;
     bit [31:0] csr_last_rdata;
+    bit [31:0] csr_seen_rdata;
     longint    csr_done;
 
     // statistics
@@ -260,6 +261,7 @@ package mdp_bench_pkg;
       csr_addr = '0;
       csr_wdata = '0;
       csr_last_rdata = '0;
+      csr_seen_rdata = '0;
       csr_done = 0;
       loads_dispatched = 0;
       stores_dispatched = 0;
@@ -399,7 +401,7 @@ package mdp_bench_pkg;
         running = 1'b0;
         if (garbage_when_idle) in = garbage();
         in.rst_n = 1'b1;
-        drive_csr(in, expected);
+        drive_csr(in, expected, seen);
         return in;
       end
       running = 1'b1;
@@ -416,7 +418,7 @@ package mdp_bench_pkg;
       if (flush_now && dispatch_on_flush) dispatch(in);
       if (flush_now) apply_flush(in);
       else dispatch(in);
-      drive_csr(in, expected);
+      drive_csr(in, expected, seen);
       return in;
     endfunction
 
@@ -794,7 +796,7 @@ package mdp_bench_pkg;
     endfunction
 
     // The request stays up until the acknowledge, and drops for one cycle after it.
-    function void drive_csr(ref mdp_inputs_t in, input mdp_outputs_t expected);
+    function void drive_csr(ref mdp_inputs_t in, input mdp_outputs_t expected, input mdp_outputs_t seen);
       case (csr_phase)
         0: if (csr_queue_write.size() > 0) begin
              csr_write = csr_queue_write.pop_front();
@@ -804,6 +806,7 @@ package mdp_bench_pkg;
            end
         1: if (expected.csr_ack && expected.disp_ready) begin
              csr_last_rdata = expected.csr_rdata;
+             csr_seen_rdata = seen.csr_rdata;
              csr_done++;
              csr_done_cycle = now;
              csr_phase = 2;
@@ -881,6 +884,15 @@ package mdp_bench_pkg;
     bit [23:0] shadow_interval;
     bit        csr_gap_allowed;
 
+    // counters: SQUASHES exactly from squash_valid, WAITS between a floor and a ceiling
+    bit [31:0] shadow_squashes;
+    bit [31:0] csr_held_value;
+    bit [31:0] waits_floor;
+    longint    waits_ceiling;
+    longint    loads_may_wait;   // loads accepted while CTRL.enable or CTRL.force_wait was 1
+    longint    may_wait_at [8];  // loads_may_wait after each of the last eight cycles
+    longint    waits_base_loads;
+
     // statistics
     longint    squashes;
     longint    rdy_rises;
@@ -889,6 +901,7 @@ package mdp_bench_pkg;
 
     function new();
       now = 0;
+      loads_may_wait = 0;
       restart();
       csr_prev_req = 1'b0;
       csr_prev_ack = 1'b0;
@@ -941,6 +954,12 @@ package mdp_bench_pkg;
       csr_ack_due = -1;
       shadow_ctrl = 2'b01;
       shadow_interval = 24'(SWEEP_RESET);
+      shadow_squashes = '0;
+      csr_held_value = '0;
+      waits_floor = '0;
+      waits_ceiling = 0;
+      waits_base_loads = loads_may_wait;
+      for (int c = 0; c < 8; c++) may_wait_at[c] = loads_may_wait;
     endfunction
 
     function bit load_live(int lin);
@@ -975,6 +994,7 @@ package mdp_bench_pkg;
         int slot = int'((now - 3) % 4);
         bit cause = 1'b0;
         squashes++;
+        if (shadow_squashes != '1) shadow_squashes++;
         if (now - load_flushed[r] >= 1 && now - load_flushed[r] <= 4)
           bench_log::fail($sformatf("squash names LQ %0d, freed by the flush of cycle %0d", lin, load_flushed[r]));
         else if (!load_live(lin))
@@ -1013,12 +1033,20 @@ package mdp_bench_pkg;
       if (seen.csr_ack) begin
         if (csr_state != 2 || now != csr_ack_due)
           bench_log::fail("csr_ack without a request captured two cycles earlier");
-        else if (csr_held_addr >= 2 && seen.csr_rdata != 0)
-          bench_log::fail($sformatf("csr_rdata %h from address %0d, expected zero", seen.csr_rdata, csr_held_addr));
+        else if (csr_held_addr == 2 && seen.csr_rdata != csr_held_value)
+          bench_log::fail($sformatf("SQUASHES reads %h, expected %h", seen.csr_rdata, csr_held_value));
+        else if (csr_held_addr == 3 && csr_held_write && seen.csr_rdata != csr_held_wdata)
+          bench_log::fail($sformatf("WAITS write of %h returns %h", csr_held_wdata, seen.csr_rdata));
+        else if (csr_held_addr == 3 && !csr_held_write && seen.csr_rdata < waits_floor)
+          bench_log::fail($sformatf("WAITS reads %h, below the %h read or written before", seen.csr_rdata, waits_floor));
+        else if (csr_held_addr == 3 && !csr_held_write && longint'(seen.csr_rdata) > waits_ceiling)
+          bench_log::fail($sformatf("WAITS reads %h, above %h, the last value plus the loads that could wait since",
+                                    seen.csr_rdata, 32'(waits_ceiling)));
         else if (csr_held_addr == 0 && seen.csr_rdata != {30'b0, shadow_ctrl})
           bench_log::fail($sformatf("CTRL reads %h, expected %h", seen.csr_rdata, shadow_ctrl));
         else if (csr_held_addr == 1 && seen.csr_rdata != {8'b0, shadow_interval})
           bench_log::fail($sformatf("SWEEP reads %h, expected %h", seen.csr_rdata, shadow_interval));
+        if (csr_held_addr == 3 && !csr_held_write && seen.csr_rdata >= waits_floor) waits_floor = seen.csr_rdata;
         csr_checked_count++;
       end else if (csr_state == 2 && now == csr_ack_due) begin
         bench_log::fail("csr_ack missing two cycles after the request was captured");
@@ -1155,6 +1183,7 @@ package mdp_bench_pkg;
         for (int s = 0; s < 4; s++)
           if (in.disp_ld_valid[s]) begin
             int r = lq_index(in.disp_ld_lq[s]);
+            if (shadow_ctrl != 2'b00) loads_may_wait++;
             load_disp[r] = now;
             load_exec[r] = -1;
             load_first_exec[r] = -1;
@@ -1169,6 +1198,7 @@ package mdp_bench_pkg;
         lq_tail = expect_lq;
         sq_tail = expect_sq;
       end
+      may_wait_at[now % 8] = loads_may_wait;
     endfunction
 
     function void advance_csr(mdp_inputs_t in, bit ready);
@@ -1179,6 +1209,7 @@ package mdp_bench_pkg;
         if (csr_prev_ack && in.csr_req && !csr_gap_allowed)
           bench_log::fail("csr_req high in the cycle after csr_ack");
       end
+      // A read captured in C returns the squash cycles up to C and the rows of loads dispatched up to C-5.
       case (csr_state)
         0: if (ready && in.csr_req) begin
              csr_state = 1;
@@ -1186,11 +1217,26 @@ package mdp_bench_pkg;
              csr_held_write = in.csr_write;
              csr_held_addr = in.csr_addr;
              csr_held_wdata = in.csr_wdata;
+             csr_held_value = shadow_squashes;
+             if (in.csr_addr == 2'd3 && !in.csr_write) begin
+               waits_ceiling = longint'(waits_floor) + may_wait_at[(now - 5) % 8] - waits_base_loads;
+               if (waits_ceiling > longint'(32'hffff_ffff)) waits_ceiling = longint'(32'hffff_ffff);
+               waits_base_loads = may_wait_at[(now - 5) % 8];
+             end
            end
+        // A write performed at edge C+1 loses the squash of C+1 and the rows of loads dispatched in C-4.
         1: begin
              csr_state = 2;
              if (csr_held_write && csr_held_addr == 2'd0) shadow_ctrl = csr_held_wdata[1:0];
              if (csr_held_write && csr_held_addr == 2'd1) shadow_interval = csr_held_wdata[23:0];
+             if (csr_held_write && csr_held_addr == 2'd2) begin
+               shadow_squashes = csr_held_wdata;
+               csr_held_value = csr_held_wdata;
+             end
+             if (csr_held_write && csr_held_addr == 2'd3) begin
+               waits_floor = csr_held_wdata;
+               waits_base_loads = may_wait_at[(now - 5) % 8];
+             end
            end
         2: csr_state = 3;
         default: csr_state = 0;

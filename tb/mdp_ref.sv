@@ -154,6 +154,13 @@ package mdp_ref_pkg;
     return count;
   endfunction
 
+  // A counter stops at all ones.
+  function automatic bit [31:0] saturating_add(bit [31:0] value, int count);
+    longint sum = longint'(value) + longint'(count);
+    if (sum > longint'(32'hffff_ffff)) return 32'hffff_ffff;
+    return 32'(sum);
+  endfunction
+
   // REFERENCE MODEL
   // One call of step() per rising edge, with the port inputs of the cycle that the edge ends.
   // After the call, out holds the outputs of the next cycle.
@@ -210,6 +217,11 @@ package mdp_ref_pkg;
     bit [1:0]     csr_addr_q;
     bit [31:0]    csr_wdata_q;
 
+    // counters, with the rows written last cycle that the next edge counts
+    bit [31:0]    squash_count;
+    bit [31:0]    wait_count;
+    int           rows_to_count;
+
     bit [31:0]    table_word [TABLE_ENTRIES];
 
     // event counters for the bench
@@ -228,6 +240,8 @@ package mdp_ref_pkg;
     longint       last_initial_write_cycle;
     longint       csr_reads [4];
     longint       csr_writes [4];
+    longint       rows_counted;
+    longint       rows_counted_then_flushed;
 
     // meetings of two events in one port cycle
     longint       retire_with_flush;
@@ -241,6 +255,9 @@ package mdp_ref_pkg;
     longint       rows_cleared_at_write;
     longint       ctrl_writes_at_dispatch;
     longint       full_groups;
+    longint       counter_writes_at_event;
+    longint       counter_reads_at_event;
+    longint       counter_events_saturated;
 
     function new();
       sync_first = 1'b0;
@@ -277,6 +294,11 @@ package mdp_ref_pkg;
       rows_cleared_at_write = 0;
       ctrl_writes_at_dispatch = 0;
       full_groups = 0;
+      rows_counted = 0;
+      rows_counted_then_flushed = 0;
+      counter_writes_at_event = 0;
+      counter_reads_at_event = 0;
+      counter_events_saturated = 0;
       for (int a = 0; a < 4; a++) begin
         csr_reads[a] = 0;
         csr_writes[a] = 0;
@@ -328,6 +350,9 @@ package mdp_ref_pkg;
       csr_write_q = 1'b0;
       csr_addr_q = '0;
       csr_wdata_q = '0;
+      squash_count = '0;
+      wait_count = '0;
+      rows_to_count = 0;
       for (int i = 0; i < TABLE_ENTRIES; i++) table_word[i] = '0;
     endfunction
 
@@ -335,7 +360,8 @@ package mdp_ref_pkg;
       case (addr)
         2'd0: return {30'b0, ctrl_force_wait, ctrl_enable};
         2'd1: return {8'b0, sweep_interval};
-        default: return '0;
+        2'd2: return squash_count;
+        default: return wait_count;
       endcase
     endfunction
 
@@ -372,6 +398,11 @@ package mdp_ref_pkg;
       bit          train_now;
       bit          sweep_write_now;
       rows_t       zero_rows;
+      bit          squash_on_port = out.squash_valid;
+      int          rows_counted_now = rows_to_count;
+      int          rows_set = 0;
+      bit [31:0]   squash_count_next;
+      bit [31:0]   wait_count_next;
 
       // retire, then flush, of last cycle's port
       lq_head_next = lq_add(lq_head, int'(captured.ret_ld_count));
@@ -521,16 +552,24 @@ package mdp_ref_pkg;
         end
       end
 
-      // row writes at D+4, then every column clear
+      // row writes at D+4, then every column clear.
+      // A load freed by a flush on the port in D+3 loses its row, but its row write is still counted.
       for (int s = 0; s < 4; s++)
-        if (pipe_valid[2][s] && !freed_loads[pipe_index[2][s]]) begin
+        if (pipe_valid[2][s]) begin
           int r = pipe_index[2][s];
           columns_t written = pipe_wait[2][s] & unresolved & sq_window(sq_head, pipe_sq[2][s]);
-          if ((written & clears) != 0) rows_cleared_at_write++;
-          row[r] = written & ~clears;
-          load_pending[r] = 1'b0;
-          row_writes++;
+          if ((written & ~clears) != 0) begin
+            rows_set++;
+            if (freed_loads[r]) rows_counted_then_flushed++;
+          end
+          if (!freed_loads[r]) begin
+            if ((written & clears) != 0) rows_cleared_at_write++;
+            row[r] = written & ~clears;
+            load_pending[r] = 1'b0;
+            row_writes++;
+          end
         end
+      rows_counted += rows_set;
       for (int r = 0; r < LQ_ENTRIES; r++) row[r] &= ~clears;
 
       // store state
@@ -597,6 +636,12 @@ package mdp_ref_pkg;
         match_sq[p] = captured.stp_sq[p];
       end
 
+      // counters: the squash on the port now and the rows written in the last cycle
+      squash_count_next = saturating_add(squash_count, int'(squash_on_port));
+      wait_count_next = saturating_add(wait_count, rows_counted_now);
+      if (longint'(squash_count) + longint'(squash_on_port) > longint'(32'hffff_ffff)) counter_events_saturated++;
+      if (longint'(wait_count) + longint'(rows_counted_now) > longint'(32'hffff_ffff)) counter_events_saturated++;
+
       // register port
       out.csr_ack = 1'b0;
       out.csr_rdata = '0;
@@ -611,24 +656,39 @@ package mdp_ref_pkg;
              if (csr_write_q && csr_addr_q == 2'd0 &&
                  (captured.disp_ld_valid != 0 || (ready_now && !in.ret_flush && in.disp_ld_valid != 0)))
                ctrl_writes_at_dispatch++;
-             if (csr_write_q) begin
-               csr_writes[csr_addr_q]++;
-               if (csr_addr_q == 2'd0) begin
-                 ctrl_enable = csr_wdata_q[0];
-                 ctrl_force_wait = csr_wdata_q[1];
-               end else if (csr_addr_q == 2'd1) begin
-                 sweep_interval = csr_wdata_q[23:0];
-               end
-             end else begin
-               csr_reads[csr_addr_q]++;
+             if (csr_addr_q == 2'd2 && squash_on_port) begin
+               if (csr_write_q) counter_writes_at_event++;
+               else counter_reads_at_event++;
+             end
+             if (csr_addr_q == 2'd3 && rows_counted_now != 0) begin
+               if (csr_write_q) counter_writes_at_event++;
+               else counter_reads_at_event++;
              end
              out.csr_ack = 1'b1;
-             out.csr_rdata = csr_value(csr_addr_q);
+             if (csr_write_q) begin
+               csr_writes[csr_addr_q]++;
+               case (csr_addr_q)
+                 2'd0: begin
+                   ctrl_enable = csr_wdata_q[0];
+                   ctrl_force_wait = csr_wdata_q[1];
+                 end
+                 2'd1: sweep_interval = csr_wdata_q[23:0];
+                 2'd2: squash_count_next = csr_wdata_q;
+                 default: wait_count_next = csr_wdata_q;
+               endcase
+               out.csr_rdata = (csr_addr_q >= 2'd2) ? csr_wdata_q : csr_value(csr_addr_q);
+             end else begin
+               csr_reads[csr_addr_q]++;
+               out.csr_rdata = csr_value(csr_addr_q);
+             end
              csr_state = 2;
            end
         2: csr_state = 3;
         default: csr_state = 0;
       endcase
+      squash_count = squash_count_next;
+      wait_count = wait_count_next;
+      rows_to_count = rows_set;
 
       // ready vector from the state after this edge
       zero_rows = '0;

@@ -1,5 +1,6 @@
 source flow/config.tcl
 set build $::env(BUILD_DIR)
+set eco_stage 11_$::env(ECO_NAME)
 set reports $::env(REPORTS_DIR)
 
 define_corners slow fast
@@ -36,8 +37,8 @@ proc cell_places {} {
 proc extract_and_time {} {
     global platform build
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $build/11_counters.spef
-    read_spef $build/11_counters.spef
+    write_spef $build/$eco_stage.spef
+    read_spef $build/$eco_stage.spef
     read_sdc $::env(FLOW_SDC)
     set_propagated_clock [all_clocks]
 }
@@ -54,8 +55,8 @@ proc save {} {
     global build
     lock_start_cells 0
     hold_untouched_nets 0
-    write_db $build/11_counters.odb
-    write_def $build/11_counters.def
+    write_db $build/$eco_stage.odb
+    write_def $build/$eco_stage.def
     hold_untouched_nets 1
     lock_start_cells 1
 }
@@ -88,8 +89,8 @@ proc start_cells_moved {label} {
     puts "ECO: after $label, $count start cells away from their places"
 }
 
-# Setup is repaired to 20 ps, since the counters' adders sit within a few gates of the period, and a
-# patch round runs while it is under 10 ps.
+# Setup is repaired to 20 ps, since the release 1.1 counters' adders sat within a few gates of the
+# period, and a patch round runs while it is under 10 ps.
 set setup_margin 20
 set setup_floor 10
 
@@ -588,9 +589,9 @@ proc route_touched {label} {
     puts "ECO: $label, $count nets to route again"
     global_route -end_incremental
     detailed_route -bottom_routing_layer M2 -top_routing_layer $top_signal_layer \
-        -output_drc $reports/counters_drc_$label.rpt \
+        -output_drc $reports/${eco_stage}_drc_$label.rpt \
         {*}[expr {[info exists ::env(ROUTE_OPTIONS)] ? $::env(ROUTE_OPTIONS) : {}}]
-    set file [open $reports/counters_drc_$label.rpt]
+    set file [open $reports/${eco_stage}_drc_$label.rpt]
     puts "ECO: $label, [regexp -all -line {^violation type:} [read $file]] router violations"
     close $file
     set eco_nets [dict merge $eco_nets $touched]
@@ -600,7 +601,7 @@ proc route_touched {label} {
 # Before the first route, slew, load and setup are repaired on the nets the ECO touched, with wires
 # estimated from placement. The other 1.0 nets are held, since estimated from global routes the whole
 # 1.0 design read 519 ps short of setup, against +136 ps once routed and extracted. Without the setup
-# repair here, the counters' adders came out of the first route 285 ps short, and the round that
+# repair here, the release 1.1 counters' adders came out of the first route 285 ps short, and the round that
 # mended them routed another 380 nets.
 set reference_places $start_places
 puts "ECO: [hold_untouched_nets 1] untouched 1.0 nets kept from repair"
@@ -621,11 +622,11 @@ save
 set rounds 4
 for {set round 1} {$round <= $rounds} {incr round} {
     extract_and_time
-    set electrical [electrical_misses $reports/counters_electrical_$round.rpt]
+    set electrical [electrical_misses $reports/${eco_stage}_electrical_$round.rpt]
     puts "[timing_line "round $round, routed"], $electrical slew and load misses"
-    report_checks -path_delay max -corner slow -group_path_count 3 -fields {slew cap fanout} -digits 1 > $reports/counters_worst_$round.rpt
-    report_checks -path_delay max -corner slow -group_path_count 50 -endpoint_path_count 1 -format end -digits 1 > $reports/counters_ends_$round.rpt
-    report_checks -path_delay min -corner fast -group_path_count 50 -endpoint_path_count 1 -format end -digits 1 > $reports/counters_hold_$round.rpt
+    report_checks -path_delay max -corner slow -group_path_count 3 -fields {slew cap fanout} -digits 1 > $reports/${eco_stage}_worst_$round.rpt
+    report_checks -path_delay max -corner slow -group_path_count 50 -endpoint_path_count 1 -format end -digits 1 > $reports/${eco_stage}_ends_$round.rpt
+    report_checks -path_delay min -corner fast -group_path_count 50 -endpoint_path_count 1 -format end -digits 1 > $reports/${eco_stage}_hold_$round.rpt
     if {[worst_slack -max -corner slow] >= $setup_floor && [worst_slack -min -corner fast] >= $hold_margin && $electrical == 0} break
     if {$round == $rounds} {
         puts "ECO: misses left after [expr {$rounds - 1}] rounds"
@@ -672,15 +673,15 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: $added cells added, [llength $moved] cells of the start moved, [llength $resized] resized"
 foreach corner {slow fast} {
-    report_clock_skew -corner $corner -digits 1 > $reports/counters_skew_$corner.rpt
-    report_clock_latency -corner $corner -digits 1 > $reports/counters_latency_$corner.rpt
+    report_clock_skew -corner $corner -digits 1 > $reports/${eco_stage}_skew_$corner.rpt
+    report_clock_latency -corner $corner -digits 1 > $reports/${eco_stage}_latency_$corner.rpt
 }
-report_checks -path_delay max -corner slow -group_path_count 50 -endpoint_path_count 1 -format end -digits 1 > $reports/counters_ends.rpt
-report_checks -path_delay min -corner fast -group_path_count 50 -endpoint_path_count 1 -format end -digits 1 > $reports/counters_hold.rpt
-report_checks -path_delay max -corner slow -through [get_nets eco_*] -group_path_count 10 -digits 1 > $reports/counters_new_paths.rpt
-report_checks -path_delay min -corner fast -through [get_nets eco_*] -group_path_count 10 -digits 1 > $reports/counters_new_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/counters_electrical.rpt
-report_design_area > $reports/counters_area.rpt
+report_checks -path_delay max -corner slow -group_path_count 50 -endpoint_path_count 1 -format end -digits 1 > $reports/${eco_stage}_ends.rpt
+report_checks -path_delay min -corner fast -group_path_count 50 -endpoint_path_count 1 -format end -digits 1 > $reports/${eco_stage}_hold.rpt
+report_checks -path_delay max -corner slow -through [get_nets eco_*] -group_path_count 10 -digits 1 > $reports/${eco_stage}_new_paths.rpt
+report_checks -path_delay min -corner fast -through [get_nets eco_*] -group_path_count 10 -digits 1 > $reports/${eco_stage}_new_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${eco_stage}_electrical.rpt
+report_design_area > $reports/${eco_stage}_area.rpt
 puts [timing_line "final"]
 if {[llength $moved] || [llength $resized]} {
     error "ECO: start cells moved ([lrange $moved 0 4]) or resized ([lrange $resized 0 4])"
