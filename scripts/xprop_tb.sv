@@ -11,7 +11,7 @@ module xprop_tb;
   localparam int SQ_POS = 7;
   localparam int CYCLES = 300;                // checked after the reset is first sampled
   localparam int RESET_EDGES = 4;             // the specification's minimum
-  localparam real PERIOD_NS = 1.111;
+  localparam real PERIOD_NS = 1.0;
   localparam logic [31:0] LOAD_PC = 32'h0004_1a2c;
   localparam logic [36:0] ADDRESS = 37'h01_2345_6789;
 

@@ -31,16 +31,12 @@ modes = ["func"]
 reason = "the core's reset, asynchronous to the block, enters through the two-flop synchroniser u_reset_sync"
 
 [[allow]]
-what = "constant_output"
-names = ["csr_rdata[24]", "csr_rdata[25]", "csr_rdata[26]", "csr_rdata[27]", "csr_rdata[28]", "csr_rdata[29]", "csr_rdata[30]", "csr_rdata[31]"]
-reason = "no register has bits 31 to 24, which read zero as the interface note says"
-
-[[allow]]
-what = "unread_input"
-names = ["csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
-reason = "no register has bits 31 to 24, so writes ignore them"
-
-[[allow]]
 what = "unread_input"
 names = ["disp_st_sq[6]", "disp_st_sq[13]", "disp_st_sq[20]", "disp_st_sq[27]"]
 reason = "a store is tracked by its SQ index alone (the unresolved set and the matrix columns); the wrap bit of a dispatched store's position carries nothing the block needs"
+
+# Release 2.0 is the 1.0 GHz grade of the block. The locked clock entry bounds the period at 1.111 ns,
+# the 1.1 grade's, so this goal holds the layout to the grade's own 1,000 ps.
+[[goal]]
+figure = "period_ns"
+max = 1.0
