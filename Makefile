@@ -1,20 +1,22 @@
 include tools/flow.mk
 include scripts/handoff.mk
+include scripts/dropin.mk
 include tb/bench.mk
 include tools/bench.mk
 include model/Makefile
 include scripts/checks.mk
 include tools/sim.mk
 
-.PHONY: ci function picture signoff own-checks
+.PHONY: ci function picture signoff own-checks dropin-place
 
 # CONTINUOUS INTEGRATION
 # The bench, coverage and mutants on the RTL, the flow through placement with its own checks, equivalence
-# of the synthesized and placed netlists with the RTL, the early sign-off on the placed design, and the
-# floorplan check together with its refusal of a bad floorplan.
-ci: function place equiv equiv-place early check-floorplan check-floorplan-bad
+# of the synthesized and placed netlists with the RTL, the early sign-off on the placed design, the
+# floorplan check together with its refusal of a bad floorplan, and the drop-in check of the placed pins
+# and outline against release 1.1 together with its refusal of a moved pin.
+ci: function place equiv equiv-place early check-floorplan check-floorplan-bad dropin-place
 	@echo "ci: every step passed"
-	@echo "8 passed, 0 failed"
+	@echo "9 passed, 0 failed"
 
 function:
 	signoff run signoff/mdp.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
@@ -32,5 +34,9 @@ signoff: gds
 	$(MAKE) own-checks
 
 own-checks:
-	$(MAKE) check-scan check-xprop check-shares check-clock check-faults check-floorplan-final
+	$(MAKE) check-scan check-xprop check-shares check-clock check-faults check-floorplan-final \
+		check-dropin-def check-dropin-def-bad
 	@echo "own-checks: every check passed and every bad input was refused"
+
+dropin-place: $(BUILD_DIR)/5_place.odb
+	$(MAKE) check-dropin-def check-dropin-def-bad DROPIN_DEF=$(BUILD_DIR)/5_place.def

@@ -61,9 +61,8 @@ set short_row 14.0
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
-set pin_layer_horizontal M4
-set pin_column_clearance 0.5
-set pin_layer_vertical M5
+# Signal pins as placed in release 1.1 (M4 on the east and west edges, M5 on the north and south).
+set frozen_pin_table flow/frozen_pins.txt
 
 # SCAN
 set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
