@@ -89,7 +89,7 @@ endef
 $(BUILD_DIR)/1_synth.stamp: FORCE
 	$(call stamp,$(RTL_FILES) tools/synth.tcl $(FLOW_SDC) $(VIEWS_SDC),$(RTL_FILES) $(shell $(SYNTH) --version))
 $(BUILD_DIR)/2_floorplan.stamp: $(BUILD_DIR)/1_synth.v FORCE
-	$(call stamp,$(BUILD_DIR)/1_synth.v flow/config.tcl flow/floorplan.tcl $(FLOW_SDC) $(VIEWS_SDC),$(shell $(firstword $(PNR)) --version))
+	$(call stamp,$(BUILD_DIR)/1_synth.v flow/config.tcl flow/floorplan.tcl flow/frozen_pins.txt $(FLOW_SDC) $(VIEWS_SDC),$(shell $(firstword $(PNR)) --version))
 $(BUILD_DIR)/3_scan.stamp: $(BUILD_DIR)/2_floorplan.odb FORCE
 	$(call stamp,$(BUILD_DIR)/2_floorplan.odb flow/config.tcl flow/scan.tcl,)
 $(BUILD_DIR)/4_pdn.stamp: $(BUILD_DIR)/3_scan.odb FORCE
@@ -190,7 +190,7 @@ STA := sta -no_init -no_splash -exit -threads $(THREADS)
 # The constraints are written with their port budgets resolved, one file a mode and corner
 # (scripts/handoff.mk), and the model comparison runs on its own: its bad case runs here.
 handoff: $(HANDOFF_VIEWS)
-	$(MAKE) check-handoff check-handoff-bad handoff-sdc check-handoff-sdc check-handoff-sdc-bad check-models-bad
+	$(MAKE) check-handoff check-handoff-bad handoff-sdc check-handoff-sdc check-handoff-sdc-bad check-models-bad check-dropin check-dropin-bad
 
 $(HANDOFF_DIR)/$(TOP).lef: flow/handoff.tcl flow/config.tcl $(HANDOFF_LAYOUT)
 	@mkdir -p $(dir $@)
