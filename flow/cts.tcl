@@ -37,8 +37,12 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 # The two macros of a pair face each other across their channel, so their four clock pins lie within a
 # few microns. Each pair gets one leaf buffer at the channel's mouth, driving its four pins (100 fF), and
 # the leaf is fed from a register tree net whose arrival, with the buffer's own delay, comes closest to
-# the registers' mean. At most two pairs share a feeding net: twenty leaves on one level-3 net once
+# the registers' mean. At most three pairs share a feeding net: twenty leaves on one level-3 net once
 # slowed every register below it by 15 ps and set the latest clock arrival of the block.
+# A pair's leaf drives 100 fF and a wire to the macro pins that the placement estimate undercounts: once
+# routed, it is about 25 ps slower than a register leaf. A pair fed from the net that feeds the register
+# leaves (the first grade layout, east pair of copy 3) came 28 ps after the latest flop at SS and set
+# the skew to 86.8 ps, so the feeds start one level above that net.
 estimate_parasitics -placement
 
 proc pin_arrival {name} {
@@ -111,7 +115,7 @@ foreach entry $pins_by_x {
 lappend pairs $group
 puts "CTS: [llength $macro_pins] SRAM clock pins in [llength $pairs] pairs"
 
-# Feeding nets near a pair: each nearby leaf's input net and the two nets above it.
+# Feeding nets near a pair: the two nets above each nearby leaf's input net.
 proc feeds_near {x y} {
     global leaves macro_leaf_reach dbu
     set nets {}
@@ -121,7 +125,9 @@ proc feeds_near {x y} {
         if {abs($leaf_x - $x) + abs($leaf_y - $y) > $macro_leaf_reach * $dbu} continue
         set net [[$buffer findITerm A] getNet]
         for {set level 0} {$level < 3 && [ungated $net]} {incr level} {
-            dict set nets [$net getName] $net
+            if {$level > 0} {
+                dict set nets [$net getName] $net
+            }
             set driver [$net getFirstOutput]
             if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
             set net [[[$driver getInst] findITerm A] getNet]
@@ -155,7 +161,7 @@ foreach pins $pairs {
     set input [$buffer findITerm A]
     set names [lmap iterm $pins { format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
 
-    set feeds [lmap net [feeds_near $x $macro_bottom] { if {[llength [lsearch -all -exact $used [$net getName]]] >= 2} continue; set net }]
+    set feeds [lmap net [feeds_near $x $macro_bottom] { if {[llength [lsearch -all -exact $used [$net getName]]] >= 3} continue; set net }]
     if {![llength $feeds]} {
         error "CTS: no free register tree net within $macro_leaf_reach um of [lindex $names 0]"
     }
