@@ -115,8 +115,10 @@ plan, before their RTL was written (C1 to C6). No functional fault was found in 
      - serious
      - The 84 new flops sit together, so all would join the same nearest clock leaf (49 sinks, 29.5 fF): about 68 to 88 fF,
        +26 ps of arrival at SS (skew near the 80 ps limit) and 67 ps of clock slew at TT.
-     - A leaf takes at most four new flops; among the leaves within 30 um the latest at SS is taken, so the new flops share
-       nearly one arrival.
+     - A new flop joins an ungated register leaf within 20 um. A leaf takes at most six new flops, and the leaf whose
+       arrival at SS lies nearest the mean of all leaves is taken, with 1 ps charged for each um of distance. The first
+       rule of the plan (at most four a leaf, the latest leaf within 30 um) made the new flops the latest of the block
+       (skew 83.7 ps at SS) and was dropped (run record Release 1.1 counters ECO).
      - own clock check on the ECO layout (``make eco-own-checks``); sign-off clocks and slack of the ECO configuration
    * - C2
      - minor

@@ -254,6 +254,10 @@ LQ position at or after ``ret_flush_lq`` and every SQ position at or after ``ret
 cycle's retire. Freed stores clear their columns. Freed loads lose their row, their address and their place in every pipeline. A
 freed position may be dispatched again from the next cycle.
 
+A row write that is already under way is not stopped. A load dispatched in cycle D and freed by a flush on the port in D+3 still
+has its row written in D+4, and WAITS counts that write when the row has a set bit (Counters). The row then belongs to a free
+position, so ``rdy_vec`` stays 0 for it, and the next load dispatched into the position writes a row of its own.
+
 Registers
 ---------
 

@@ -76,7 +76,8 @@ draw, and the twelve runs of `make bench` were repeated on that copy.
 Mutant 98 (`valid_next[r] & ~pending_next[r]` held at 1 in `waiting` of row 12), which the mutant check proves to change
 no output, fails all twelve runs on `gate_closed_for_free_row`.
 
-The sign-off mutant check of the release 1.1 copy (`signoff/mdp_counters.toml`) draws the same four survivors. The four hand
+The sign-off mutant check of release 1.1 (its patched copy, commit daf1a47) drew the same four survivors, and so does the
+merged RTL of the main line, which carries the counters. The four hand
 runs, repeated on the patched RTL with the patched bench, fail the same runs on the same assertions as in the table above.
 
 The sign-off mutant check (`signoff run signoff/mdp.toml --only mutants`) still lists 90, 94, 99 and 102 as survivors. It
@@ -91,14 +92,14 @@ in-house simulator and `make check-xprop` also pass with them.
 
 ## Counters of release 1.1
 
-The bench of `eco/counters/02_bench.patch` follows the interface specification (Portage-MDP interface, Counters) and assumes
-the following where it leaves a reading open.
+The counters' part of the bench follows the interface specification (Portage-MDP interface, Counters) and assumes the
+following where it leaves a reading open.
 
-- A load freed by a flush on the port in D+3 is counted when its row write in D+4 has a set bit. The Counters section says
-  that a flush from D+3 on "does not take a count back", but the count of that row lands at edge D+5, after the flush has
-  freed the load in D+4, and the Dispatch section says that freed loads lose their row. The bench takes the Counters
-  section literally. The row is judged like any other, from the clears of D+4, so a flush in D+3 that also frees the store
-  the load waits on leaves no set bit and no count. The `flush` run checks both, and the model counts such rows in every run.
+- A load freed by a flush on the port in D+3 is counted when its row write in D+4 has a set bit. The specification states this
+  as one rule (Portage-MDP interface, Retire and flush): a row write already under way is not stopped, and the written row
+  belongs to a free position. The row is judged like any other, from the clears of D+4, so a flush in D+3 that also frees the
+  store the load waits on leaves no set bit and no count. The `flush` run checks both, and the model counts such rows in every
+  run.
 - SQUASHES counts every cycle with `squash_valid` 1, also a squash that names a load freed by a flush in the same cycle,
   which the core ignores.
 - The port rules bound WAITS by the loads dispatched while CTRL.enable or CTRL.force_wait was 1, with the CTRL bits that the
@@ -114,8 +115,7 @@ Limits of the counter checks:
   a miscount.
 - No run reaches all ones by events alone. Saturation is reached by writes of values a few counts below it.
 - The `random` runs read the counters but do not write them. Counter writes under traffic come from the `csr` run.
-- The sign-off function checks of the patched copy (`signoff run signoff/mdp_counters.toml --only
-  lock,design,bench,coverage,mutants`) cover 417 of 417 lines and 117 of 117 branches and catch 30 of 30 mutants and 16 of
+- The sign-off function checks of the release 1.1 copy (commit daf1a47, `--only lock,design,bench,coverage,mutants`) cover 417 of 417 lines and 117 of 117 branches and catch 30 of 30 mutants and 16 of
   20 in control logic. Their draw holds a single mutant of the counter module (caught by `csr`). Text mutants of the counter
   module and of the counter lines of the register port were therefore also made, one at a time, in copies of the patched
   RTL and run through the twelve runs. Of the 20 counter-module mutants that compile, 19 fail one to seven runs. The one
