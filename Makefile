@@ -7,7 +7,7 @@ include model/Makefile
 include scripts/checks.mk
 include tools/sim.mk
 
-.PHONY: ci function picture signoff own-checks dropin-place
+.PHONY: ci function picture signoff own-checks dropin-place classes
 
 # CONTINUOUS INTEGRATION
 # The bench, coverage and mutants on the RTL, the flow through placement with its own checks, equivalence
@@ -40,3 +40,18 @@ own-checks:
 
 dropin-place: $(BUILD_DIR)/5_place.odb
 	$(MAKE) check-dropin-def check-dropin-def-bad DROPIN_DEF=$(BUILD_DIR)/5_place.def
+
+# TIMING CLASSES
+# Endpoints of the routed layout grouped by start and end unit (port paths by interface), setup at SS
+# within 250 ps of failing and hold at FF within 20 ps, one session a corner.
+CLASSES_RUN = env PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD_DIR) CLASSES_NETLIST=$(BUILD_DIR)/final.def \
+	CLASSES_SPEF=$(BUILD_DIR)/final.spef CLASSES_SDC=constraints/mdp_func.sdc
+CLASSES_TIMER := openroad -no_init -no_splash -exit -threads 4 scripts/timing_classes_sta.tcl
+
+classes: $(BUILD_DIR)/final.def $(BUILD_DIR)/lib/fakeregfile_128x64_fast.lib
+	@mkdir -p $(REPORTS_DIR)
+	$(CLASSES_RUN) CLASSES_CORNER=slow CLASSES_SETUP='0 250' $(CLASSES_TIMER) > $(REPORTS_DIR)/classes_slow.rpt 2>&1 || \
+		{ tail -5 $(REPORTS_DIR)/classes_slow.rpt; exit 1; }
+	$(CLASSES_RUN) CLASSES_CORNER=fast CLASSES_HOLD='0 20' $(CLASSES_TIMER) > $(REPORTS_DIR)/classes_fast.rpt 2>&1 || \
+		{ tail -5 $(REPORTS_DIR)/classes_fast.rpt; exit 1; }
+	@grep -h '^CLASSES' $(REPORTS_DIR)/classes_slow.rpt $(REPORTS_DIR)/classes_fast.rpt
