@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed before design work by reading and arithmetic, on the requirements and the plan alone. A second round on the
 plan added S1 to S3. The release 1.1 counters were reviewed the same way, on the requirements, the specification and the change's
-plan, before their RTL was written (C1 to C6). No functional fault was found in the counters' definition. Each finding below was shown with a concrete case, and the plan was fixed. The last column names the bench run
+plan, before their RTL was written (C1 to C6). No functional fault was found in the counters' definition. The release 2.0 grade
+at 1,000 ps was reviewed on the requirements, the specification with the grade's plan and the interface, before any RTL or
+layout change was judged (G1 to G9); the reviewer estimated a logic stage at 33.1 ps at SS from the plan's own figures. Each finding below was shown with a concrete case, and the plan was fixed. The last column names the bench run
 (``+test=NAME`` of ``mdp_tb``), model or layout run that covers it, and its state.
 
 .. list-table::
@@ -148,4 +150,56 @@ plan, before their RTL was written (C1 to C6). No functional fault was found in 
        ``scan_out`` polarity of the integration notes, and the timing models become wrong with the ECO.
      - The ECO's configuration drops both allowances; the notes and the hand-off views are updated for release 1.1.
      - sign-off structure check of the ECO configuration; ``make eco-handoff``
-
+   * - G1
+     - serious
+     - The same-cycle flush qualification of the squash register (``ret_flush_lq`` on the port, 520 ps budget) was given no
+       figure. Built with the head after retire, it needs 15 to 16 stages (500 to 530 ps) against about 426 ps of logic time.
+     - None needed: the routed grade times the path at +210.7 ps at SS. The reviewer's fix (flush decode against the
+       registered head, ``squash_valid`` apart from the pick) stays in reserve, since no timing report names the path.
+     - routed ``report_checks`` from the ``ret_flush`` ports (specification, Release 2.0, Classes); bench ``flush`` for
+       the behaviour
+   * - G2
+     - minor
+     - The oldest-match pick held +96.2 ps at placement, and the plan's own losses to routing (37.7 ps) and clock spread
+       (59.0 ps) leave -0.5 ps in the worst case.
+     - Judged on the routed grade: +132.8 ps (from ``u_lq_state``) and +131.1 ps (from ``u_cam``).
+     - routed classes to ``u_squash`` at SS
+   * - G3
+     - minor
+     - The 919 ps and the port budgets count no clock spread between launch and capture (up to 59 ps at SS).
+     - The specification says that its budgets are nominal and that measured slacks include the spread.
+     - sign-off slack and port budgets with propagated clocks
+   * - G4
+     - minor
+     - The retire and flush clears into the ready register are deeper than the store decode and were not named; with a head
+       adder they leave no time for wire.
+     - Named in the specification with their routed figures: +126.5 ps from the port registers and +131.3 ps from
+       ``u_sq_state`` to ``u_matrix``.
+     - routed classes to ``u_matrix``; bench ``retire`` and ``flush`` (release at R+2)
+   * - G5
+     - minor
+     - The SRAM read budget of about 780 ps was the 1,111 ps figure; at 1,000 ps it is about 680 ps.
+     - Row corrected; the path is timed at +509.6 ps.
+     - routed report from the macros to ``u_predict`` at SS
+   * - G6
+     - minor
+     - The interface gave ``clk`` at 1,111 ps; the budget table had no ``disp_ready`` or ``csr_`` output rows, and the
+       ``csr_wdata[31:24]`` budget was quoted at 686 ps.
+     - Both documents updated; the ``csr_`` inputs are timed at +303.5 ps.
+     - sign-off sdc check against the specification's port budgets; routed class ``csr`` to ``u_csr``
+   * - G7
+     - minor
+     - The plan did not say which RTL the grade synthesizes, next to a frozen RTL and a release 1.1 kept as patches.
+     - The specification says it: the main line carries the 1.1 patches as signed off, and releases 1.0 and 1.1 rebuild
+       from their commits (README).
+     - sign-off rtl and equiv checks of the grade; lock check of the bench
+   * - G8
+     - minor
+     - The flow times ``scan_en`` at 1,000 ps, its worst class at placement, and the tree could turn it negative.
+     - The specification says how the flow treats it; it does not set the worst slack after the tree.
+     - flow slack after the tree (+121.6 ps) and after the patch stage (+62.0 ps, another class)
+   * - G9
+     - minor
+     - No utilisation or hold-buffer figure for the grade on the frozen outline.
+     - Added from the routed grade: 57.0% and 3.77%.
+     - ``make check-shares``; sign-off ``utilisation_pct``

@@ -35,7 +35,7 @@ Vectors are packed, slot or pipe k in bits ``[W*k + W-1 : W*k]`` where W is the 
    * - ``clk``
      - in
      - 1
-     - core clock, 1,111 ps
+     - core clock, 1,000 ps (release 2.0; 1,111 ps in releases 1.0 and 1.1)
    * - ``rst_n``
      - in
      - 1

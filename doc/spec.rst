@@ -4,7 +4,7 @@ Portage-MDP specification
 Portage-MDP is the memory dependence predictor and load-wait matrix of one application core. For each dispatched load it predicts
 which older stores the load must wait for, holds those waits in a matrix of load-queue rows by store-queue columns, and tells the
 load issue queue which loads may issue. It also detects loads that executed before an older overlapping store resolved, asks the ROB
-to squash them, and trains the prediction from each squash. It is one flat block in ASAP7 at 1,111 ps (900 MHz), built around
+to squash them, and trains the prediction from each squash. It is one flat block in ASAP7 at 1,000 ps (1.0 GHz, release 2.0; releases 1.0 and 1.1 ran at 1,111 ps), built around
 sixteen ``fakeregfile_128x64`` two-port SRAMs. The ports, registers and the cycle-exact behaviour seen at them are in the interface
 note (Portage-MDP interface); this document gives the structure, the pipelines, the clocking and the floorplan.
 
@@ -117,7 +117,7 @@ cover, their sizes, what they leave out and what they found are in model/README.
 Clocking, reset and modes
 -------------------------
 
-There is one clock, ``clk``, entering at the south centre, with no asynchronous domain. Modes are functional (``func``, 1,111 ps)
+There is one clock, ``clk``, entering at the south centre, with no asynchronous domain. Modes are functional (``func``, 1,000 ps)
 and scan shift (``shift``, 10 ns, ``scan_en`` held 1). Every flop is a scan flop. ASAP7 scan flops have no asynchronous reset, so
 ``rst_n`` passes a two-flop synchroniser and then resets every control flop synchronously. Data flops whose every use is qualified by
 a reset control flop (matrix row bits, CAM addresses, table indices) have no reset.
@@ -128,7 +128,7 @@ states no internal latency, so its internal latency is 0 ps and pin arrival is w
 SRAM input hold (50 ps) is met by delay cells. The write address, data and mask of a copy come from one register set shared by its
 four macros, so a delay goes in once per net, not once per pin.
 
-The flow's own constraints leave ``scan_en`` free, so that shift paths through the row gates are timed and repaired at 1,111 ps.
+The flow's own constraints leave ``scan_en`` free, so that shift paths through the row gates are timed and repaired at 1,000 ps.
 Only the sign-off shift mode holds ``scan_en`` at 1.
 
 The block is flat: there is no hierarchy to time across, so flat timing is the block's own timing.
@@ -136,8 +136,9 @@ The block is flat: there is no hierarchy to time across, so flat timing is the b
 Timing budgets
 --------------
 
-The period is 1,111 ps; less 35 ps of setup uncertainty, 1,076 ps remain, and the 5% derate leaves about 1,025 ps of nominal
-delay. Port budgets count from the mean clock arrival at the registers.
+The period is 1,000 ps; less 35 ps of setup uncertainty, 965 ps remain, and the 5% derate leaves about 919 ps of nominal
+delay. Port budgets count from the mean clock arrival at the registers. The neighbours' delays are given in picoseconds and do not
+scale with our clock, so every port path has 111 ps less than at 1,111 ps.
 
 .. list-table::
    :header-rows: 1
@@ -146,27 +147,35 @@ delay. Port budgets count from the mean clock arrival at the registers.
      - budget
      - note
    * - input ``ldp_``, ``stp_`` to first register
-     - 576 ps
-     - 1,076 - 500; wire from the west edge, no logic
+     - 465 ps
+     - 965 - 500; wire from the west edge, no logic
    * - input ``disp_``, ``ret_`` to first register
-     - 631 ps
-     - 1,076 - 445; the PC hash (three XOR levels) and the flush-range qualification of the squash register
+     - 520 ps
+     - 965 - 445; the PC hash (three XOR levels) and the flush-range qualification of the squash register
    * - input ``csr_`` to first register
-     - 686 ps
-     - 1,076 - 390
+     - 575 ps
+     - 965 - 390; ``csr_wdata[31:24]`` enter inside the channel of copy 0, about 225 um from the register port
+   * - ``disp_ready`` register to port
+     - 520 ps
+     - 965 - 445
+   * - ``csr_ack``, ``csr_rdata`` register to port
+     - 575 ps
+     - 965 - 390
    * - ``rdy_vec`` register to port
-     - 521 ps
-     - 1,076 - 555, from the east end of each row
+     - 410 ps
+     - 965 - 555, from the east end of each row
    * - ``squash_`` register to port
-     - 466 ps
-     - 1,076 - 610, register placed by the south pins
+     - 355 ps
+     - 965 - 610, register placed by the south pins
    * - store register to ready register
-     - 1,025 ps
+     - 919 ps
      - longest planned path: column decode, fan-out to every row, 48-input OR
    * - SRAM read to vector register
-     - about 780 ps
-     - clock-to-output 218 ps with the 10% derate of a typical-only view, then 4:1 and 2:1 select
+     - about 680 ps
+     - 919 ps less the clock-to-output of 218 ps with the 10% derate of a typical-only view, then 4:1 and 2:1 select
 
+The budgets are nominal and count no clock spread between launch and capture, which takes up to 60 ps at SS where the two
+registers hang on branches that split near the root. Measured slacks are from propagated clocks and include it.
 Size
 ----
 
@@ -177,7 +186,8 @@ first routed design holds 8,394 um2 of standard cells (taps included, fill and d
 
 The RTL is frozen. Its last logic change is commit 2fb0dab (the size), and the freeze was declared with the outline at commit
 51cbc3c. Commit 984d52d added assertions on the row clock gates and the macro read enables, which leave the netlist unchanged.
-Later RTL changes need a reason from a report, a review or a failing test.
+Later RTL changes need a reason from a report, a review or a failing test. The release 1.1 counters, first built as an ECO
+with their RTL as patches, entered the main line for release 2.0 at commit 58aaaf6, as the patches stood at commit daf1a47.
 
 Floorplan
 ---------
@@ -224,8 +234,10 @@ Clock tree
 The SRAM clock pins are taken off the clock before the tree is built. The tree then serves the flops and the 124 row clock gates
 (62 matrix rows and 62 CAM rows), with every gated branch listed to the builder. The macros of a pair face each other across their
 channel, so their four clock pins lie within 8 um. Each pair then gets one leaf buffer at the channel's mouth, fed from a register
-tree net up to two levels above a nearby register leaf, and sized so that the pair arrives 5 ps after the registers' mean arrival
-(routing brought the pairs in about 10 ps early when they aimed at the mean). At most two pairs share a feeding net, because a net
+tree net one or two levels above the input net of a nearby register leaf, and sized so that the pair arrives 5 ps after the
+registers' mean arrival (routing brought the pairs in about 10 ps early when they aimed at the mean). A pair's leaf drives 100 fF
+and a wire that the placement estimate undercounts, so a pair fed from a register leaf's own input net came 28 ps after the latest
+flop in the first grade layout (run record Release 2.0 grade at 1,000 ps). At most three pairs share a feeding net, because a net
 that fed twenty SRAM buffers once slowed every register below it by 15 ps.
 
 Skew is counted over every flop and SRAM clock pin, as the latest late arrival less the earliest early one, with the constraints'
@@ -240,29 +252,31 @@ timing model. The ASAP7 SRAM view states none, so 0 ps is taken and the skew fig
      - insertion (limit 350 ps)
      - pins that set the skew
    * - SS
-     - 59.0 ps
-     - 228.4 ps
-     - flops at both ends
+     - 67.6 ps
+     - 246.4 ps
+     - earliest a CAM row flop, latest an SRAM write clock of copy 3
    * - TT
-     - 46.7 ps
-     - 174.0 ps
-     - latest is an SRAM write clock of copy 1, 0.1 ps after the latest flop
+     - 54.2 ps
+     - 188.2 ps
+     - earliest a matrix row flop, latest the same SRAM write clock
    * - FF
-     - 41.8 ps
-     - 144.9 ps
-     - latest is an SRAM write clock of copy 1, 1.1 ps after the latest flop
+     - 48.7 ps
+     - 156.7 ps
+     - earliest a matrix row flop, latest the same SRAM write clock
 
-These are ``make check-clock`` figures at commit 62ef56a (run record Hold margin and clock skew on the frozen outline). A macro view
-stating less than 21 ps of internal latency would still meet the limit at every corner. The constraints set no slew limit on clock
+These are ``make check-clock`` figures of the release 2.0 layout at commit 11abe08 (run record Release 2.0 grade at 1,000 ps).
+Release 1.0 had 59.0, 46.7 and 41.8 ps at commit 62ef56a. A macro view stating less than 12 ps of internal latency would still
+meet the limit at every corner. The constraints set no slew limit on clock
 paths, so no clock-slew measurement of our own is needed; the sign-off command holds clock pins to 60 ps at the typical corner.
 
 Power
 -----
 
-Each SRAM is taken at 1.5 mW. Static IR drop must stay within 3% per rail.
+Each SRAM is taken at 1.5 mW. Static IR drop must stay within 3% per rail. The figures below are those of release 1.0 at 1,111
+ps; the grade's power and drop are in the section Release 2.0, the 1.0 GHz grade.
 
 Each rail carries the whole current of the block, in on VDD and back on VSS. The logic figure is the workload test at TT in the
-sign-off run (``make signoff`` at commit 62ef56a), made up of the clock tree (2.50 mW), the registers (4.40 mW) and the
+release 1.0 sign-off run (``make signoff`` at commit 62ef56a), made up of the clock tree (2.50 mW), the registers (4.40 mW) and the
 combinational cells (4.14 mW). It is an estimate. Sign-off names its power and drop figures so, because the SRAM's view is
 typical only, and its activity comes from a simulation without cell delays, which leaves glitch power out.
 
@@ -384,6 +398,147 @@ under that load is no larger at any node than the drop measured.
 The drop measured leaves more than 60% of the limit on either rail for the tile's own grid above M9, which the sign-off does not
 include.
 
+Release 2.0, the 1.0 GHz grade
+------------------------------
+
+Release 2.0 is the release 1.1 function at 1,000 ps for the core's next speed bin, in the same tile. It is implemented again from
+the RTL, which now carries the counters, in the frozen outline with the pins, layers and power grid of release 1.1, so that the
+tile changes no route. Every other target of the requirements stays as it is: SS at 0.63 V and 100 C with 5% OCV, 35 ps of setup
+and 8 ps of hold uncertainty, hold also at FF, port budgets in absolute picoseconds, scan shift at 100 MHz, skew at most 80 ps and
+insertion at most 350 ps over flops and SRAM clock pins, hold buffers under 10% of cell area, SLVT at most 28% of cells, routing on
+M1 to M7 with power on M8 and M9, 3% IR drop, and the cycle counts at the ports (four loads a cycle, ready by N+2, a wait row within
+five cycles of dispatch).
+
+Drop-in
+~~~~~~~
+
+The pin placer, given the merged netlist, moved 574 of the 681 signal pins and put two north pins on one spot. The floorplan
+therefore places every signal pin from a table written from the release 1.1 layout (``flow/frozen_pins.txt``, by
+``scripts/frozen_pins.py``), at the same layer, size and centre. The power grid is built by the same script as in release 1.1,
+so its straps and supply pins fall on the same tracks. ``make check-dropin-def`` and ``make check-dropin`` compare the placed or
+final DEF and the hand-off abstract with a reference written from the 1.1 abstract (size, every signal pin in order, every
+supply shape), and refuse a copy with the clock pin one track east.
+
+Starting point
+~~~~~~~~~~~~~~
+
+We timed the release 1.1 layout at 1,000 ps (commit daf1a47, its final netlist and SPEF from a clean ``make signoff``, the
+sign-off corners and derates) and grouped the endpoints with ``scripts/timing_classes.tcl``, start unit to end unit. We also
+synthesized and placed the merged RTL at 1,000 ps, with scan, clock gates, OCV and uncertainty in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup at SS
+     - failing endpoints
+     - hold at FF
+   * - release 1.1 layout timed at 1,000 ps
+     - -86.1 ps (TNS -784.5 ps)
+     - 29, in 2 classes
+     - +9.4 ps
+   * - merged RTL, synthesis estimate at 1,000 ps
+     - +4 ps
+     - none
+     - not timed
+   * - merged RTL, placed at 1,000 ps
+     - +79.6 ps (release 1.1 pins)
+     - none
+     - not timed before the tree
+
+Classes
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - release 1.1 layout at 1,000 ps
+     - grade at placement
+     - cause
+     - fix
+   * - ``u_counters`` to ``u_counters``
+     - 10 failing, worst -86.1 ps (``waits[0]`` to ``waits[31]``)
+     - over +100 ps
+     - the increment that the ECO copied in with every 1.0 cell locked: 22 stages sized for 1,111 ps
+     - synthesis and placement of the merged RTL at 1,000 ps (sizing and placement); no RTL change
+   * - ``u_squash`` to ``u_counters``
+     - 19 failing, worst -42.0 ps
+     - over +100 ps
+     - ``squash_valid`` reaches the SQUASHES increment over 142 um, since the ECO placed the counters in free sites
+     - as above: the placer puts the counters beside the register port and the squash register
+   * - table copy to SRAM (``write_ones``)
+     - +29.3 ps
+     - over +100 ps; +62.3 ps once routed
+     - one register per copy drives 256 SRAM data pins through a chain of 9 to 11 buffers
+     - repair at 1,000 ps from placement on; a register per macro (an RTL change) stays in reserve
+   * - ``u_lq_state`` to ``u_squash``
+     - over +50 ps
+     - +96.2 ps
+     - the oldest-match pick from the LQ head (25 stages)
+     - none needed
+   * - ``scan_en`` to the row gates and flops
+     - not timed (shift mode)
+     - +79.6 ps
+     - the flow's constraints leave ``scan_en`` free, so shift paths are timed at 1,000 ps
+     - none: sign-off times shift at 10 ns
+
+No class needs an RTL change, so the RTL stays as release 1.1 signed it off, and the bench judges it unchanged. The grade
+synthesizes the main line's RTL, which is the release 1.0 RTL with the release 1.1 patches applied as they stood at commit
+daf1a47: the files are equal to the patched copy that release 1.1 signed off, and the bench equals the locked copy. Releases 1.0
+and 1.1 rebuild from their own commits.
+
+The paths that the design review of the grade named, in the routed grade at SS with propagated clocks (commit 11abe08). The
+class report (``make classes``) keeps one path for each endpoint, its worst, so the flush path into the squash register, which is
+not the worst at its endpoint, was read with ``report_checks -from`` the ``ret_flush`` ports on the same netlist and SPEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - class
+     - worst slack
+   * - ``ret_flush_lq`` on the port to the squash register (same-cycle flush qualification)
+     - ``ret`` to ``u_squash``, not the worst at its endpoints
+     - +210.7 ps
+   * - oldest-match pick
+     - ``u_lq_state`` and ``u_cam`` to ``u_squash``
+     - +132.8 ps, +131.1 ps
+   * - store resolve, retire and flush clears to the ready register
+     - port registers and ``u_sq_state`` to ``u_matrix``
+     - +126.5 ps, +131.3 ps
+   * - ready register to ``rdy_vec``, squash register to ``squash_``
+     - ``u_matrix`` to ``rdy``, ``u_squash`` to ``squash``
+     - +136.0 ps, +147.6 ps
+   * - ``csr_`` inputs (``csr_wdata[31:24]`` included) to the register port
+     - ``csr`` to ``u_csr``
+     - +303.5 ps
+   * - SRAM read to the vector register
+     - ``sram`` to ``g_copy[k].u_predict``
+     - +509.6 ps
+   * - write data of a copy to its SRAMs (hold delay cells included)
+     - ``g_copy[k].u_table`` to ``sram``
+     - +62.3 ps, the worst of the block
+
+The flow's own constraints time ``scan_en`` at 1,000 ps. That class is the worst at placement (+79.6 ps) and is repaired there
+like any other; after the tree it no longer sets the worst slack (+121.6 ps at the tree, +62.0 ps after the patch stage, both in
+other classes). A flow slack from it is not a functional miss, since sign-off times shift at 10 ns.
+
+The routed grade holds 8,534.6 um2 of cells and 4,494.3 um2 of macros in the frozen outline, 57.0% against 56.6% for release 1.0,
+and its hold buffers are 3.77% of the cell area (``make check-shares``).
+
+Vt and power
+~~~~~~~~~~~~
+
+Synthesis maps to LVT first and takes SLVT only for late paths. The first grade layout has 463 SLVT cells of 59,364, 0.78%,
+against 0.31% for release 1.1 and the limit of 28%. We expect under 2% after closure; the routed grade has 0.63%
+(``make check-shares``, commit 11abe08).
+
+Power rises with the clock where it is dynamic. The SRAMs' Liberty power on the workload (4.97 mW each at 1,111 ps) and the logic
+(11.0 mW) scale by 1.111, and the 1.5 mW that the requirements assume per SRAM stays as it is, so we expect about 124.5 mW in the
+sign-off figure against 114.6 mW for release 1.1, and an IR drop of about 1.2% against 1.1%. The routed grade reads 124.6 mW and
+1.20% in sign-off (commit 11abe08). Both are estimates, since the SRAM's view is typical only.
+
 Counters (release 1.1)
 ----------------------
 
@@ -475,7 +630,7 @@ The new paths at SS are the event register from the row write's zero test (the r
 next value (about 16 levels, near 780 ps without wires against about 1,020 ps), the read mux from a counter to the read-data
 register (90 to 120 um), and the two new port paths (design review C2). ``csr_wdata[31:24]`` enter at x 9.0 to 9.7 um on the
 north edge, inside the channel of copy 0 where no cell can be placed, about 225 um from the register port, within a 686 ps
-budget after the 390 ps of the port. ``csr_rdata[31:24]`` leave at x 138.1 to 139.4 um, about 100 um from it.
+budget after the 390 ps of the port (575 ps at 1,000 ps). ``csr_rdata[31:24]`` leave at x 138.1 to 139.4 um, about 100 um from it.
 
 Release 1.0 statements that change with the ECO (design review C6): the sign-off configuration allows ``csr_rdata[31:24]``
 as constant outputs and ``csr_wdata[31:24]`` as unread inputs, which the ECO's configuration drops; the integration notes'
