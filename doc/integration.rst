@@ -2,9 +2,12 @@ Portage-MDP integration
 =======================
 
 Portage-MDP is placed once in each core tile, twelve times on the chip. It is a flat hard block of 213.84 by 106.92 um in ASAP7,
-closed at 1,111 ps, with sixteen ``fakeregfile_128x64`` SRAMs in a band along its north edge. The ports and their cycle behaviour
+closed at 1,000 ps in release 2.0 (1,111 ps in releases 1.0 and 1.1), with sixteen ``fakeregfile_128x64`` SRAMs in a band along its north edge. The ports and their cycle behaviour
 are in the interface note (Portage-MDP interface), and the structure of the block is in the specification (Portage-MDP
 specification).
+
+The section Release 2.0 below says what the 1.0 GHz grade changes for the tile. The sections between here and it describe the
+release 1.0 layout, and hold for the grade where that section does not say otherwise.
 
 The layout described here is the one rebuilt at commit 62ef56a, with one clock leaf per SRAM pair and the hold patch (run record
 Hold margin and clock skew on the frozen outline). Every figure names the run that made it, and all of them read that layout:
@@ -427,3 +430,33 @@ from ``make eco-handoff``, which writes and checks the same views as ``make hand
   shifts and captures through every chain of the ECO netlist.
 - Sign-off of the ECO layout: ``signoff run signoff/mdp_counters.toml`` (README, Release 1.1), with +59.6 ps of setup at SS and
   +8.2 ps of hold at FF.
+
+Release 2.0
+-----------
+
+Release 2.0 is the 1.0 GHz grade: the release 1.1 function, counters included, implemented again from the RTL at 1,000 ps
+(run record Release 2.0 grade at 1,000 ps). Its views come from ``make handoff`` in ``build/mdp/handoff/``, as for release 1.0.
+For the core tile:
+
+- Outline, pins and abstract: unchanged. Every signal pin keeps the layer, size and place of release 1.1, and the supply pins are
+  the same M7 and M9 shapes. ``make check-dropin`` compares the new ``mdp.lef`` with a reference written from the release 1.1
+  abstract (size, 681 signal pins in order, every supply shape) and passes; it refuses a copy with ``clk`` one track east. No
+  route of the tile changes.
+- Clock: ``clk`` at 1,000 ps. Skew and insertion over flops and SRAM clock pins are 67.6 / 246.4 ps at SS, 54.2 / 188.2 ps at TT
+  and 48.7 / 156.7 ps at FF (``mdp_clock.rpt``, estimates as for release 1.0). The mean register arrival that the port budgets
+  count from is 207.3 ps at SS, 156.4 ps at TT and 128.1 ps at FF (sign-off).
+- Port budgets: unchanged in picoseconds, as the interface gives them. The block's internal share of each port path is 111 ps
+  shorter.
+- Power: 124.6 mW on the workload at TT, against 114.8 mW for release 1.1, of which 112.1 mW in the SRAMs (their Liberty power
+  and the 1.5 mW each that the specification assumes), 2.8 mW in the clock tree and 2.1 mW of leakage. The worst IR drop is 1.20%
+  of the rail. Both are estimates, since the SRAM view is typical only.
+- Timing models: the same 2,710 arcs as release 1.1. Each model's ``minimum_period`` is 938.0 ps at SS, 677.3 ps at TT and
+  543.8 ps at FF. The worst setup and hold in the sessions that wrote them are +62.0 and +3.4 ps at SS, +196.1 and +3.4 ps at TT,
+  and +233.4 and +1.3 ps at FF; sign-off reads +68.7 ps of setup at SS and +5.5 ps of hold at FF on the same layout.
+  ``make check-models`` still fails, on 204, 242 and 241 of 5,404 arc values at SS, TT and FF: the ``disp_ld_pc`` hold arcs are
+  up to 6.70 ps smaller than flat timing at FF and the ``ret_flush_lq`` setup arcs up to 10.39 ps larger at SS. In flat timing at
+  FF every ``disp_ld_pc`` path keeps 21.4 ps or more of hold slack, so the rule of the section Timing models stands: keep
+  ``disp_ld_pc`` to the interface's hold budget, or allow 7 ps of extra hold margin on those ports.
+- Scan: 8,918 flops on 16 chains; chains 2, 3, 6, 9, 12 and 15 hold 558 flops and present the shifted data at ``scan_out``, the
+  other ten hold 557 and present its complement. ``make check-scan`` shifts and captures through every chain of the final
+  netlist.

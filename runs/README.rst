@@ -127,3 +127,43 @@ hold at the stage's own corner. Area is the placed cell area plus macros. A dash
      - 0
      - 13,012 (56.9%)
      - eco_counters.rst
+   * - release 1.1 layout timed at 1,000 ps
+     - daf1a47
+     - timing of the routed 1.1 layout only
+     - -86.1
+     - -784.5
+     - +9.4 at FF
+     - -
+     - -
+     - -
+     - grade_1ghz.rst
+   * - grade at 1,000 ps, pins from the pin placer
+     - 58aaaf6 with the 1,000 ps constraints
+     - global route stopped (GRT-0080, two pins on one spot)
+     - 0 (slack +111.3 after the tree)
+     - 0
+     - +5.2 at FF
+     - -
+     - -
+     - -
+     - grade_1ghz.rst
+   * - grade at 1,000 ps, pins from release 1.1
+     - 9227fef
+     - GDS, full sign-off: all but structure and record passed; own clock check failed (skew 86.8 ps at SS)
+     - 0 (slack +86.5)
+     - 0
+     - +11.3 at FF
+     - 0
+     - 0
+     - 13,001 (57.1%)
+     - grade_1ghz.rst
+   * - grade at 1,000 ps, closure
+     - 11abe08
+     - GDS, full sign-off: all but record passed; own checks pass
+     - 0 (slack +68.7)
+     - 0
+     - +5.5 at FF
+     - 0
+     - 0
+     - 12,975 (57.0%)
+     - grade_1ghz.rst

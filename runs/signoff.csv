@@ -1,18 +1,20 @@
 name,figure,value
 mdp,bench_loads_per_cycle,4
-mdp,cell_area_um2,8391.94
+mdp,bench_squashes,128
+mdp,bench_waits,2889
+mdp,cell_area_um2,8480.17
 mdp,core_area_um2,22863.8
 mdp,die_area_um2,22863.8
 mdp,excepted_endpoints,4
 mdp,exceptions,6
-mdp,hold_slack_ns,0.010387
+mdp,hold_slack_ns,0.005511
 mdp,max_delays_ns,0.5
-mdp,period_ns,1.111
-mdp,power_mw,114.594
-mdp,setup_slack_ns,0.15433
-mdp,synth_cells,48048
-mdp,timed_endpoints,40416
-mdp,wire_length_um,516247
+mdp,period_ns,1
+mdp,power_mw,124.55
+mdp,setup_slack_ns,0.068671
+mdp,synth_cells,48826
+mdp,timed_endpoints,40768
+mdp,wire_length_um,528058
 mdp_counters,bench_loads_per_cycle,4
 mdp_counters,bench_squashes,128
 mdp_counters,bench_waits,2889
