@@ -37,6 +37,12 @@ if {$view eq "lef"} {
     set ::clock_tree_built 1
     read_sdc constraints/mdp_views.sdc
     set_propagated_clock [all_clocks]
+
+    # Sign-off's timer takes each input arc of a gate alone, also where two inputs share a net, and the
+    # models must follow it. The timer's own setting for that comes from the tool layer.
+    if {[info exists ::env(MODEL_TIMER_SETUP)]} {
+        source $::env(MODEL_TIMER_SETUP)
+    }
     write_timing_model -library_name $::env(TOP)_$view -cell_name $::env(TOP) $handoff/$::env(TOP)_$view.lib
     puts [format "HANDOFF: %s from %d libraries, setup %.1f ps, hold %.1f ps" $view [llength $libs] \
         [worst_slack -max] [worst_slack -min]]
