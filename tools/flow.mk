@@ -197,9 +197,9 @@ $(HANDOFF_DIR)/$(TOP).lef: flow/handoff.tcl flow/config.tcl $(HANDOFF_LAYOUT)
 	$(call timed,handoff_lef,env HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=lef $(PNR) flow/handoff.tcl)
 
 # One session a corner, since a session with several corners gave every model the slow clock-to-output.
-$(HANDOFF_DIR)/$(TOP)_%.lib: flow/handoff.tcl flow/config.tcl $(VIEWS_SDC) $(HANDOFF_LAYOUT) $(BUILD_DIR)/lib/fakeregfile_128x64_fast.lib
+$(HANDOFF_DIR)/$(TOP)_%.lib: flow/handoff.tcl flow/config.tcl tools/model_timer.tcl $(VIEWS_SDC) $(HANDOFF_LAYOUT) $(BUILD_DIR)/lib/fakeregfile_128x64_fast.lib
 	@mkdir -p $(dir $@)
-	$(call timed,handoff_$*,env HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=$* $(PNR) flow/handoff.tcl)
+	$(call timed,handoff_$*,env HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=$* MODEL_TIMER_SETUP=tools/model_timer.tcl $(PNR) flow/handoff.tcl)
 	$(call matched,handoff_$*)
 	@grep -h '^HANDOFF:' $(LOGS_DIR)/handoff_$*.log
 
