@@ -453,10 +453,14 @@ For the core tile:
 - Timing models: the same 2,710 arcs as release 1.1. Each model's ``minimum_period`` is 938.0 ps at SS, 677.3 ps at TT and
   543.8 ps at FF. The worst setup and hold in the sessions that wrote them are +62.0 and +3.4 ps at SS, +196.1 and +3.4 ps at TT,
   and +233.4 and +1.3 ps at FF; sign-off reads +68.7 ps of setup at SS and +5.5 ps of hold at FF on the same layout.
-  ``make check-models`` still fails, on 204, 242 and 241 of 5,404 arc values at SS, TT and FF: the ``disp_ld_pc`` hold arcs are
-  up to 6.70 ps smaller than flat timing at FF and the ``ret_flush_lq`` setup arcs up to 10.39 ps larger at SS. In flat timing at
-  FF every ``disp_ld_pc`` path keeps 21.4 ps or more of hold slack, so the rule of the section Timing models stands: keep
-  ``disp_ld_pc`` to the interface's hold budget, or allow 7 ps of extra hold margin on those ports.
+  ``make check-models`` still fails, on 186, 224 and 224 of 5,404 arc values at SS, TT and FF, and only on the ``disp_ld_pc``
+  hold arcs, which are up to 10.22 ps smaller than flat timing at SS and 6.70 ps at FF. Their paths run through full adders of
+  the PC hash, and the model writer leaves out the adders' path through their carry output, which flat timing takes (Tools,
+  section Notes). Every other arc agrees with flat timing within 1 ps, since the models of release 2.0 are written with the
+  timer set to take each input of a gate alone, as sign-off's timer does; in release 1.0 the ``ret_flush_lq`` setup arcs were
+  up to 8 ps larger. In flat timing every ``disp_ld_pc`` path keeps 52.5 ps or more of hold slack at SS and 21.4 ps at FF, so
+  the rule of the section Timing models stands: keep ``disp_ld_pc`` to the interface's hold budget, or allow 11 ps of extra
+  hold margin on those ports.
 - Scan: 8,918 flops on 16 chains; chains 2, 3, 6, 9, 12 and 15 hold 558 flops and present the shifted data at ``scan_out``, the
   other ten hold 557 and present its complement. ``make check-scan`` shifts and captures through every chain of the final
   netlist.
