@@ -167,3 +167,13 @@ hold at the stage's own corner. Area is the placed cell area plus macros. A dash
      - 0
      - 12,975 (57.0%)
      - grade_1ghz.rst
+   * - release 2.0, clean checkout
+     - 76a5733 (``make signoff``), cfe7e56 (hand-off, ``--release``)
+     - GDS, hand-off views, full sign-off with ``--release``: SIGNOFF PASS
+     - 0 (slack +68.7)
+     - 0
+     - +5.5 at FF
+     - 0
+     - 0
+     - 12,975 (57.0%)
+     - release_2_0.rst
