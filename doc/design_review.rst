@@ -121,7 +121,7 @@ layout change was judged (G1 to G9); the reviewer estimated a logic stage at 33.
        arrival at SS lies nearest the mean of all leaves is taken, with 1 ps charged for each um of distance. The first
        rule of the plan (at most four a leaf, the latest leaf within 30 um) made the new flops the latest of the block
        (skew 83.7 ps at SS) and was dropped (run record Release 1.1 counters ECO).
-     - own clock check on the ECO layout (``make eco-own-checks``); sign-off clocks and slack of the ECO configuration
+     - own clock check on the ECO layout (``make eco-own-checks`` at commit daf1a47); sign-off clocks and slack of the ECO configuration
    * - C2
      - minor
      - The plan timed the new logic over 120 um, but ``csr_wdata[31:24]`` enter at x 9 to 10 um inside copy 0's blocked
@@ -138,7 +138,7 @@ layout change was judged (G1 to G9); the reviewer estimated a logic stage at 33.
      - Five or six flops a chain inserted where each vertical strip passes nearest the new flops give about 3.6 mm of new scan
        wire, and a six on a 553-flop chain makes a 559-flop chain.
      - The shortest chains take the sixes (six of 558, ten of 557); the detours are accepted and stated.
-     - own scan shift through all 16 chains of the ECO netlist (``make eco-own-checks``)
+     - own scan shift through all 16 chains of the ECO netlist (``make eco-own-checks`` at commit daf1a47)
    * - C5
      - minor
      - Repair upsizes a 1.0 driver of a new load, and legalization then moves it, against "cells moved 0".
@@ -149,7 +149,7 @@ layout change was judged (G1 to G9); the reviewer estimated a logic stage at 33.
      - The 1.0 allowances for constant ``csr_rdata[31:24]`` and unread ``csr_wdata[31:24]``, the flop count, chain table and
        ``scan_out`` polarity of the integration notes, and the timing models become wrong with the ECO.
      - The ECO's configuration drops both allowances; the notes and the hand-off views are updated for release 1.1.
-     - sign-off structure check of the ECO configuration; ``make eco-handoff``
+     - sign-off structure check of the ECO configuration; ``make eco-handoff`` at commit daf1a47
    * - G1
      - serious
      - The same-cycle flush qualification of the squash register (``ret_flush_lq`` on the port, 520 ps budget) was given no

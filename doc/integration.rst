@@ -409,8 +409,9 @@ Release 1.1
 -----------
 
 Release 1.1 is the same block with the SQUASHES and WAITS counters (Portage-MDP interface, Counters), made as an ECO on the
-routed layout of release 1.0 (run record Release 1.1 counters ECO). Its views are in ``build/mdp_counters/handoff/`` and come
-from ``make eco-handoff``, which writes and checks the same views as ``make handoff``. For the core tile:
+routed layout of release 1.0 (run record Release 1.1 counters ECO). At its commit, daf1a47, its views are in
+``build/mdp_counters/handoff/`` and come from ``make eco-handoff``, which writes and checks the same views as ``make handoff``.
+For the core tile:
 
 - Outline, pins and abstract: unchanged. Every port keeps its shape, layer and place, which the ECO's sign-off holds
   (``[frozen]`` ports, pins, pin order and outline). ``make eco-handoff`` checks the new ``mdp.lef`` against the ECO's
