@@ -32,6 +32,23 @@ build. ``make handoff`` and ``make check-models`` took 14.8 minutes and the rele
 
 CI (``.ci/run``) passed in a fresh clone of commit cfe7e56 in 4 minutes 44 seconds: ``9 passed, 0 failed``.
 
+Release 1.1 was rebuilt the same way, in a clean checkout of commit daf1a47. The 1.0 layout and the ECO layout came out equal
+byte for byte to those of its release run (``final.def``). Both sign-off configurations failed the lock check alone, because the
+lock now holds the release 1.1 bench while that commit keeps it as a patch, so ``make signoff`` stopped after the first verdict.
+The own checks and the ECO's sign-off and own checks were then run by hand on the same build:
+
+.. code-block:: text
+
+   SIGNOFF FAIL mdp (not signed off): 28 passed; failed: lock; not applicable: frozen, antenna, rebuilt, levels, faults
+   FAIL  lock  fail files: 3 of 6 locked files are missing or changed: tb/mdp_driver.sv, tb/mdp_ref.sv, tb/mdp_tb.sv
+   own-checks: every check passed and every bad input was refused
+   SIGNOFF FAIL mdp_counters (not signed off): 29 passed; failed: lock; not applicable: antenna, rebuilt, levels, faults
+   own-checks: every check passed and every bad input was refused     (make eco-own-checks)
+   check_floorplan: all checks passed
+
+Release 1.0 (commit 52fdfa0) was not rebuilt. The 1.0 layout that the release 1.1 rebuild makes is equal byte for byte to it
+(run record Release 1.1), and its lock check fails the same way, since its ``tb/`` is the same 1.0 bench.
+
 What the release run did not cover: ``make check-models`` fails as listed in signoff/pending (the ``disp_ld_pc`` hold arcs); the
 SRAM-based figures are estimates. The bench runs in Verilator in sign-off and CI; its twelve runs also passed in the in-house
 simulator (``make bench-poppy``, working build at commit cfe7e56), which is not part of the release run.
