@@ -5,7 +5,11 @@ The plan was reviewed before design work by reading and arithmetic, on the requi
 plan added S1 to S3. The release 1.1 counters were reviewed the same way, on the requirements, the specification and the change's
 plan, before their RTL was written (C1 to C6). No functional fault was found in the counters' definition. The release 2.0 grade
 at 1,000 ps was reviewed on the requirements, the specification with the grade's plan and the interface, before any RTL or
-layout change was judged (G1 to G9); the reviewer estimated a logic stage at 33.1 ps at SS from the plan's own figures. Each finding below was shown with a concrete case, and the plan was fixed. The last column names the bench run
+layout change was judged (G1 to G9); the reviewer estimated a logic stage at 33.1 ps at SS from the plan's own figures. The
+release 2.1 SRAM clock gates were reviewed on the requirements, the specification with the power plan and the interface, before
+the RTL change was committed (P1 to P3); the reviewer found the first read after reset and after shift, a read and a write of one
+macro in one cycle, training in all four copies, training against a sweep step, the unused read data, the gate's latch and the
+shift mode sound. Each finding below was shown with a concrete case, and the plan was fixed. The last column names the bench run
 (``+test=NAME`` of ``mdp_tb``), model or layout run that covers it, and its state.
 
 .. list-table::
@@ -203,3 +207,24 @@ layout change was judged (G1 to G9); the reviewer estimated a logic stage at 33.
      - No utilisation or hold-buffer figure for the grade on the frozen outline.
      - Added from the routed grade: 57.0% and 3.77%.
      - ``make check-shares``; sign-off ``utilisation_pct``
+   * - P1
+     - minor
+     - The plan took the gate's delay as about 20 ps at SS. ICGx5 driving a macro pin (25 fF) takes about 53 ps at SS and 29 ps
+       at FF, and its setup at ENA about 50 ps, so the enable has about 850 ps, not 900. If the leaf choice does not absorb the
+       gate, the macro pins land about 25 ps late and the skew at SS reaches about 93 ps.
+     - Figures corrected in the specification. The tree stage stops when a pair's best leaf misses its aim by more than 15 ps
+       (refused once at a 1 ps tolerance). The gate enables keep over 500 ps of setup slack.
+     - ``make check-clock`` at SS, TT and FF on the release 2.1 layout; sign-off setup to the 32 gate enables
+   * - P2
+     - minor
+     - The 60 mW figure rests on the workload's sweep interval. A sweep pass opens all 16 write clocks (43.04 mW), so with SWEEP
+       under about 380 cycles the block exceeds 60 mW, and at 1 cycle it reaches about 92 mW.
+     - The specification and the integration notes give the bound and its dependence on SWEEP and the training rate. The IR drop
+       limit holds at the bound.
+     - sign-off power on the ``train_sweep`` run (SWEEP at 6 and 20 cycles) as well as on the workload (run record Release 2.1)
+   * - P3
+     - minor
+     - Sections Clocking, reset and modes and Clock tree still described ungated SRAM clocks and a leaf driving 100 fF, and the
+       plan did not list the release 2.0 statements that change.
+     - Both sections rewritten; the plan lists the statements that change.
+     - the specification as committed before the RTL change

@@ -122,8 +122,9 @@ and scan shift (``shift``, 10 ns, ``scan_en`` held 1). Every flop is a scan flop
 ``rst_n`` passes a two-flop synchroniser and then resets every control flop synchronously. Data flops whose every use is qualified by
 a reset control flop (matrix row bits, CAM addresses, table indices) have no reset.
 
-Every matrix row and every CAM row has an ICG with ``scan_en`` on its test enable. The SRAM clock pins (rclk, wclk) are tied to the
-clock without gating and balanced with the flops. The macro's timing model refers its clock-to-output and its checks to the pin and
+Every matrix row and every CAM row has an ICG with ``scan_en`` on its test enable. Since release 2.1 every SRAM clock pin (rclk,
+wclk) has an ICG of its own, enabled by that port's ``ren_in`` or ``wen_in`` and with ``scan_en`` on its test enable, and the
+macro pins behind the gates are balanced with the flops (section Release 2.1, power recovery). The macro's timing model refers its clock-to-output and its checks to the pin and
 states no internal latency, so its internal latency is 0 ps and pin arrival is what the 80 ps skew limit counts (design review S3).
 SRAM input hold (50 ps) is met by delay cells. The write address, data and mask of a copy come from one register set shared by its
 four macros, so a delay goes in once per net, not once per pin.
@@ -231,13 +232,14 @@ enough for rows with taps, so the rows reach the north edge there.
 Clock tree
 ----------
 
-The SRAM clock pins are taken off the clock before the tree is built. The tree then serves the flops and the 124 row clock gates
-(62 matrix rows and 62 CAM rows), with every gated branch listed to the builder. The macros of a pair face each other across their
-channel, so their four clock pins lie within 8 um. Each pair then gets one leaf buffer at the channel's mouth, fed from a register
-tree net one or two levels above the input net of a nearby register leaf, and sized so that the pair arrives 5 ps after the
-registers' mean arrival (routing brought the pairs in about 10 ps early when they aimed at the mean). A pair's leaf drives 100 fF
-and a wire that the placement estimate undercounts, so a pair fed from a register leaf's own input net came 28 ps after the latest
-flop in the first grade layout (run record Release 2.0 grade at 1,000 ps). At most three pairs share a feeding net, because a net
+The 32 SRAM clock gates are taken off the clock before the tree is built. The tree then serves the flops and the 124 row clock
+gates (62 matrix rows and 62 CAM rows), with every gated branch listed to the builder. The macros of a pair face each other across
+their channel, so their four clock pins and the four gates in front of them lie within 8 um. Each pair then gets one leaf buffer at
+the channel's mouth, driving its four gates, fed from a register tree net one to three levels above the input net of a nearby
+register leaf, and sized so that the macro pins, behind their gates, arrive 5 ps after the registers' mean arrival. The stage
+stops if a pair's best choice misses that target by more than 15 ps. In release 2.0 the leaf drove the four macro pins (100 fF)
+directly, and a pair fed from a register leaf's own input net came 28 ps after the latest flop in the first grade layout (run
+record Release 2.0 grade at 1,000 ps). At most three pairs share a feeding net, because a net
 that fed twenty SRAM buffers once slowed every register below it by 15 ps.
 
 Skew is counted over every flop and SRAM clock pin, as the latest late arrival less the earliest early one, with the constraints'
@@ -538,6 +540,126 @@ Power rises with the clock where it is dynamic. The SRAMs' Liberty power on the 
 (11.0 mW) scale by 1.111, and the 1.5 mW that the requirements assume per SRAM stays as it is, so we expect about 124.5 mW in the
 sign-off figure against 114.6 mW for release 1.1, and an IR drop of about 1.2% against 1.1%. The routed grade reads 124.6 mW and
 1.20% in sign-off (commit 11abe08). Both are estimates, since the SRAM's view is typical only.
+
+Release 2.1, power recovery
+---------------------------
+
+Release 2.1 is the release 2.0 function at 1,000 ps in the same outline, with the same pins and power grid, and with sign-off's
+power on the workload brought from 124.6 mW to 60 mW or less. The core tile carries twelve of these blocks, so this figure is the
+one the tile is judged on. Every other target of release 2.0 stays as it is, and the locked bench judges the ports cycle for
+cycle.
+
+Power report of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We read sign-off's power of release 2.0 as a clean checkout of its docs commit (6a8d390) builds it with ``make signoff``, per
+instance from ``power/instances.tsv`` and per pin from the workload's activity. The figures equal the release record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - power
+     - what sets it
+   * - SRAM clock pins, ``rclk``
+     - 43.04 mW
+     - 16 pins, 1.345 pJ on each rising and each falling edge, every cycle
+   * - SRAM clock pins, ``wclk``
+     - 43.04 mW
+     - the same
+   * - SRAM data pins
+     - 0.01 mW
+     - 0.013 pJ a transition on address, enable, data and mask pins, and the read data's loads
+   * - SRAM leakage
+     - 2.06 mW
+     - 128.9 uW a macro
+   * - the requirements' 1.5 mW a SRAM
+     - 24.00 mW
+     - added by sign-off to each macro; it stays
+   * - clock tree
+     - 2.76 mW
+     - buffers and the 124 row gates, with 32 SRAM clock pins of 25 fF each on its leaves
+   * - registers
+     - 5.02 mW
+     - 8,918 flops, mostly the clock pin's internal energy
+   * - logic
+     - 4.63 mW
+     -
+   * - total
+     - 124.55 mW
+     - cell leakage (0.09 mW) is inside the groups above
+
+The SRAM view charges its clock pins' energy with no condition on ``ren_in`` or ``wen_in``, and ``mdp_sram`` tied both macro
+clocks of all sixteen macros to ``clk``. Every macro therefore took 5.38 mW whatever it did. On the workload (6,019 ns) each copy
+reads its macro 0 in 99.8% of cycles and its macros 1 to 3 never, because the workload's PCs all hash into entries 0 to 255.
+Macros 1 to 3 write in 2.1% of cycles (the sweep pass after reset), and macro 0 in 4.3% (the sweep and training). So 86.1 mW, 69%
+of the block, was spent on clock edges, and about 74 mW of it on edges that neither read nor wrote.
+
+Levers
+~~~~~~
+
+1. **SRAM clock gates.** Each macro clock pin gets its own ICG (the ``mdp_clock_gate`` wrapper), enabled by the pin's own
+   enable: ``rclk`` by the macro's read enable, ``wclk`` by its write enable, with ``scan_en`` on the test enable as for the row
+   gates. A copy reads one macro a cycle at most, so the read clocks take 4 x 2.69 mW x 99.8% = 10.74 mW on the workload, and never
+   more than 10.76 mW on any workload. The write clocks take 2.69 mW times each macro's write share, 1.15 mW on the workload.
+   The 32 macro pins (25 fF each) leave the free-running tree for 32 ICG clock inputs (2.3 fF each), about 0.3 mW less, and the
+   gates themselves add about 0.03 mW (the 124 row gates take 0.10 mW). Expected saving 74.5 mW, so about 50 mW in all.
+2. **Register groups that load unchanged data.** ``u_lq_state.entry_hash`` (620 flops, 0.76 mW) and ``entry_sq`` (434 flops,
+   0.55 mW) take a new value in 1.3% and 3.3% of cycles, and each copy's ``write_mask`` (256 flops, 0.34 mW) in 3.0%, yet all
+   are clocked every cycle through a hold mux. A gate per LQ entry and per copy would save about 1.4 mW. This lever is held in
+   reserve and is taken only if the layout with lever 1 misses 60 mW, because it adds 66 gated leaves for the tree to balance for
+   2% of the target.
+
+Nothing else in the report is large enough to change the outcome: the matrix and CAM rows are already gated (0.10 uW a flop
+against 0.56 uW for an ungated one), and the logic's 4.6 mW follows the workload's own traffic.
+
+Expected figures after lever 1 on the workload at TT: SRAMs 38.0 mW (24.0 fixed, 11.9 on clock pins, 2.1 leakage), clock tree
+about 2.5 mW, registers 5.0 mW, logic 4.6 mW, about 50 mW in all. The IR drop falls with it, to about 0.5%.
+
+The figure rests on the workload's traffic and on the sweep interval it runs with. The write clocks take 43.04 mW while a sweep
+pass runs, since a pass writes all sixteen macros every cycle, and training writes one macro of every copy (10.76 mW in that
+cycle). With SWEEP set to I cycles, a pass runs 128 cycles in every 128 + I, so the block stays within 60 mW on otherwise equal
+traffic only while I is at least about 380 cycles. At I = 1 it would reach about 92 mW, which is also the bound on any traffic,
+since a copy never reads more than one macro a cycle. The IR drop limit holds at that bound, as release 2.0 met it at 124.6 mW
+(design review P2). The reset value of SWEEP, 1,000,000 cycles, puts a pass in 0.013% of cycles.
+
+Release 2.0 statements that change with lever 1 (design review P3): the SRAM clock pins are gated (section Clocking, reset and
+modes), the tree's SRAM leaves drive gates (section Clock tree), the power and IR figures (sections Power and Release 2.0, the
+1.0 GHz grade), the integration notes' power figure, and the macro model's read data after a cycle without a read (a stale word
+in place of X, which nothing selects).
+
+Costs of lever 1
+~~~~~~~~~~~~~~~~
+
+- Timing: the read gate's enable is the macro's ``ren_in``, formed in cycle D+1 from the capture registers (``capture_valid``,
+  the registered flush and two hash bits), about six stages. The write gate's enable is the copy's ``write_enable`` register.
+  The gate checks its enable against its own clock input, one gate delay ahead of the macro pin. ICGx5 driving a macro pin (25 fF
+  and a short wire) takes about 53 ps at SS and 29 ps at FF, and its own setup at ENA is about 50 ps at SS, so the enable has
+  about 850 ps against a path of under 200 ps (design review P1). No functional path changes.
+- Hold: the macro pins keep their aim at the registers' mean arrival plus 5 ps, since the tree picks each pair's leaf from the
+  arrival at the macro pins behind the gates. Hold at the data and mask pins then moves only by how the gate's delay differs
+  from a buffer's between SS and FF, a few picoseconds, which the hold stage repairs with its 5 ps margin. Release 2.0's worst hold,
+  +5.5 ps at FF, is a write-mask register into an SRAM and is watched first.
+- Skew and insertion: each macro pin gains one gate on its path. The leaf now drives four gate inputs (about 9 fF) in place of
+  four macro pins (100 fF), which saves about 28 ps of the gate's 53 ps, and the leaf's feed moves up about one tree level to
+  take the rest. Where the leaf choice cannot absorb it, the pins land late and the skew grows by the miss, so the tree stage
+  stops when a pair misses its aim by more than 15 ps (design review P1). Skew is still counted over every flop and the 32 macro
+  pins, each read behind its gate. Insertion at the macro pins stays near the registers' mean, under 250 ps of 350 ps.
+- Area: 32 ICGx5 of 0.32 um2, about 10 um2, 0.1% of the cell area. The outline is frozen and stays.
+- Scan: in shift mode ``scan_en`` opens every gate, so the macros are clocked every cycle as in release 2.0, with enables from
+  shifting registers. The tables' words are not kept through shift. After a reset the sweep pass clears them, as before.
+- Function: no output changes in any cycle. A macro whose read clock did not run keeps its last word on ``rdata_out``, where
+  release 2.0's returned X after an edge without ``ren_in``. The predict pipeline picks the word by the registered macro number and
+  zeroes the vector unless that macro read (``select_use``), so neither value reaches a register.
+
+Layout of the gates
+~~~~~~~~~~~~~~~~~~~
+
+The four gates of a pair are placed after global placement at the mouth of the pair's channel, in the rows just under the macro
+band, so that each gated net is a few microns of wire to its pin. Before the tree is built their clock inputs are taken off
+``clk``, and afterwards each pair's four gates hang on one leaf buffer at the channel's mouth, fed from a register tree net one to
+three levels above a nearby register leaf's input net. Net and buffer size are chosen so that the arrival at the four macro pins,
+through the gates, comes closest to the registers' mean plus 5 ps. The row gates keep the tree builder's own branches.
 
 Counters (release 1.1)
 ----------------------
