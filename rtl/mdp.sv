@@ -271,6 +271,7 @@ module mdp
     mdp_table u_table (
       .clk         (clk),
       .reset       (reset),
+      .scan_en     (scan_en),
       .read_enable (read_enable),
       .read_macro  (read_macro),
       .read_word   (read_word),

@@ -1,4 +1,4 @@
-// Integrated clock gate for one matrix or CAM row.
+// Integrated clock gate for a matrix or CAM row, or for one SRAM clock pin.
 
 module mdp_clock_gate (
   input  logic clk,

@@ -5,6 +5,7 @@ module mdp_table
 (
   input  logic                        clk,
   input  logic                        reset,
+  input  logic                        scan_en,
 
   input  logic                        read_enable,
   input  logic [1:0]                  read_macro,
@@ -62,6 +63,7 @@ module mdp_table
   for (genvar m = 0; m < MACROS; m++) begin : g_macro
     mdp_sram u_sram (
       .clk           (clk),
+      .test_enable   (scan_en),
       .read_enable   (read_enable && read_macro == 2'(m)),
       .read_address  (read_word),
       .read_data     (read_data[m*WORD_BITS +: WORD_BITS]),
