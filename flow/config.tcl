@@ -102,6 +102,9 @@ set macro_pair_reach 10.0
 # routing 10 ps ahead of it and set the earliest arrival at SS by 3 ps; aimed 10 ps later, they left the
 # SRAM inputs 10 ps more hold to repair, and the delay cells on the shared write data cost 37 ps of setup.
 set macro_clock_offset 5.0
+# A pair whose best leaf still misses its target by more than this stops the stage: 15 ps off the mean
+# would take most of the skew left between the block's 60 to 70 ps and the specification's 80.
+set macro_leaf_tolerance 15.0
 
 # HOLD
 set hold_margin 5

@@ -15,34 +15,42 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set clock_net [$block findNet clk]
 
-# SRAM CLOCK PINS OFF THE TREE
-# The tree builder would put the macros on a tree of their own and clock them early. Their pins are
-# taken off before the tree is built and joined to leaves of the register tree afterwards.
+# SRAM CLOCK GATES OFF THE TREE
+# Each SRAM clock pin is driven by a gate of its own. The tree builder would put the gates on a tree of
+# their own and clock the macros early, so the gates' clock inputs are taken off before the tree is
+# built and joined to leaves of the register tree afterwards.
 set macro_pins {}
-foreach iterm [$clock_net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
+set gate_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni {rclk wclk}} continue
+        set driver [[$iterm getNet] getFirstOutput]
         lappend macro_pins $iterm
+        lappend gate_pins [[$driver getInst] findITerm CLK]
     }
 }
-foreach iterm $macro_pins {
+foreach iterm $gate_pins {
+    if {[$iterm getNet] ne $clock_net} {
+        error "CTS: [[$iterm getInst] getName] is not clocked from clk"
+    }
     $iterm disconnect
 }
-puts "CTS: [llength $macro_pins] SRAM clock pins taken off clk"
+puts "CTS: [llength $gate_pins] SRAM clock gates taken off clk"
 
 # TREE
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     {*}[expr {[info exists ::env(CTS_OPTIONS)] ? $::env(CTS_OPTIONS) : {}}]
 
-# LEAVES FOR THE SRAMS
-# The two macros of a pair face each other across their channel, so their four clock pins lie within a
-# few microns. Each pair gets one leaf buffer at the channel's mouth, driving its four pins (100 fF), and
-# the leaf is fed from a register tree net whose arrival, with the buffer's own delay, comes closest to
-# the registers' mean. At most three pairs share a feeding net: twenty leaves on one level-3 net once
-# slowed every register below it by 15 ps and set the latest clock arrival of the block.
-# A pair's leaf drives 100 fF and a wire to the macro pins that the placement estimate undercounts: once
-# routed, it is about 25 ps slower than a register leaf. A pair fed from the net that feeds the register
-# leaves (the first grade layout, east pair of copy 3) came 28 ps after the latest flop at SS and set
-# the skew to 86.8 ps, so the feeds start one level above that net.
+# LEAVES FOR THE SRAM GATES
+# The two macros of a pair face each other across their channel, so their four clock pins and the four
+# gates in front of them lie within a few microns. Each pair gets one leaf buffer at the channel's mouth,
+# driving its four gates, and the leaf is fed from a register tree net whose arrival, with the buffer's
+# and the gate's delay, comes closest to the registers' mean at the macro pins. At most three pairs share
+# a feeding net: twenty leaves on one level-3 net once slowed every register below it by 15 ps and set
+# the latest clock arrival of the block. A pair fed from the net that feeds the register leaves (the
+# first 1,000 ps layout, east pair of copy 3) came 28 ps after the latest flop at SS, so the feeds start
+# one level above that net, and the gate's own delay moves them up to one level more.
 estimate_parasitics -placement
 
 proc pin_arrival {name} {
@@ -97,12 +105,12 @@ set target [expr {$mean + $macro_clock_offset}]
 puts [format "CTS: %d register leaves, mean register clock arrival %.1f ps, SRAM target %.1f ps" [llength $leaves] $mean $target]
 
 # Pairs: pins closer than the pair reach in x share a leaf.
-set pins_by_x [lsort -real -index 0 [lmap iterm $macro_pins { list [lindex [centre [$iterm getBBox]] 0] $iterm }]]
+set pins_by_x [lsort -real -index 0 [lmap iterm $macro_pins gate $gate_pins { list [lindex [centre [$iterm getBBox]] 0] $iterm $gate }]]
 set pairs {}
 set group {}
 set group_x {}
 foreach entry $pins_by_x {
-    lassign $entry x iterm
+    lassign $entry x iterm gate
     if {[llength $group] && $x - $group_x > $macro_pair_reach * $dbu} {
         lappend pairs $group
         set group {}
@@ -110,12 +118,12 @@ foreach entry $pins_by_x {
     if {![llength $group]} {
         set group_x $x
     }
-    lappend group $iterm
+    lappend group [list $iterm $gate]
 }
 lappend pairs $group
 puts "CTS: [llength $macro_pins] SRAM clock pins in [llength $pairs] pairs"
 
-# Feeding nets near a pair: the two nets above each nearby leaf's input net.
+# Feeding nets near a pair: the three nets above each nearby leaf's input net.
 proc feeds_near {x y} {
     global leaves macro_leaf_reach dbu
     set nets {}
@@ -124,7 +132,7 @@ proc feeds_near {x y} {
         lassign $place leaf_x leaf_y
         if {abs($leaf_x - $x) + abs($leaf_y - $y) > $macro_leaf_reach * $dbu} continue
         set net [[$buffer findITerm A] getNet]
-        for {set level 0} {$level < 3 && [ungated $net]} {incr level} {
+        for {set level 0} {$level < 4 && [ungated $net]} {incr level} {
             if {$level > 0} {
                 dict set nets [$net getName] $net
             }
@@ -145,23 +153,25 @@ set sizes {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7
 set db [ord::get_db]
 set used {}
 set index 0
-foreach pins $pairs {
-    set xs [lmap iterm $pins { lindex [centre [$iterm getBBox]] 0 }]
+foreach pair $pairs {
+    set pins [lmap entry $pair { lindex $entry 0 }]
+    set gates [lmap entry $pair { lindex $entry 1 }]
+    set xs [lmap iterm $gates { lindex [centre [[$iterm getInst] getBBox]] 0 }]
     set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-    set macro_bottom [tcl::mathfunc::min {*}[lmap iterm $pins { [[$iterm getInst] getBBox] yMin }]]
+    set gate_bottom [tcl::mathfunc::min {*}[lmap iterm $gates { [[$iterm getInst] getBBox] yMin }]]
     set buffer [odb::dbInst_create $block [$db findMaster [lindex $sizes 0]] clock_sram_buffer_$index]
     set net [odb::dbNet_create $block clock_sram_net_$index]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
-    foreach iterm $pins {
+    foreach iterm $gates {
         $iterm connect $net
     }
-    $buffer setLocation [expr {int($x)}] [expr {$macro_bottom - 2 * [[$buffer getMaster] getHeight]}]
+    $buffer setLocation [expr {int($x)}] [expr {$gate_bottom - 2 * [[$buffer getMaster] getHeight]}]
     $buffer setPlacementStatus PLACED
     set input [$buffer findITerm A]
     set names [lmap iterm $pins { format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
 
-    set feeds [lmap net [feeds_near $x $macro_bottom] { if {[llength [lsearch -all -exact $used [$net getName]]] >= 3} continue; set net }]
+    set feeds [lmap net [feeds_near $x $gate_bottom] { if {[llength [lsearch -all -exact $used [$net getName]]] >= 3} continue; set net }]
     if {![llength $feeds]} {
         error "CTS: no free register tree net within $macro_leaf_reach um of [lindex $names 0]"
     }
@@ -179,13 +189,16 @@ foreach pins $pairs {
         }
         $input disconnect
     }
+    if {$best_gap > $macro_leaf_tolerance} {
+        error [format "CTS: the pair of %s comes %.1f ps from its target at best" [lindex $names 0] $best_gap]
+    }
     lassign $best feed size
     $input connect $feed
     $buffer swapMaster [$db findMaster $size]
     lappend used [$feed getName]
     estimate_parasitics -placement
-    puts [format "CTS: %s driven by %s (%s) on %s, arrival %.1f ps" [join $names {, }] [$buffer getName] $size \
-        [$feed getName] [pair_arrival $pins]]
+    puts [format "CTS: %s driven through their gates by %s (%s) on %s, arrival %.1f ps" [join $names {, }] \
+        [$buffer getName] $size [$feed getName] [pair_arrival $pins]]
     incr index
 }
 global_connect

@@ -16,6 +16,63 @@ set dbu [$block getDbUnitsPerMicron]
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 
+# SRAM CLOCK GATES
+# Each SRAM clock pin has a gate of its own. The four gates of a pair go to the mouth of the pair's
+# channel, in the rows just under the band, so that each gated net is a few microns long and the four
+# share one leaf of the tree. Legalization spreads them from there.
+proc macro_gates {} {
+    global block
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getName] ni {rclk wclk}} continue
+            set net [$iterm getNet]
+            set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+            if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+                error "PLACE: [$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate"
+            }
+            lappend gates [list [$driver getInst] $iterm]
+        }
+    }
+    return $gates
+}
+
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set gates_by_x [lsort -integer -index 0 [lmap gate [macro_gates] {
+    lassign $gate inst iterm
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] $inst [[$iterm getInst] getBBox]
+}]]
+set pair_x {}
+set pair {}
+set placed 0
+foreach entry [concat $gates_by_x [list {1e12 NULL NULL}]] {
+    lassign $entry x inst macro_box
+    if {[llength $pair] && $x - $pair_x > $macro_pair_reach * $dbu} {
+        set centre [expr {round([tcl::mathop::+ {*}[lmap gate $pair { lindex $gate 0 }]] / double([llength $pair]))}]
+        set slot 0
+        foreach gate $pair {
+            lassign $gate gate_x gate_inst gate_macro
+            set width [[$gate_inst getMaster] getWidth]
+            set column [expr {$slot % 2 ? 0 : -1}]
+            set row [expr {1 + $slot / 2}]
+            set y [expr {[$gate_macro yMin] - round($macro_halo * $dbu) - $row * $row_height}]
+            $gate_inst setLocation [expr {$centre + $column * $width}] $y
+            $gate_inst setPlacementStatus PLACED
+            incr slot
+            incr placed
+        }
+        set pair {}
+    }
+    if {$inst eq "NULL"} break
+    if {![llength $pair]} {
+        set pair_x $x
+    }
+    lappend pair [list $x $inst $macro_box]
+}
+puts "PLACE: $placed SRAM clock gates moved under their pairs"
+
 # SCAN STITCHING
 # The flops are cut into as many vertical strips as there are chains, with equal counts, and the strips
 # go to the chains in the west-to-east order of their scan_in pins. Each chain runs north up the west
