@@ -7,7 +7,7 @@ include model/Makefile
 include scripts/checks.mk
 include tools/sim.mk
 
-.PHONY: ci function picture signoff own-checks dropin-place classes
+.PHONY: ci function picture signoff own-checks dropin-place classes power-groups
 
 # CONTINUOUS INTEGRATION
 # The bench, coverage and mutants on the RTL, the flow through placement with its own checks, equivalence
@@ -55,3 +55,9 @@ classes: $(BUILD_DIR)/final.def $(BUILD_DIR)/lib/fakeregfile_128x64_fast.lib
 	$(CLASSES_RUN) CLASSES_CORNER=fast CLASSES_HOLD='0 20' $(CLASSES_TIMER) > $(REPORTS_DIR)/classes_fast.rpt 2>&1 || \
 		{ tail -5 $(REPORTS_DIR)/classes_fast.rpt; exit 1; }
 	@grep -h '^CLASSES' $(REPORTS_DIR)/classes_slow.rpt $(REPORTS_DIR)/classes_fast.rpt
+
+# POWER BY GROUP AND UNIT
+# Sign-off's power of the last full run, split into the SRAMs' clock and data pins, their fixed share,
+# the tree, the registers and the logic, and by unit.
+power-groups:
+	python3 scripts/power_groups.py build/signoff/full

@@ -40,3 +40,10 @@ reason = "a store is tracked by its SQ index alone (the unresolved set and the m
 [[goal]]
 figure = "period_ns"
 max = 1.0
+
+# Release 2.1 is the power release of the 1.0 GHz grade. The chip carries twelve of these blocks, so the
+# core tile is judged on this figure: the workload's power at the typical corner, the SRAMs' fixed share
+# included.
+[[goal]]
+figure = "power_mw"
+max = 60.0
