@@ -2,19 +2,19 @@ name,figure,value
 mdp,bench_loads_per_cycle,4
 mdp,bench_squashes,128
 mdp,bench_waits,2889
-mdp,cell_area_um2,8480.17
+mdp,cell_area_um2,8505.36
 mdp,core_area_um2,22863.8
 mdp,die_area_um2,22863.8
 mdp,excepted_endpoints,4
 mdp,exceptions,6
-mdp,hold_slack_ns,0.005511
+mdp,hold_slack_ns,0.010996
 mdp,max_delays_ns,0.5
 mdp,period_ns,1
-mdp,power_mw,124.55
-mdp,setup_slack_ns,0.068671
-mdp,synth_cells,48826
-mdp,timed_endpoints,40768
-mdp,wire_length_um,528058
+mdp,power_mw,50.3055
+mdp,setup_slack_ns,0.025574
+mdp,synth_cells,48952
+mdp,timed_endpoints,40832
+mdp,wire_length_um,519352
 mdp_counters,bench_loads_per_cycle,4
 mdp_counters,bench_squashes,128
 mdp_counters,bench_waits,2889
