@@ -2,12 +2,13 @@ Portage-MDP integration
 =======================
 
 Portage-MDP is placed once in each core tile, twelve times on the chip. It is a flat hard block of 213.84 by 106.92 um in ASAP7,
-closed at 1,000 ps in release 2.0 (1,111 ps in releases 1.0 and 1.1), with sixteen ``fakeregfile_128x64`` SRAMs in a band along its north edge. The ports and their cycle behaviour
+closed at 1,000 ps in releases 2.0 and 2.1 (1,111 ps in releases 1.0 and 1.1), with sixteen ``fakeregfile_128x64`` SRAMs in a band along its north edge. The ports and their cycle behaviour
 are in the interface note (Portage-MDP interface), and the structure of the block is in the specification (Portage-MDP
 specification).
 
-The section Release 2.0 below says what the 1.0 GHz grade changes for the tile. The sections between here and it describe the
-release 1.0 layout, and hold for the grade where that section does not say otherwise.
+The section Release 2.0 below says what the 1.0 GHz grade changes for the tile, and the section Release 2.1 what its power
+release changes. The sections between here and them describe the release 1.0 layout, and hold for the later releases where
+those sections do not say otherwise.
 
 The layout described here is the one rebuilt at commit 62ef56a, with one clock leaf per SRAM pair and the hold patch (run record
 Hold margin and clock skew on the frozen outline). Every figure names the run that made it, and all of them read that layout:
@@ -465,3 +466,40 @@ For the core tile:
 - Scan: 8,918 flops on 16 chains; chains 2, 3, 6, 9, 12 and 15 hold 558 flops and present the shifted data at ``scan_out``, the
   other ten hold 557 and present its complement. ``make check-scan`` shifts and captures through every chain of the final
   netlist.
+
+Release 2.1
+-----------
+
+Release 2.1 is the power release of the 1.0 GHz grade: the release 2.0 function at 1,000 ps, with each SRAM clock pin behind a
+clock gate of its own that opens only in a cycle in which that port reads or writes (run record Release 2.1 power recovery). Its
+views come from ``make handoff`` in ``build/mdp/handoff/``, as before. For the core tile:
+
+- Power: 50.3 mW on the workload at TT, against 124.6 mW for release 2.0. Of it, 38.0 mW is in the SRAMs: 24.0 mW is the 1.5 mW
+  each that the specification assumes, 10.7 mW their read clocks, 1.1 mW their write clocks and 2.1 mW their leakage. The clock
+  tree takes 2.8 mW, the registers 5.0 mW and the logic 4.6 mW. The worst IR drop is 0.76% of the rail. These figures are
+  estimates, since the SRAM view is typical only, and they rest on the workload's traffic: four loads a cycle, all into one
+  macro of each copy, 128 squashes in 6,019 cycles, and SWEEP at its reset value of 1,000,000 cycles.
+- Power and the sweep: a sweep pass clocks the write ports of all sixteen SRAMs in each of its 128 cycles, 43.0 mW while it
+  runs. With SWEEP set to I cycles, the workload's traffic stays within 60 mW only while I is 380 cycles or more. The bench's
+  ``train_sweep`` run, which holds SWEEP at 6 and then 20 cycles for part of its time, reads 69.5 mW in sign-off's power check on
+  the same layout. No traffic can take the block past about 92 mW, since a copy reads at most one SRAM a cycle. A tile budget
+  for twelve blocks should either use that bound or require SWEEP of 380 cycles or more.
+- Outline, pins, abstract and power grid: unchanged. ``make check-dropin`` compares the new ``mdp.lef`` with the release 1.1
+  reference and passes, and refuses a copy with ``clk`` one track east. No route of the tile changes.
+- Timing models: the same 2,710 arcs of the same form as release 2.0, no arc added or removed. Each model's ``minimum_period``
+  is 982.4 ps at SS, 700.6 ps at TT and 558.3 ps at FF. The worst setup and hold in the sessions that wrote them are +17.9 and
+  +10.4 ps at SS, +183.3 and +8.0 ps at TT, and +232.5 and +2.6 ps at FF; sign-off reads +25.6 ps of setup at SS and +11.0 ps of
+  hold at FF. ``make check-models`` fails as in release 2.0, only on the ``disp_ld_pc`` hold arcs (200, 224 and 224 of 5,404
+  values at SS, TT and FF), which are up to 9.53 ps smaller than flat timing at SS and 5.88 ps at FF. In flat timing every
+  ``disp_ld_pc`` path keeps 45.8 ps or more of hold slack at SS and 14.9 ps at FF, so the rule of the section Release 2.0
+  stands: keep ``disp_ld_pc`` to the interface's hold budget, or allow 11 ps of extra hold margin on those ports.
+- Clock: ``clk`` at 1,000 ps. Skew and insertion over flops and SRAM clock pins, each SRAM pin read behind its gate, are
+  56.6 / 224.7 ps at SS, 45.2 / 168.7 ps at TT and 39.5 / 138.2 ps at FF (``mdp_clock.rpt``, estimates as before). The earliest
+  pins are now SRAM read clocks, the latest a matrix row flop.
+- Port budgets: unchanged in picoseconds.
+- Scan: 8,918 flops on 16 chains. Chains 1, 3, 6, 9, 12 and 15 now hold 558 flops and present the shifted data at
+  ``scan_out``, the other ten hold 557 and present its complement (in release 2.0 chain 2 held 558 and chain 1 held 557).
+  ``make check-scan`` shifts and captures through every chain of the final netlist. In shift mode ``scan_en`` opens every SRAM clock gate, so the SRAMs are
+  clocked every cycle as in release 2.0, and the tables' contents are not kept through a scan test. A reset after the test
+  starts the sweep pass, which clears them.
+

@@ -177,3 +177,43 @@ hold at the stage's own corner. Area is the placed cell area plus macros. A dash
      - 0
      - 12,975 (57.0%)
      - release_2_0.rst
+   * - release 2.0 rebuilt for release 2.1, clean checkout
+     - 6a8d390
+     - GDS, full sign-off: SIGNOFF PASS (29 passed, record included); own checks pass
+     - 0 (slack +68.7)
+     - 0
+     - +5.5 at FF
+     - 0
+     - 0
+     - 12,975 (57.0%)
+     - release_2_1_power.rst
+   * - release 2.1, SRAM clock gates, first build
+     - working tree of 9042226 and f67992f
+     - GDS, full sign-off: all but record passed; power 50.31 mW
+     - 0 (slack +25.6)
+     - 0
+     - +11.0 at FF
+     - 0 (7 edges over the adjusted capacity, all with free tracks)
+     - 0
+     - 13,000 (57.1%)
+     - release_2_1_power.rst
+   * - release 2.1, tree tolerance, recorded
+     - e8213c5
+     - GDS, full sign-off with ``--record``: SIGNOFF PASS; own checks pass; hand-off views built and checked
+     - 0 (slack +25.6)
+     - 0
+     - +11.0 at FF
+     - 0 (as above)
+     - 0
+     - 13,000 (57.1%)
+     - release_2_1_power.rst
+   * - release 2.1 layout, power on the ``train_sweep`` run
+     - e8213c5
+     - sign-off power and IR only: 69.49 mW, 0.80% drop
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release_2_1_power.rst
