@@ -61,8 +61,8 @@ must not be set to anything else.
 - The four register sets always hold the same values. We keep one per copy on purpose, so that each
   sits beside its own macros and a hold delay goes in once per net. Synthesis finds them to be twins
   and must be told to keep them (225 flops).
-- Only the addressed macro of a copy reads. The others have `ren_in` low and return X in simulation,
-  so the select stage picks the word with a mux on the registered macro number and forces the vector
+- Only the addressed macro of a copy reads. The others have `ren_in` low and, since release 2.1, no
+  read clock edge, so they keep their last word (X before their first read), and the select stage picks the word with a mux on the registered macro number and forces the vector
   to zero unless the read was enabled with CTRL.enable set and the initial pass over.
 - force_wait is carried to the rotate stage and sets all 48 columns after the rotation.
 - The rotation reverses the 32-bit vector into 48 columns and rotates it left by the load's SQ index
@@ -134,9 +134,12 @@ flush masks start from flops. The last entry is always at or above the head, so 
 - The row clock gates instantiate `ICGx5_ASAP7_75t_L`. At the slow corner an x1 gate gives about
   270 ps of slew into 23 fF, and a row is about 48 flops (near 35 fF with wire). The x5 cell gives
   about 115 ps into 46 fF.
-- The platform lists `ICG*` as don't-use. That only stops synthesis from inferring gates, and the 128
-  instantiated ones must be kept.
-- Both clocks of every macro are tied to `clk` in `mdp_sram`.
+- The platform lists `ICG*` as don't-use. That only stops synthesis from inferring gates, and the
+  instantiated ones (the row gates and the 32 SRAM gates) must be kept.
+- Since release 2.1 each clock pin of every macro has its own gate in `mdp_sram`, enabled by the
+  port's `ren_in` or `wen_in`, with `scan_en` on the test enable. The macro view charges its clock
+  pins on every edge, so ungated they took 86 mW of the block's 125 mW. The x5 cell is used there too,
+  since the bench models only that gate.
 - Simulation uses the project's own models in tb/models (`fakeregfile_128x64`, `ICGx5_ASAP7_75t_L`).
 
 ## Flops

@@ -49,6 +49,10 @@ The row clock gates of the wait matrix and the read enables of the table macros 
 clock or macro read changes no output, so the bench cannot see one at the ports. Assertions in the RTL check both in every
 run instead, and a failed assertion fails the run.
 
+Since release 2.1 the read enable of a macro is also the enable of its read clock gate, so `macro_reads_for_entry` holds the
+gate to the same rule. A write gate takes the copy's registered write enable, and an extra write changes the table, which a later
+prediction can show at the ports.
+
 | assertion | placed in | rule |
 |---|---|---|
 | `gate_opens_for_change` | `mdp_wait_matrix`, every row | the gate opens only for a row write, or for a column clear while the row holds a set bit |
