@@ -60,13 +60,15 @@ proc save {} {
 }
 
 # PATCH ROUNDS
-# A round runs only while the routed design misses setup at the slow corner, hold at the fast one or a
-# slew or load limit. New and changed cells are placed among the old ones, and every net on a pin that
-# changed or moved loses its wires, so that the router takes it up again from the incremental global
-# routes. The rerouted wires move hold by up to 15 ps, so the patch aims past the flow's hold margin
-# and a second round takes up what is left. A round also runs while hold at the fast corner is under
-# the flow's hold margin.
+# A round runs while the routed design has less than the setup floor at the slow corner, misses hold at
+# the fast one or breaks a slew or load limit. Repair aims setup past the floor, not at zero: aimed at
+# zero, it left the chain of buffers on one copy's shared write data (256 SRAM pins) at +18 ps, which
+# a repair aimed at 65 ps rebuffered to +89 ps with hold unchanged. New and changed cells are placed
+# among the old ones, and every net on a pin that changed or moved loses its wires, so that the router
+# takes it up again from the incremental global routes. The rerouted wires move hold by up to 15 ps, so
+# the patch aims past the flow's hold margin and a second round takes up what is left.
 set setup_margin 5
+set setup_floor 60
 set hold_floor $hold_margin
 set patch_hold_margin 10
 set rounds 3
@@ -75,7 +77,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     extract_and_time
     set electrical [electrical_misses $reports/eco_electrical_$round.rpt]
     puts "[timing_line "round $round, routed"], $electrical slew and load misses"
-    if {[worst_slack -max -corner slow] >= 0 && [worst_slack -min -corner fast] >= $hold_floor && $electrical == 0} break
+    if {[worst_slack -max -corner slow] >= $setup_floor && [worst_slack -min -corner fast] >= $hold_floor && $electrical == 0} break
     if {$round == $rounds} {
         puts "ECO: misses left after [expr {$rounds - 1}] rounds"
         break
@@ -85,8 +87,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
     remove_fillers
     global_route -start_incremental
     extract_and_time
-    if {[worst_slack -max -corner slow] < 0} {
-        repair_timing -setup -setup_margin $setup_margin
+    if {[worst_slack -max -corner slow] < $setup_floor} {
+        repair_timing -setup -setup_margin [expr {$setup_floor + $setup_margin}]
     }
     repair_timing -hold -hold_margin $patch_hold_margin -max_buffer_percent $hold_buffer_limit
     repair_design
