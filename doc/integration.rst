@@ -487,12 +487,12 @@ views come from ``make handoff`` in ``build/mdp/handoff/``, as before. For the c
 - Outline, pins, abstract and power grid: unchanged. ``make check-dropin`` compares the new ``mdp.lef`` with the release 1.1
   reference and passes, and refuses a copy with ``clk`` one track east. No route of the tile changes.
 - Timing models: the same 2,710 arcs of the same form as release 2.0, no arc added or removed. Each model's ``minimum_period``
-  is 982.4 ps at SS, 700.6 ps at TT and 558.3 ps at FF. The worst setup and hold in the sessions that wrote them are +17.9 and
-  +10.4 ps at SS, +183.3 and +8.0 ps at TT, and +232.5 and +2.6 ps at FF; sign-off reads +25.6 ps of setup at SS and +11.0 ps of
+  is 911.0 ps at SS, 655.6 ps at TT and 533.6 ps at FF. The worst setup and hold in the sessions that wrote them are +89.0 and
+  +10.4 ps at SS, +183.3 and +8.0 ps at TT, and +240.2 and +2.7 ps at FF; sign-off reads +96.0 ps of setup at SS and +11.0 ps of
   hold at FF. ``make check-models`` fails as in release 2.0, only on the ``disp_ld_pc`` hold arcs (200, 224 and 224 of 5,404
-  values at SS, TT and FF), which are up to 9.53 ps smaller than flat timing at SS and 5.88 ps at FF. In flat timing every
-  ``disp_ld_pc`` path keeps 45.8 ps or more of hold slack at SS and 14.9 ps at FF, so the rule of the section Release 2.0
-  stands: keep ``disp_ld_pc`` to the interface's hold budget, or allow 11 ps of extra hold margin on those ports.
+  values at SS, TT and FF), which are up to 9.52 ps smaller than flat timing at SS and 5.86 ps at FF. In flat timing of the
+  final layout every ``disp_ld_pc`` path keeps 45.5 ps or more of hold slack at SS and 15.0 ps at FF, so the rule of the section
+  Release 2.0 stands: keep ``disp_ld_pc`` to the interface's hold budget, or allow 11 ps of extra hold margin on those ports.
 - Clock: ``clk`` at 1,000 ps. Skew and insertion over flops and SRAM clock pins, each SRAM pin read behind its gate, are
   56.6 / 224.7 ps at SS, 45.2 / 168.7 ps at TT and 39.5 / 138.2 ps at FF (``mdp_clock.rpt``, estimates as before). The earliest
   pins are now SRAM read clocks, the latest a matrix row flop.

@@ -664,11 +664,11 @@ through the gates, comes closest to the registers' mean plus 5 ps. The row gates
 Result
 ~~~~~~
 
-The routed release 2.1 layout reads 50.3 mW on the workload in sign-off (commit e8213c5, run record Release 2.1 power recovery):
+The routed release 2.1 layout reads 50.3 mW on the workload in sign-off (commit f47bfa3, run record Release 2.1 power recovery):
 SRAM clock pins 11.9 mW (10.7 read, 1.1 write), the fixed 24.0 mW, SRAM leakage 2.1 mW, clock tree 2.8 mW, registers 5.0 mW and
 logic 4.6 mW. Lever 1 alone met the target, so lever 2 was not built. The clock tree did not fall by the expected 0.3 mW. Setup
-at SS is +25.6 ps, on copy 1's shared write data, hold at FF +11.0 ps, skew 56.6 ps and insertion 224.7 ps at SS, and the IR
-drop 0.76%. All are estimates where they rest on the SRAM view.
+at SS is +96.0 ps, on copy 1's shared write data, once the patch stage aimed its repair at 60 ps (+25.6 ps before). Hold at FF
+is +11.0 ps, skew 56.6 ps and insertion 224.7 ps at SS, and the IR drop 0.76%. All are estimates where they rest on the SRAM view.
 
 Counters (release 1.1)
 ----------------------

@@ -198,7 +198,7 @@ hold at the stage's own corner. Area is the placed cell area plus macros. A dash
      - 13,000 (57.1%)
      - release_2_1_power.rst
    * - release 2.1, tree tolerance, recorded
-     - e8213c5
+     - e8213c5 (layout f67992f)
      - GDS, full sign-off with ``--record``: SIGNOFF PASS; own checks pass; hand-off views built and checked
      - 0 (slack +25.6)
      - 0
@@ -208,7 +208,7 @@ hold at the stage's own corner. Area is the placed cell area plus macros. A dash
      - 13,000 (57.1%)
      - release_2_1_power.rst
    * - release 2.1 layout, power on the ``train_sweep`` run
-     - e8213c5
+     - e8213c5 and f47bfa3
      - sign-off power and IR only: 69.49 mW, 0.80% drop
      - -
      - -
@@ -216,4 +216,14 @@ hold at the stage's own corner. Area is the placed cell area plus macros. A dash
      - -
      - -
      - -
+     - release_2_1_power.rst
+   * - release 2.1, patch stage aimed at 60 ps of setup
+     - f47bfa3
+     - GDS, full sign-off with ``--record``: SIGNOFF PASS; own checks pass; hand-off views built and checked
+     - 0 (slack +96.0)
+     - 0
+     - +11.0 at FF
+     - 0 (as above)
+     - 0
+     - 13,000 (57.1%)
      - release_2_1_power.rst

@@ -4,9 +4,9 @@ Release 2.1 power recovery
 Release 2.1 is the release 2.0 function at 1,000 ps with each SRAM clock pin behind its own clock gate (specification, section
 Release 2.1, power recovery). Every run below used 8 threads. Release 2.0 figures come from ``make signoff`` in a clean checkout
 of its docs commit 6a8d390 with an empty build folder, which gave SIGNOFF PASS with the recorded figures. Release 2.1 figures
-come from the working build at commit e8213c5 (RTL 9042226, layout scripts f67992f): ``make gds``, then ``signoff run
-signoff/mdp.toml --record`` (SIGNOFF PASS, 28 checks) and ``make own-checks`` (every check passed and every bad input was
-refused). The release run of the README rebuilt that layout in a clean checkout.
+come from the working build at commit f47bfa3 (RTL 9042226, layout scripts f67992f, patch stage f47bfa3): ``make gds``, then
+``signoff run signoff/mdp.toml --record`` (SIGNOFF PASS, 28 checks) and ``make own-checks`` (every check passed and every bad
+input was refused). The release run of the README rebuilt that layout in a clean checkout.
 
 Cause
 -----
@@ -65,7 +65,23 @@ Runs
       total                                           69.493
       ir_drop_pct 0.80
 
-   A block whose software keeps SWEEP short therefore exceeds 60 mW, as the specification now states.
+   A block whose software keeps SWEEP short therefore exceeds 60 mW, as the specification now states. The same run on the
+   layout of run 4 read 69.49 mW again.
+
+4. Patch stage aimed at a setup floor (commit f47bfa3). Runs 1 and 2 left setup at SS at +25.6 ps, against +68.7 ps in release
+   2.0, on copy 1's shared write data (section Worst paths). The patch stage repaired setup only on a miss, and its first round
+   ran only for five slew misses, so the chain stayed as routed. It now runs a round while setup is under 60 ps and aims repair
+   at 65 ps. Only that stage and the final views changed:
+
+   .. code-block:: text
+
+      ECO: round 1, routed, slow corner setup 18.6 ps (TNS 0.0), fast corner hold 4.6 ps (TNS 0.0), 5 slew and load misses
+      ECO: round 2, routed, slow corner setup 89.0 ps (TNS 0.0), fast corner hold 11.9 ps (TNS 0.0), 0 slew and load misses
+      setup/func/SS 0.096022 ns (at least 0), g_copy[1].u_table.write_ones$_DFF_P_/QN to g_copy[1].u_table.g_macro[2].u_sram.u_ram/wdata_in[0]
+      SIGNOFF PASS mdp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   We judged the change first on a copy of the build with ``--only slack,electrical`` (+96.0 ps, both passing), then rebuilt the
+   working build, recorded the figures and ran the own checks and the hand-off. Power, skew and hold did not move.
 
 Release 2.0 against release 2.1
 -------------------------------
@@ -159,7 +175,7 @@ Timing, clock and layout, sign-off and own checks:
      - release 2.1
    * - setup, func, SS / TT / FF
      - +68.7 / +212.4 / +250.3 ps
-     - +25.6 / +205.0 / +245.4 ps
+     - +96.0 / +204.9 / +245.4 ps (+25.6 at SS before run 4)
    * - hold, func, SS / TT / FF
      - +30.4 / +18.8 / +5.5 ps
      - +29.0 / +18.5 / +11.0 ps
@@ -183,7 +199,7 @@ Timing, clock and layout, sign-off and own checks:
      - 3.65%
    * - SLVT share
      - 0.63% (371 of 58,976)
-     - 0.68% (404 of 59,005)
+     - 0.69% (408 of 59,005)
    * - cells after synthesis, placed cells
      - 48,826, 58,976
      - 48,952, 59,005
@@ -192,7 +208,7 @@ Timing, clock and layout, sign-off and own checks:
      - 57.10%
    * - wire length
      - 528,058 um
-     - 519,352 um
+     - 519,360 um
    * - IR drop, worst rail
      - 1.20%
      - 0.76%
@@ -203,34 +219,35 @@ SRAM read clocks (168.1 ps at SS), the latest a matrix row flop.
 Worst paths
 -----------
 
-Sign-off, at SS and FF:
+Sign-off, at SS and FF (run 4):
 
 .. code-block:: text
 
-   setup/func/SS  0.025574 ns, g_copy[1].u_table.write_ones$_DFF_P_/QN to g_copy[1].u_table.g_macro[1].u_sram.u_ram/wdata_in[0]
-   output_setup/func/SS  0.13386 ns, u_squash.squash_valid$_DFF_P_/QN to squash_valid
-   hold/func/FF   0.010996 ns, load_pipe_mask[1]$_DFF_P_/QN to load_pipe_addr[33]$_DFF_P_/SI
+   setup/func/SS  0.096022 ns, g_copy[1].u_table.write_ones$_DFF_P_/QN to g_copy[1].u_table.g_macro[2].u_sram.u_ram/wdata_in[0]
+   output_setup/func/SS  0.13387 ns, u_squash.squash_valid$_DFF_P_/QN to squash_valid
+   hold/func/FF   0.011022 ns, load_pipe_mask[1]$_DFF_P_/QN to load_pipe_addr[33]$_DFF_P_/SI
 
-``make classes`` (flow extraction) puts the copy 1 write data alone below 100 ps:
+``make classes`` (flow extraction), before and after run 4:
 
 .. code-block:: text
 
-   g_copy[1].u_table -> sram                           49       18.2         0.0
-   u_squash -> u_sweep                                 33      101.9         0.0
-   g_copy[0].u_table -> sram                           35      104.0         0.0
-   g_copy[2].u_table -> sram                           36      108.3         0.0
+   run 2:  g_copy[1].u_table -> sram                           49       18.2         0.0
+           u_squash -> u_sweep                                 33      101.9         0.0
+           g_copy[0].u_table -> sram                           35      104.0         0.0
+   run 4:  g_copy[1].u_table -> sram                           40       89.6         0.0
+           u_squash -> u_sweep                                 33      101.9         0.0
+           g_copy[0].u_table -> sram                           35      104.0         0.0
 
-The setup margin fell from +68.7 to +25.6 ps, on the class that set it in release 2.0. One register per copy drives the 256 write
-data pins of its four macros, and repair builds a chain of buffers along them. Copy 1's chain takes 853 ps from the register to
-the far pin, 44 ps more than release 2.0's worst, while the macro pin's clock now stands 43.5 ps before the launching register's
-against 51 ps before. The other three copies keep over 100 ps. Each layout builds this chain differently. The fix that the
-specification keeps in reserve, a register per macro, is an RTL change that the power report does not call for, so it was not
-made.
+One register per copy drives the 256 write data pins of its four macros, and repair builds a chain of buffers along them. In
+run 2 copy 1's chain took 853 ps from the register to the far pin, 44 ps more than release 2.0's worst, while the macro pin's
+clock stood 43.5 ps before the launching register's against 51 ps before in release 2.0. The other three copies kept over
+100 ps. Each layout builds this chain differently, and the patch stage left it alone because it did not miss. Run 4's floor
+made the stage rebuffer it. The register per macro that the specification keeps in reserve was not needed.
 
 The gates' own paths, timed on the final DEF and SPEF in the flow's timer with the functional constraints: the read enables keep
-+421.8 ps of setup at SS (from the registered flush, through the macro decode), and every gate enable keeps +57.3 ps of hold at
++421.8 ps of setup at SS (from the registered flush, through the macro decode), and every gate enable keeps +57.4 ps of hold at
 FF. The gate's clock input arrives about 54 ps ahead of its macro pin at SS. Hold at the SRAM address, data and mask pins is
-+21.1 ps at FF in that timer. In sign-off the worst hold is now a scan path at +11.0 ps, so the SRAM pins keep more than that,
++19.5 ps at FF in that timer. In sign-off the worst hold is now a scan path at +11.0 ps, so the SRAM pins keep more than that,
 where a write-mask pin set release 2.0's +5.5 ps. The macro pins now come in before the registers' mean, which gives hold at
 their inputs and takes setup from the write data.
 
