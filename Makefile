@@ -7,7 +7,7 @@ include model/Makefile
 include scripts/checks.mk
 include tools/sim.mk
 
-.PHONY: ci function picture signoff own-checks dropin-place classes power-groups
+.PHONY: ci function picture signoff own-checks dropin-place classes power-groups power-sweep
 
 # CONTINUOUS INTEGRATION
 # The bench, coverage and mutants on the RTL, the flow through placement with its own checks, equivalence
@@ -61,3 +61,14 @@ classes: $(BUILD_DIR)/final.def $(BUILD_DIR)/lib/fakeregfile_128x64_fast.lib
 # the tree, the registers and the logic, and by unit.
 power-groups:
 	python3 scripts/power_groups.py build/signoff/full
+
+# POWER ON A SWEEP-HEAVY RUN
+# Sign-off's power and drop checks with the bench's train_sweep run as the workload, which holds SWEEP at
+# 6 and then 20 cycles for part of its time. Its configuration is written into the build folder, since it
+# is a measurement and not a sign-off configuration of the block.
+power-sweep: $(BUILD_DIR)/final.def
+	@mkdir -p build/scratch
+	printf 'include = "signoff/mdp.toml"\nname = "mdp"\n\n[power]\nworkload = "test=train_sweep,seed=1"\n' \
+		> build/scratch/mdp_sweep_power.toml
+	signoff run build/scratch/mdp_sweep_power.toml --only power,ir -j 4 --out build/signoff/sweep_power
+	python3 scripts/power_groups.py build/signoff/sweep_power

@@ -54,9 +54,10 @@ Runs
       Error: cts.tcl, 203 CTS: the pair of g_copy\[1\].u_table.g_macro\[2\].u_sram.u_ram/wclk comes 1.2 ps from its target at best
 
 3. Power on a sweep-heavy run. The workload keeps SWEEP at its reset value. To bound the figure (design review P2), sign-off's
-   power and IR checks ran on the same layout with the ``train_sweep`` run of the locked bench as the workload (a scratch
-   configuration that includes ``signoff/mdp.toml`` and sets ``[power] workload = "test=train_sweep,seed=1"``, ``--only
-   power,ir``). That run sets SWEEP to 6 and then 20 cycles for part of its 4,056 ns:
+   power and IR checks ran on the same layout with the ``train_sweep`` run of the locked bench as the workload (a configuration
+   in the build folder that includes ``signoff/mdp.toml`` and sets ``[power] workload = "test=train_sweep,seed=1"``, run with
+   ``--only power,ir``; ``make power-sweep`` now writes and runs it). That run sets SWEEP to 6 and then 20 cycles for part of
+   its 4,056 ns:
 
    .. code-block:: text
 
