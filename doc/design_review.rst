@@ -221,7 +221,8 @@ shift mode sound. Each finding below was shown with a concrete case, and the pla
        under about 380 cycles the block exceeds 60 mW, and at 1 cycle it reaches about 92 mW.
      - The specification and the integration notes give the bound and its dependence on SWEEP and the training rate. The IR drop
        limit holds at the bound.
-     - sign-off power on the ``train_sweep`` run (SWEEP at 6 and 20 cycles) as well as on the workload (run record Release 2.1)
+     - sign-off power on the workload, and on the ``train_sweep`` run (SWEEP at 6 and 20 cycles, ``make power-sweep``): 50.3 and
+       69.5 mW (run record Release 2.1 power recovery)
    * - P3
      - minor
      - Sections Clocking, reset and modes and Clock tree still described ungated SRAM clocks and a leaf driving 100 fF, and the
