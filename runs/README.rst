@@ -227,3 +227,13 @@ hold at the stage's own corner. Area is the placed cell area plus macros. A dash
      - 0
      - 13,000 (57.1%)
      - release_2_1_power.rst
+   * - release 2.1, clean checkout
+     - e5f66e8
+     - GDS, hand-off views, full sign-off with ``--release``: SIGNOFF PASS
+     - 0 (slack +96.0)
+     - 0
+     - +11.0 at FF
+     - 0 (as above)
+     - 0
+     - 13,000 (57.1%)
+     - release_2_1.rst
