@@ -77,11 +77,11 @@ cycle on the port, N the store-resolve cycle, L the load-pipe cycle.
      - store resolve
      - load pipe
    * - 0
-     - hash PC to 10 bits, register
+     - register the PC, LQ and SQ positions
      - register
      - register
    * - 1
-     - SRAM read (one macro of the copy); valid and pending set
+     - hash the PC to 10 bits; SRAM read (one macro of the copy); valid and pending set
      - column clear, next ready; CAM search with bypass from the load-pipe registers; match register
      - CAM write
    * - 2
@@ -129,6 +129,48 @@ states no internal latency, so its internal latency is 0 ps and pin arrival is w
 SRAM input hold (50 ps) is met by delay cells. The write address, data and mask of a copy come from one register set shared by its
 four macros, so a delay goes in once per net, not once per pin.
 
+Clock gating rules
+~~~~~~~~~~~~~~~~~~
+
+A gate opens at an edge when its gated clock carries that rising edge, which is the case exactly when its enable is 1 at the
+edge. Cycle C ends at the edge that the rules name. An event on the port in cycle C-1 is applied in cycle C, as every port
+input is registered first. In functional mode (``scan_en`` 0) each gate opens at the edge that ends cycle C exactly in the cases
+below and stays closed in every other cycle. In shift mode ``scan_en`` opens every gate at every edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate (instances)
+     - opens at the end of cycle C exactly when
+   * - matrix row r (``u_matrix.g_row[r].u_clock_gate``)
+     - row r is written in C, or at least one column is cleared in C while row r is waiting at the start of C
+   * - CAM row r (``u_cam.g_row[r].u_clock_gate``)
+     - a load-pipe access to LQ index r is applied in C and the flush applied in C does not free it
+   * - SRAM read clock of copy s, macro m (``g_copy[s].u_table.g_macro[m].u_sram.u_read_gate``)
+     - a load of slot s is applied in C (dispatched in C-1 with ``disp_ready`` high and no ``ret_flush``), and bits [9:8] of its
+       table entry are m
+   * - SRAM write clock of copy s, macro m (``g_copy[s].u_table.g_macro[m].u_sram.u_write_gate``)
+     - the table writes in C: a training write whose entry bits [9:8] are m, or a sweep step, which writes every macro of every
+       copy and is deferred by a training write
+
+The terms of the table:
+
+- Row r is written in C when C is the D+4 of a load dispatched into LQ index r in cycle D, unless a flush on the port in D, D+1
+  or D+2 freed it (in D every flush discards the whole group). A flush on the port in D+3 does not stop the write.
+- A column is cleared in C for each store resolved on a store pipe in C, for each store retired in C, and, with a flush applied in
+  C, for every column whose occupant position, counted from the SQ head, lies at or after ``ret_flush_sq``, whether a store is
+  there or not.
+- Row r is waiting at the start of C when, after cycle C-1, LQ index r holds a live load whose row has been written and still has
+  a set bit.
+- A training write and a sweep step are made at the write edges of the interface note (Portage-MDP interface, Training and Sweep).
+- The macro's ``ren_in`` and ``wen_in`` equal the enables of its read and write gates in every cycle.
+
+The rules hold in reset cycles too. The first cycle of an internal reset still applies what was captured before it, so its gates
+follow the table. From the second cycle nothing is captured or applied, so every gate stays closed until the events that follow
+``disp_ready`` and the initial sweep pass, whose first write is at edge T+3. Note that a matrix row gate may open on a clear that
+misses every set bit of its waiting row, and that a read gate opens also with CTRL.enable low or during the initial pass, when
+the vector read is discarded.
+
 The flow's own constraints leave ``scan_en`` free, so that shift paths through the row gates are timed and repaired at 1,000 ps.
 Only the sign-off shift mode holds ``scan_en`` at 1.
 
@@ -152,7 +194,7 @@ scale with our clock, so every port path has 111 ps less than at 1,111 ps.
      - 965 - 500; wire from the west edge, no logic
    * - input ``disp_``, ``ret_`` to first register
      - 520 ps
-     - 965 - 445; the PC hash (three XOR levels) and the flush-range qualification of the squash register
+     - 965 - 445; the flush-range qualification of the squash register (the PC hash until release 2.1)
    * - input ``csr_`` to first register
      - 575 ps
      - 965 - 390; ``csr_wdata[31:24]`` enter inside the channel of copy 0, about 225 um from the register port
@@ -669,6 +711,73 @@ SRAM clock pins 11.9 mW (10.7 read, 1.1 write), the fixed 24.0 mW, SRAM leakage 
 logic 4.6 mW. Lever 1 alone met the target, so lever 2 was not built. The clock tree did not fall by the expected 0.3 mW. Setup
 at SS is +96.0 ps, on copy 1's shared write data, once the patch stage aimed its repair at 60 ps (+25.6 ps before). Hold at FF
 is +11.0 ps, skew 56.6 ps and insertion 224.7 ps at SS, and the IR drop 0.76%. All are estimates where they rest on the SRAM view.
+
+Release 2.2, gate checks and input capture
+------------------------------------------
+
+Release 2.2 is the release 2.1 function at 1,000 ps in the same outline, with the same pins and power grid and every target of
+release 2.1. It closes two open items of the hand-off at their causes.
+
+Gate checks in the bench
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's mutant check has left four control mutants as survivors since release 1.0: a matrix row's ``waiting`` term held at 1
+(90) or reset to 1 (94), a row gate's enable held at 1 (102) and a macro read enable held at 1 (99). None changes an output, and
+the RTL assertions that catch them are left out of the mutant runs. The gating rules are now requirements of this specification
+(section Clock gating rules), and the bench judges them where every level of the design shows them: at the pins of the
+``ICGx5_ASAP7_75t_L`` cells and the ``fakeregfile_128x64`` macros. The RTL, the mutated designs that sign-off writes and every
+netlist contain these cells under the same instance paths (``u_matrix.g_row[r].u_clock_gate.u_icg`` in the RTL hierarchy,
+``\u_matrix.g_row[r].u_clock_gate.u_icg`` as one flat name in a netlist). A checker module of the bench is bound to each cell
+type. It finds its gate and index from its own instance path, and reports every opening (a rising edge on ``GCLK``, and for a
+macro the ``ren_in`` and ``wen_in`` levels at its clock edges) to the bench, which compares them in every cycle with the openings
+that the reference model predicts from the port traffic. A run fails when a gate opens outside its rule, when a required opening
+is missing, or when the bench does not find exactly 124 row gates, 32 SRAM gates and 16 macros. The flow lists every ICG cell as do-not-use, so repair never gives a gate another master and
+a netlist holds the same cells. The checks need no name inside ``dut`` and no RTL assertion.
+
+We expect 90, 99 and 102 to fail the new checks in every run that clears a column or dispatches a load. 94 sets ``waiting`` to 1
+only in reset cycles and in the first cycle after a reset, and no column is cleared in any of them (section Clock gating rules),
+so its gate never opens outside the rule and no pin of any instance changes. It is expected to stay a survivor that no bench
+check can see.
+
+The workload's PCs hashed into entries 0 to 255, so every copy read only its macro 0 (run record Release 2.1 power recovery). The
+workload now spreads its PCs over all four macros of every copy and keeps its aliasing at every store distance. The read clock
+power does not depend on which macro reads, so we expect the power within a few tenths of a milliwatt of release 2.1's.
+
+Input capture
+~~~~~~~~~~~~~
+
+``make check-models`` fails only on the ``disp_ld_pc`` hold arcs, which are up to 9.52 ps smaller in the timing models than in
+flat timing at SS and 5.86 ps at FF (release 2.1). Those paths run from the port through the PC hash, which synthesis maps to
+``FAx1`` full adders, into the hash capture register. Flat timing takes the earlier path through the adder's ``CON`` output to its
+``SN`` output, and the router's model writer leaves that path out. The hash therefore moves behind the port register, so that no
+input passes a multi-output cell before its first register.
+
+- Cycle D: ``disp_ld_pc`` is registered raw, 32 bits per slot, beside ``disp_ld_lq`` and ``disp_ld_sq``. The register holds the
+  whole PC, because every bit enters the hash. The 40 hash capture flops become 128 PC flops, 88 more in all.
+- Cycle D+1: the hash is formed from the registered PC, two XOR levels, and drives what the hash register drove before: the read
+  word (bits [7:1]) to the four macros' ``raddr_in``, the read enable of the selected macro (bits [9:8] with ``capture_valid`` and
+  the registered flush) to the read gate's ``ENA`` and ``ren_in``, the macro and half select registers of D+2, and ``load_hash``,
+  which the LQ state stores as the load's table index for training. Nothing else reads the hash.
+- Every port behaves cycle for cycle as before: the read is still made in D+1 and the row is still in the matrix in D+5.
+
+Expected slack at SS (release 2.1 layout, flat timing of its final netlist and parasitics): the read gate's ``ENA`` has +421.8 ps,
+the macros' ``raddr_in`` +550.7 ps and the LQ state's ``entry_hash`` registers +252.8 ps. Two XOR levels with their fan-out add
+about 60 to 80 ps, which leaves about +340, +470 and +170 ps. The hash register's path to the macro pins was not the worst path of
+release 2.1 and the new ones stay off it.
+
+Hold at the new port registers is judged against the interface's hold budget (minimum input delay 0 ps) like every other
+captured input, and the hold stage repairs it. The 128 PC inputs lose the two to three adder and XOR cells that stood in front of
+their first register, so they need hold buffers like ``disp_ld_lq`` and ``disp_ld_sq``. In release 2.1 the hold buffers are 3.65%
+of the cell area, and 128 more, of about 0.1 um2 each, add about 0.15 points.
+
+The first stage of the other inputs, read from the release 2.1 synthesis netlist by following each input bit to its first
+register: ``disp_ld_valid``, ``disp_st_valid``, ``ldp_valid``, ``stp_valid``, ``ret_ld_count``, ``ret_st_count`` and ``csr_req``
+pass one to four simple gates (the acceptance and reset terms), and ``ret_flush`` and ``ret_flush_lq`` pass the flush-range
+compare into the squash register (XNOR2 and simple gates, design review S1). No other input passes an adder cell, and the models
+agree with flat timing on all of them.
+
+Costs: 88 scan flops (about 26 um2 with their share of the tree) and about 15 um2 of hold buffers, about 0.2 points of
+utilisation, which the frozen outline takes. The scan chains grow by five or six flops each.
 
 Counters (release 1.1)
 ----------------------
