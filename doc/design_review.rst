@@ -9,7 +9,11 @@ layout change was judged (G1 to G9); the reviewer estimated a logic stage at 33.
 release 2.1 SRAM clock gates were reviewed on the requirements, the specification with the power plan and the interface, before
 the RTL change was committed (P1 to P3); the reviewer found the first read after reset and after shift, a read and a write of one
 macro in one cycle, training in all four copies, training against a sweep step, the unused read data, the gate's latch and the
-shift mode sound. Each finding below was shown with a concrete case, and the plan was fixed. The last column names the bench run
+shift mode sound. The release 2.2 plan (clock gating rules as bench checks, and the PC registered ahead of its hash) was
+reviewed on the requirements, the specification with both plans and the interface, before the RTL change was committed (Q1 to
+Q6); the reviewer found the first load after reset, a flush in D and D+1, training and a read of one entry, the five-cycle row,
+the read gate's setup, the hold at the new registers, mutant 94's claim and the attribution of gate openings on a flat netlist
+sound. Each finding below was shown with a concrete case, and the plan was fixed. The last column names the bench run
 (``+test=NAME`` of ``mdp_tb``), model or layout run that covers it, and its state.
 
 .. list-table::
@@ -229,3 +233,40 @@ shift mode sound. Each finding below was shown with a concrete case, and the pla
        plan did not list the release 2.0 statements that change.
      - Both sections rewritten; the plan lists the statements that change.
      - the specification as committed before the RTL change
+   * - Q1
+     - serious
+     - The gating rules were said to hold in every functional cycle. From a random start, at power-up with X, or after a scan
+       shift with no reset, a stale write enable, capture valid or waiting flop opens a gate at the first edges for traffic that
+       never crossed the port, and the RTL and the netlists hold different state after shift.
+     - The rules hold from edge A+3 of a reset, and their check is armed there; functional traffic after shift needs a reset of
+       the minimum length first (specification, Clock gating rules).
+     - bench gate checks armed at A+3 in every run; sign-off gatesim on both netlists from three random starts and all ones;
+       ``reset`` run
+   * - Q2
+     - minor
+     - In the first reset cycle (A+2) ``disp_ready`` and ``squash_valid`` are still 1, so the table predicted a read at A+3 for a
+       load in A+2 and the interface a training write for a squash in A+2, while the reset clears both registers at edge A+2.
+     - The interface's Reset section and the gating rules say that the inputs of A+2 are discarded and a squash in A+2 trains
+       nothing; the closed edges are named.
+     - bench ``reset`` run (mid-traffic reset) with the gate checks
+   * - Q3
+     - minor
+     - The clear term said "a store resolved in C", which in the interface's sense is the port cycle, one cycle before the clear.
+     - Written as a resolve or retire applied in C (on the port in C-1).
+     - bench matrix row gate check, every run that resolves or retires a store
+   * - Q4
+     - minor
+     - The interface left the next pass open after a SWEEP write performed during a pass (first write at T+131 or T+136 in one
+       case), which the write gate check now sees at every sweep edge.
+     - The interface says that such a write sets the interval only and the wait counts from the pass's own last write.
+     - bench ``csr`` and ``train_sweep`` runs with the write gate check
+   * - Q5
+     - minor
+     - A fixed count of 124 row gates fails a correct build at 48 or 80 LQ entries.
+     - Two row gates per LQ entry; 32 SRAM gates and 16 macros stay fixed counts.
+     - ``make bench-sizes`` (48, 64 and 80 entries)
+   * - Q6
+     - minor
+     - Hold at the new PC registers was judged against a minimum input delay that the interface did not state.
+     - The interface gives 0 ps of minimum delay at every input and output, as the constraints and integration notes use.
+     - sign-off hold at FF with the port budgets; ``make check-models``

@@ -163,7 +163,8 @@ steps compare it.
 
 Every output is driven by a flip-flop. Budgets at the port, counted from the mean clock arrival at the block's registers: inputs
 ``disp_`` and ``ret_`` 445 ps, ``ldp_`` and ``stp_`` 500 ps, ``csr_`` 390 ps; outputs ``disp_ready`` 445 ps, ``csr_`` 390 ps,
-``rdy_vec`` 555 ps, ``squash_`` 610 ps. In scan shift (10 ns) every port has 2 ns.
+``rdy_vec`` 555 ps, ``squash_`` 610 ps. The minimum delay is 0 ps at every input and output, from the same reference, so the
+block holds its own inputs and the core holds the outputs. In scan shift (10 ns) every port has 2 ns.
 
 Timing convention
 -----------------
@@ -240,7 +241,8 @@ pass already under way always completes.
 The sweep issues a word in one cycle and the macros write it at the edge that ends the next cycle, as for training. With the last
 write of a pass at edge E, the next pass writes its first word at edge E + interval + 1. A SWEEP write performed at edge W counts
 as a last write: the next pass then writes first at edge W + interval + 1. A SWEEP write in the cycle in which a wait would end
-wins, and the wait starts again.
+wins, and the wait starts again. A SWEEP write performed while a pass issues its words only sets the interval, and the wait after
+that pass counts from the pass's own last write.
 
 After reset one pass runs at once. The sweep issues word 0 in the first cycle after the internal reset (T+2), so word 0 is written
 at edge T+3 and, without training writes, word 127 at edge T+130. While it runs, every table read gives a zero vector: a read at
@@ -373,7 +375,8 @@ the internal reset acts from cycle A+2. If it is first sampled high again at edg
 minimum length is four rising edges with ``rst_n`` low, which gives the internal reset four cycles.
 
 ``disp_ready``, ``rdy_vec``, ``squash_valid`` and ``csr_ack`` are 0 from cycle A+3. ``disp_ready`` is 1 again from cycle T+3. Until
-then every port ignores its inputs, and a held ``csr_req`` waits. The first accepted transfer may come in cycle T+3.
+then every port ignores its inputs, and a held ``csr_req`` waits. The first accepted transfer may come in cycle T+3. The inputs of
+cycle A+2 are discarded too, although ``disp_ready`` is still 1 in that cycle, and a squash on the port in A+2 trains nothing.
 
 A reset of the block alone discards all its state: loads, rows, addresses, unresolved stores, registers and pipelines. The core must
 restart its LQ and SQ empty at position ``{0, 0}``, as after its own reset. The tables are not reset; the initial sweep pass clears

@@ -157,17 +157,22 @@ The terms of the table:
 
 - Row r is written in C when C is the D+4 of a load dispatched into LQ index r in cycle D, unless a flush on the port in D, D+1
   or D+2 freed it (in D every flush discards the whole group). A flush on the port in D+3 does not stop the write.
-- A column is cleared in C for each store resolved on a store pipe in C, for each store retired in C, and, with a flush applied in
-  C, for every column whose occupant position, counted from the SQ head, lies at or after ``ret_flush_sq``, whether a store is
-  there or not.
+- A column is cleared in C for each store resolve applied in C (on a store pipe in C-1), for each store retire applied in C
+  (counted in ``ret_st_count`` in C-1), and, with a flush applied in C, for every column whose occupant position, counted from the
+  SQ head, lies at or after ``ret_flush_sq``, whether a store is there or not.
 - Row r is waiting at the start of C when, after cycle C-1, LQ index r holds a live load whose row has been written and still has
   a set bit.
 - A training write and a sweep step are made at the write edges of the interface note (Portage-MDP interface, Training and Sweep).
 - The macro's ``ren_in`` and ``wen_in`` equal the enables of its read and write gates in every cycle.
 
-The rules hold in reset cycles too. The first cycle of an internal reset still applies what was captured before it, so its gates
-follow the table. From the second cycle nothing is captured or applied, so every gate stays closed until the events that follow
-``disp_ready`` and the initial sweep pass, whose first write is at edge T+3. Note that a matrix row gate may open on a clear that
+The rules hold from edge A+3 of a reset (cycles as in the interface note, Portage-MDP interface, Reset) on, so a check of them
+is armed at that edge. Before the first reset the flops hold whatever power-up or a scan shift left, so a gate may open on
+state that no port traffic made. Functional traffic after a shift therefore needs a reset of the minimum length first, as it
+does for every other register. The first cycle of an internal reset (A+2) still applies what was captured at edge A+1, so its
+gates follow the table. The reset clears every capture and pipeline register at edge A+2, so the inputs of cycle A+2 are
+discarded although ``disp_ready`` is still 1, and a squash on the port in A+2 does not train. Every row, CAM and read gate
+therefore stays closed from edge A+3 to the events accepted from T+3, and every write gate until the initial sweep pass writes
+its first word at edge T+3. Note that a matrix row gate may open on a clear that
 misses every set bit of its waiting row, and that a read gate opens also with CTRL.enable low or during the initial pass, when
 the vector read is discarded.
 
@@ -731,7 +736,7 @@ netlist contain these cells under the same instance paths (``u_matrix.g_row[r].u
 type. It finds its gate and index from its own instance path, and reports every opening (a rising edge on ``GCLK``, and for a
 macro the ``ren_in`` and ``wen_in`` levels at its clock edges) to the bench, which compares them in every cycle with the openings
 that the reference model predicts from the port traffic. A run fails when a gate opens outside its rule, when a required opening
-is missing, or when the bench does not find exactly 124 row gates, 32 SRAM gates and 16 macros. The flow lists every ICG cell as do-not-use, so repair never gives a gate another master and
+is missing, or when the bench does not find exactly two row gates per LQ entry (124 at 62 entries), 32 SRAM gates and 16 macros. The flow lists every ICG cell as do-not-use, so repair never gives a gate another master and
 a netlist holds the same cells. The checks need no name inside ``dut`` and no RTL assertion.
 
 We expect 90, 99 and 102 to fail the new checks in every run that clears a column or dispatches a load. 94 sets ``waiting`` to 1
@@ -765,8 +770,8 @@ the macros' ``raddr_in`` +550.7 ps and the LQ state's ``entry_hash`` registers +
 about 60 to 80 ps, which leaves about +340, +470 and +170 ps. The hash register's path to the macro pins was not the worst path of
 release 2.1 and the new ones stay off it.
 
-Hold at the new port registers is judged against the interface's hold budget (minimum input delay 0 ps) like every other
-captured input, and the hold stage repairs it. The 128 PC inputs lose the two to three adder and XOR cells that stood in front of
+Hold at the new port registers is judged with the minimum delay of 0 ps that the interface gives at every port, like every
+other captured input, and the hold stage repairs it. The 128 PC inputs lose the two to three adder and XOR cells that stood in front of
 their first register, so they need hold buffers like ``disp_ld_lq`` and ``disp_ld_sq``. In release 2.1 the hold buffers are 3.65%
 of the cell area, and 128 more, of about 0.1 um2 each, add about 0.15 points.
 
@@ -776,7 +781,7 @@ pass one to four simple gates (the acceptance and reset terms), and ``ret_flush`
 compare into the squash register (XNOR2 and simple gates, design review S1). No other input passes an adder cell, and the models
 agree with flat timing on all of them.
 
-Costs: 88 scan flops (about 26 um2 with their share of the tree) and about 15 um2 of hold buffers, about 0.2 points of
+Costs: 88 scan flops (32 um2 at 0.3645 um2 each) and about 13 um2 of hold buffers, about 0.2 points of
 utilisation, which the frozen outline takes. The scan chains grow by five or six flops each.
 
 Counters (release 1.1)
