@@ -35,9 +35,9 @@ module mdp_predict
   output sq_columns_t                 row_columns
 );
 
-  logic [HASH_BITS-1:0]   hash;
   logic                   capture_valid;
-  logic [HASH_BITS-1:0]   capture_hash;
+  logic [PC_BITS-1:0]     capture_pc;
+  logic [HASH_BITS-1:0]   hash;
   lq_pos_t                capture_lq;
   sq_pos_t                capture_sq;
 
@@ -68,9 +68,9 @@ module mdp_predict
     return (value << amount) | (value >> (SQ_ENTRIES - amount));
   endfunction
 
-  // HASH AND CAPTURE (cycle D)
-  assign hash = disp_pc[9:0] ^ disp_pc[19:10] ^ disp_pc[29:20] ^ {8'b0, disp_pc[31:30]};
-
+  // CAPTURE (cycle D)
+  // The PC is registered raw. With the hash in front of this register, the timing models' hold arcs
+  // of disp_ld_pc missed the full adders' CON path that flat timing takes.
   always_ff @(posedge clk) begin
     if (reset || !accept) begin
       capture_valid <= 1'b0;
@@ -81,20 +81,22 @@ module mdp_predict
   end
 
   always_ff @(posedge clk) begin
-    capture_hash <= hash;
+    capture_pc <= disp_pc;
     capture_lq <= disp_lq;
     capture_sq <= disp_sq;
   end
 
-  // TABLE READ (cycle D+1)
+  // HASH AND TABLE READ (cycle D+1)
+  assign hash = capture_pc[9:0] ^ capture_pc[19:10] ^ capture_pc[29:20] ^ {8'b0, capture_pc[31:30]};
+
   assign load_valid = capture_valid & group_accept;
   assign load_lq = capture_lq;
   assign load_sq = capture_sq;
-  assign load_hash = capture_hash;
+  assign load_hash = hash;
 
   assign read_enable = load_valid;
-  assign read_macro = capture_hash[9:8];
-  assign read_word = capture_hash[7:1];
+  assign read_macro = hash[9:8];
+  assign read_word = hash[7:1];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -108,8 +110,8 @@ module mdp_predict
   always_ff @(posedge clk) begin
     select_lq <= capture_lq;
     select_sq <= capture_sq;
-    select_macro <= capture_hash[9:8];
-    select_half <= capture_hash[0];
+    select_macro <= hash[9:8];
+    select_half <= hash[0];
     select_use <= load_valid & ctrl_enable & ~initial_pass;
     select_force <= load_valid & ctrl_force_wait;
   end

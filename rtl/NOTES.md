@@ -64,6 +64,9 @@ must not be set to anything else.
 - Only the addressed macro of a copy reads. The others have `ren_in` low and, since release 2.1, no
   read clock edge, so they keep their last word (X before their first read), and the select stage picks the word with a mux on the registered macro number and forces the vector
   to zero unless the read was enabled with CTRL.enable set and the initial pass over.
+- Since release 2.2 the PC is registered raw at the port and hashed in the read cycle (D+1), so that
+  no input passes an adder cell before its first register. The hash drives the read word, the read
+  enable of the selected macro, the select registers and `load_hash` in that cycle.
 - force_wait is carried to the rotate stage and sets all 48 columns after the rotation.
 - The rotation reverses the 32-bit vector into 48 columns and rotates it left by the load's SQ index
   in six binary steps, which places bit i at column (index - 1 - i) mod 48.
@@ -151,7 +154,7 @@ Counts at 64 LQ entries, by construction.
 | `mdp_wait_matrix` | 3,200 | 3,072 row bits, 64 ready, 64 waiting |
 | `mdp_cam` | 3,072 | 2,880 address and mask bits, 64 executed, 128 match |
 | `mdp_lq_state` | 1,286 | valid, pending, head (7 + 63), 640 table index bits, 448 SQ position bits |
-| `mdp_predict` x4 | 620 | 155 per slot |
+| `mdp_predict` x4 | 708 | 177 per slot, the raw PC among them |
 | `mdp_table` x4 | 304 | 76 per copy |
 | `mdp` port registers | 315 | dispatch stores, load and store pipes, retire, flush, `disp_ready` |
 | `mdp_sq_state` | 102 | head (7 + 47), unresolved set |
@@ -159,7 +162,7 @@ Counts at 64 LQ entries, by construction.
 | `mdp_squash` | 55 | |
 | `mdp_sweep` | 34 | |
 | `mdp_reset_sync` | 2 | |
-| total | 9,070 | |
+| total | 9,158 | |
 
 ## Flops without reset
 
@@ -171,7 +174,7 @@ is qualified by a flop that is reset:
 | `mdp_reset_sync` | the two synchronizer stages | (they make the reset) |
 | `mdp` | dispatched store indices, load and store pipe positions, addresses and masks, flush positions | the captured valid bits |
 | `mdp_csr` | write, address and data capture | captured request |
-| `mdp_predict` | hash, LQ and SQ positions, macro and half number, mode bits, vector, columns | stage valid bits |
+| `mdp_predict` | PC, LQ and SQ positions, macro and half number, mode bits, vector, columns | stage valid bits |
 | `mdp_table` | write address, data bit and mask | write enables |
 | `mdp_lq_state` | table index and SQ position of each load | valid |
 | `mdp_wait_matrix` | row bits | valid and pending |
