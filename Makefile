@@ -7,7 +7,7 @@ include model/Makefile
 include scripts/checks.mk
 include tools/sim.mk
 
-.PHONY: ci function picture signoff own-checks dropin-place classes power-groups power-sweep
+.PHONY: ci function picture signoff own-checks dropin-place classes power-groups power-sweep port-hold
 
 # CONTINUOUS INTEGRATION
 # The bench, coverage and mutants on the RTL, the flow through placement with its own checks, equivalence
@@ -72,3 +72,16 @@ power-sweep: $(BUILD_DIR)/final.def
 		> build/scratch/mdp_sweep_power.toml
 	signoff run build/scratch/mdp_sweep_power.toml --only power,ir -j 4 --out build/signoff/sweep_power
 	python3 scripts/power_groups.py build/signoff/sweep_power
+
+# HOLD OF THE INPUT PORTS
+# Flat timing of the final layout under the functional constraints, the worst hold path of each input
+# group at SS and FF.
+PORT_HOLD_RUN = env PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD_DIR) openroad -no_init -no_splash -exit -threads 4 scripts/port_hold.tcl
+
+port-hold: $(BUILD_DIR)/final.def $(BUILD_DIR)/lib/fakeregfile_128x64_fast.lib
+	@mkdir -p $(REPORTS_DIR)
+	@for corner in slow fast; do \
+		PORT_HOLD_CORNER=$$corner $(PORT_HOLD_RUN) > $(REPORTS_DIR)/port_hold_$$corner.rpt 2>&1 \
+			|| { tail -5 $(REPORTS_DIR)/port_hold_$$corner.rpt; exit 1; }; \
+		grep -h '^PORT-HOLD' $(REPORTS_DIR)/port_hold_$$corner.rpt; \
+	done
