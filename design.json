@@ -34,6 +34,7 @@
  "bench": {
   "top": "mdp_tb",
   "files": [
+   "tb/mdp_gates.sv",
    "tb/models/fakeregfile_128x64.sv",
    "tb/models/ICGx5_ASAP7_75t_L.sv",
    "tb/mdp_ref.sv",

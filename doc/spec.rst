@@ -729,15 +729,21 @@ Gate checks in the bench
 Sign-off's mutant check has left four control mutants as survivors since release 1.0: a matrix row's ``waiting`` term held at 1
 (90) or reset to 1 (94), a row gate's enable held at 1 (102) and a macro read enable held at 1 (99). None changes an output, and
 the RTL assertions that catch them are left out of the mutant runs. The gating rules are now requirements of this specification
-(section Clock gating rules), and the bench judges them where every level of the design shows them: at the pins of the
-``ICGx5_ASAP7_75t_L`` cells and the ``fakeregfile_128x64`` macros. The RTL, the mutated designs that sign-off writes and every
-netlist contain these cells under the same instance paths (``u_matrix.g_row[r].u_clock_gate.u_icg`` in the RTL hierarchy,
-``\u_matrix.g_row[r].u_clock_gate.u_icg`` as one flat name in a netlist). A checker module of the bench is bound to each cell
-type. It finds its gate and index from its own instance path, and reports every opening (a rising edge on ``GCLK``, and for a
-macro the ``ren_in`` and ``wen_in`` levels at its clock edges) to the bench, which compares them in every cycle with the openings
-that the reference model predicts from the port traffic. A run fails when a gate opens outside its rule, when a required opening
-is missing, or when the bench does not find exactly two row gates per LQ entry (124 at 62 entries), 32 SRAM gates and 16 macros. The flow lists every ICG cell as do-not-use, so repair never gives a gate another master and
-a netlist holds the same cells. The checks need no name inside ``dut`` and no RTL assertion.
+(section Clock gating rules), and the bench judges them at the pins of the ``ICGx5_ASAP7_75t_L`` cells and the
+``fakeregfile_128x64`` macros. The RTL, the mutated designs that sign-off writes and every netlist contain these cells under the
+same instance paths (``u_matrix.g_row[r].u_clock_gate.u_icg`` in the RTL hierarchy, ``\u_matrix.g_row[r].u_clock_gate.u_icg``
+as one flat name in a netlist). The project's models of the two cells report every opening (a rising edge on ``GCLK``, and for
+a macro the ``ren_in`` and ``wen_in`` levels at its clock edges) to the bench, each finding its gate and index from its own
+instance path, and the bench compares them in every cycle with the openings that the reference model predicts from the port
+traffic. A run fails when a gate opens outside its rule, when a required opening is missing, or when the cells that report are
+not exactly two row gates per LQ entry (124 at 62 entries), 32 SRAM gates and 16 macros. The checks need no name inside
+``dut`` and no RTL assertion. Sign-off's design check counts a ``bind`` as reaching inside the design, so the reports come from
+the cell models and not from checkers bound to them.
+
+Sign-off's netlist runs turn every standard cell into logic, so no clock gate reports there. The bench then judges the SRAM
+gates at the macro pins alone and says in its log that the row gates go unchecked. ``make check-gates`` runs the twelve runs on
+the final netlist with the project's clock gate model and requires every gate's reports. The flow lists every ICG cell as
+do-not-use, so repair never gives a gate another master and the netlists hold the same cells.
 
 We expect 90, 99 and 102 to fail the new checks in every run that clears a column or dispatches a load. 94 sets ``waiting`` to 1
 only in reset cycles and in the first cycle after a reset, and no column is cleared in any of them (section Clock gating rules),

@@ -12,6 +12,7 @@ MODELS_DIR ?= $(CHECKS_DIR)/models
 
 # INPUTS
 SCAN_NETLIST ?= $(BUILD_DIR)/final.v
+GATES_NETLIST ?= $(BUILD_DIR)/final.v
 XPROP_NETLIST ?= $(BUILD_DIR)/final.v
 SHARES_DEF ?= $(BUILD_DIR)/final.def
 CLOCK_DEF ?= $(BUILD_DIR)/final.def
@@ -30,7 +31,7 @@ ASPECT_TARGET := 2
 CLOCK_SKEW_MAX := 80
 CLOCK_INSERTION_MAX := 350
 
-.PHONY: check-scan check-xprop check-shares check-clock check-faults
+.PHONY: check-scan check-xprop check-gates check-shares check-clock check-faults
 
 # CELL MODELS
 # Zero-delay models from the typical LVT and SLVT Liberty, for the netlist simulations. The kit's own
@@ -53,7 +54,7 @@ check-scan: $(MODELS_DIR)/functions.json
 		> $(SCAN_DIR)/vectors.log 2>&1 || { grep -h 'FAIL\|Error' $(SCAN_DIR)/vectors.log || tail -5 $(SCAN_DIR)/vectors.log; exit 1; }
 	@grep -h '^SCAN ' $(SCAN_DIR)/vectors.log
 	@$(CHECK_TIMEOUT) $(SCAN_BUILD) -I$(SCAN_DIR) -Mdir $(SCAN_DIR)/obj -o scan_tb scripts/scan_tb.sv $(SCAN_NETLIST) \
-		$(MODELS_DIR)/cells.v $(MODELS_DIR)/clock_gates.sv tb/models/fakeregfile_128x64.sv > $(SCAN_DIR)/build.log 2>&1 || \
+		$(MODELS_DIR)/cells.v $(MODELS_DIR)/clock_gates.sv tb/mdp_gates.sv tb/models/fakeregfile_128x64.sv > $(SCAN_DIR)/build.log 2>&1 || \
 		{ echo "FAIL scan: the bench did not build (log $(SCAN_DIR)/build.log)"; grep -m10 '%Error' $(SCAN_DIR)/build.log; exit 1; }
 	@$(CHECK_TIMEOUT) $(SCAN_DIR)/obj/scan_tb +vectors=$(SCAN_DIR)/scan_vectors.hex +verilator+seed+1 \
 		+verilator+rand+reset+2 > $(SCAN_DIR)/run.log 2>&1; code=$$?; \
@@ -66,7 +67,7 @@ check-scan: $(MODELS_DIR)/functions.json
 # The simulator commands come from the tools' make include. A run passes on a line XPROP PASS with no
 # XPROP FAIL and exit 0.
 XPROP_DIR = $(CHECKS_DIR)/xprop
-XPROP_MODELS := tb/models/fakeregfile_128x64.sv
+XPROP_MODELS := tb/mdp_gates.sv tb/models/fakeregfile_128x64.sv
 
 define xprop_judge
 if $(CHECK_TIMEOUT) $(2) > $(XPROP_DIR)/$(1).log 2>&1 && grep -qx 'XPROP PASS' $(XPROP_DIR)/$(1).log && \
@@ -80,7 +81,7 @@ check-xprop: $(MODELS_DIR)/functions.json
 	@test -n '$(XPROP_RTL_SIM)' && test -n '$(XPROP_GATE_SIM)' || \
 		{ echo "FAIL xprop: no simulator command; the tools' include sets XPROP_RTL_SIM and XPROP_GATE_SIM"; exit 1; }
 	@test -f $(XPROP_NETLIST) || { echo "FAIL xprop: no netlist $(XPROP_NETLIST)"; exit 1; }
-	@printf '%s\n' $(RTL_FILES) $(wildcard tb/models/*.sv) scripts/xprop_tb.sv > $(XPROP_DIR)/rtl.f
+	@printf '%s\n' $(RTL_FILES) tb/mdp_gates.sv $(wildcard tb/models/*.sv) scripts/xprop_tb.sv > $(XPROP_DIR)/rtl.f
 	@printf '%s\n' $(XPROP_NETLIST) $(MODELS_DIR)/cells.v $(MODELS_DIR)/clock_gates.sv $(XPROP_MODELS) \
 		scripts/xprop_tb.sv > $(XPROP_DIR)/netlist.f
 	@status=0; \
@@ -88,6 +89,32 @@ check-xprop: $(MODELS_DIR)/functions.json
 	$(call xprop_judge,netlist,$(XPROP_GATE_SIM) $(XPROP_DIR)/netlist.f); \
 	if [ $$status -ne 0 ]; then echo "check-xprop: FAIL"; exit 1; fi; \
 	echo "check-xprop: no control output unknown after reset, RTL and $(XPROP_NETLIST)"
+
+# GATE CHECKS ON THE FINAL NETLIST
+# Sign-off's netlist runs simulate the clock gate cells as logic, so the bench's gate checks see only the
+# macro pins there. Here the twelve bench runs take the final netlist with the project's clock gate model,
+# whose reports are then required (+gates=cells), so every row, CAM and SRAM gate is judged at its pins.
+GATES_DIR = $(CHECKS_DIR)/gates
+GATES_BUILD := verilator --binary --timing -j $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+               --x-assign unique --x-initial unique --timescale 1ns/1ps --top-module mdp_tb
+
+check-gates: $(MODELS_DIR)/functions.json
+	@rm -rf $(GATES_DIR) && mkdir -p $(GATES_DIR)
+	@test -f $(GATES_NETLIST) || { echo "FAIL gates: no netlist $(GATES_NETLIST)"; exit 1; }
+	@$(CHECK_TIMEOUT) $(GATES_BUILD) -Mdir $(GATES_DIR)/obj -o gates_tb rtl/mdp_pkg.sv $(GATES_NETLIST) \
+		$(MODELS_DIR)/cells.v $(BENCH_PACKAGE) $(BENCH_MODELS) $(BENCH_FILES) > $(GATES_DIR)/build.log 2>&1 || \
+		{ echo "FAIL gates: the bench did not build (log $(GATES_DIR)/build.log)"; grep -m10 '%Error' $(GATES_DIR)/build.log; exit 1; }
+	@status=0; \
+	for run in $(BENCH_RUNS); do \
+		test=$${run%.*}; seed=$${run##*.}; log=$(GATES_DIR)/$$run.log; \
+		$(CHECK_TIMEOUT) $(GATES_DIR)/obj/gates_tb +test=$$test +seed=$$seed +gates=cells +verilator+seed+$$seed \
+			+verilator+rand+reset+2 +verilator+error+limit+100 +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+		if [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' $$log; then \
+			echo "PASS gates $$run: $$(grep -h -o '[0-9]* gate compares' $$log)"; \
+		else echo "FAIL gates $$run (log $$log)"; grep -h -m3 'gate check: \|Error' $$log; status=1; fi; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "check-gates: FAIL on $(GATES_NETLIST)"; exit 1; fi; \
+	echo "check-gates: every gate of $(GATES_NETLIST) opens as its rule says in all $(words $(BENCH_RUNS)) runs"
 
 # CELL AND PIN FIGURES
 check-shares:
@@ -146,8 +173,10 @@ check-faults: $(MODELS_DIR)/functions.json
 	@status=0; \
 	$(call planted,tests/cases/scan_enable_cut.sed,$(SCAN_NETLIST),$(FAULTS_DIR)/scan_enable_cut.v); \
 	$(call planted,tests/cases/xprop_ack_feedback.sed,$(XPROP_NETLIST),$(FAULTS_DIR)/xprop_ack_feedback.v); \
+	$(call planted,tests/cases/gates_row_open.sed,$(GATES_NETLIST),$(FAULTS_DIR)/gates_row_open.v); \
 	$(call expect_failure,scan,SCAN_NETLIST=$(FAULTS_DIR)/scan_enable_cut.v,^SCAN FAIL chain [0-9]+ cycle); \
 	$(call expect_failure,xprop,XPROP_NETLIST=$(FAULTS_DIR)/xprop_ack_feedback.v,^XPROP FAIL cycle [0-9]+: csr_ack); \
+	$(call expect_failure,gates,GATES_NETLIST=$(FAULTS_DIR)/gates_row_open.v,gate check: matrix row gate 11 opened outside its rule); \
 	$(call expect_failure,shares,SHARES_EDIT=tests/cases/shares_slvt_swapped.tcl,^FAIL slvt); \
 	$(call expect_failure,clock,CLOCK_EDIT=tests/cases/clock_macro_late.tcl \
 		CLOCK_REPORT=$(FAULTS_DIR)/clock_arrivals.rpt,^FAIL skew); \

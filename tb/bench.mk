@@ -6,8 +6,10 @@ RTL_FILES ?= $(addprefix rtl/,mdp_pkg.sv mdp_sram.sv mdp_clock_gate.sv mdp_reset
                mdp_lq_state.sv mdp_sq_state.sv mdp.sv)
 TB_DIR ?= tb
 BENCH_MODELS := $(sort $(wildcard $(TB_DIR)/models/*.sv))
+# The cell models report to the gate package, so it comes ahead of them.
+BENCH_PACKAGE := $(TB_DIR)/mdp_gates.sv
 BENCH_FILES := $(addprefix $(TB_DIR)/,mdp_ref.sv mdp_driver.sv mdp_tb.sv)
-BENCH_SOURCES := $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES)
+BENCH_SOURCES := $(RTL_FILES) $(BENCH_PACKAGE) $(BENCH_MODELS) $(BENCH_FILES)
 BENCH_DIR ?= build/bench
 BENCH_PERIOD_NS ?= 1.0
 BENCH_JOBS ?= 4
@@ -20,7 +22,12 @@ BENCH_INJECT_RUNS := none:unknown model:workload expect:latency expect_true:work
                      retire_order_load:workload retire_order_store:workload reuse_early:retire slot_gap:workload \
                      load_sq_out:workload flush_range:workload ldp_dead:workload ldp_twice:workload \
                      stp_dead:workload csr_drop:csr csr_hold:csr flush_past_group:ordering \
-                     replay_dropped:alias replay_old_entry:alias
+                     replay_dropped:alias replay_old_entry:alias \
+                     gate_census:workload gate_matrix_extra:workload gate_matrix_missed:workload \
+                     gate_cam_extra:workload gate_cam_missed:workload gate_read_extra:workload \
+                     gate_read_missed:workload gate_write_extra:workload gate_write_missed:workload \
+                     gate_twice:workload macro_ren:workload macro_wen:workload macro_rclk_extra:workload \
+                     macro_wclk_missed:workload
 # A patched bench in TB_DIR may bring faults of its own checks.
 -include $(TB_DIR)/bench_inject.mk
 
@@ -70,5 +77,54 @@ bench-inject: $(BENCH_DIR)/lq62/mdp_tb
 	  if grep -q 'BENCH FAIL' $$log; then result=caught; else result=MISSED; status=1; fi; \
 	  printf 'inject %-18s on %-10s %s: %s\n' $$fault $$test $$result \
 	    "$$(grep -m1 -o 'Error: .*' $$log | sed 's/.*bench_log.fail: //' | cut -c1-90)"; \
+	done; \
+	exit $$status
+
+# GATE CHECKS ON BAD COPIES
+# Sign-off's four surviving control mutants, made by hand in copies of the RTL, and a write gate held
+# open. The copies are built without the RTL assertions, as sign-off simulates its mutants, so only the
+# bench's gate checks can catch them. Mutant 94 is expected to pass every run and is listed as such.
+GATE_CASES := gate_mutant_90 gate_mutant_94 gate_mutant_94_held gate_mutant_99 gate_mutant_102 gate_write_held
+GATE_SURVIVORS := gate_mutant_94
+GATE_SURVIVOR_REASON := its waiting bit is 1 only in reset cycles and the first cycle after, when no column is cleared, so no pin of any cell changes
+GATE_BAD_DIR = $(BENCH_DIR)/gates_bad
+
+.PHONY: bench-gates-bad
+
+$(GATE_BAD_DIR)/%/mdp_tb: tests/cases/%.sed $(BENCH_SOURCES)
+	@rm -rf $(dir $@) && mkdir -p $(dir $@)rtl
+	@cp $(RTL_FILES) $(dir $@)rtl/
+	@sed -i -f $< $(addprefix $(dir $@),$(RTL_FILES))
+	@changed=0; for file in $(RTL_FILES); do cmp -s $$file $(dir $@)$$file || changed=1; done; \
+	if [ $$changed -eq 0 ]; then echo "bench-gates-bad: $< changes nothing in the RTL"; exit 1; fi
+	@echo "bench-gates-bad: building $(notdir $<) into $(dir $@)"
+	@$(VERILATOR_BENCH) --no-assert +define+MDP_LQ_ENTRIES=62 -Mdir $(dir $@) -o mdp_tb \
+		$(addprefix $(dir $@),$(RTL_FILES)) $(BENCH_PACKAGE) $(BENCH_MODELS) $(BENCH_FILES) > $(dir $@)build.log 2>&1 || \
+		{ grep -E '%Error' $(dir $@)build.log | head -20; exit 1; }
+
+bench-gates-bad: $(foreach case,$(GATE_CASES),$(GATE_BAD_DIR)/$(case)/mdp_tb)
+	@status=0; \
+	for case in $(GATE_CASES); do \
+	  caught=""; others=""; passed=0; \
+	  for run in $(BENCH_RUNS); do \
+	    test=$${run%.*}; seed=$${run##*.}; log=$(GATE_BAD_DIR)/$$case/$$run.log; \
+	    $(GATE_BAD_DIR)/$$case/mdp_tb +test=$$test +seed=$$seed +verilator+seed+$$seed +verilator+rand+reset+2 \
+	      +verilator+error+limit+100 +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	    if grep -q 'gate check: ' $$log; then caught="$$caught $$run"; \
+	    elif [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' $$log; \
+	    then passed=$$((passed + 1)); \
+	    else others="$$others $$run"; fi; \
+	  done; \
+	  count=$$(echo $$caught | wc -w); \
+	  if echo " $(GATE_SURVIVORS) " | grep -q " $$case "; then \
+	    if [ $$count -eq 0 ] && [ -z "$$others" ]; then \
+	      echo "$$case: expected survivor, passes $$passed of $(words $(BENCH_RUNS)) runs: $(GATE_SURVIVOR_REASON)"; \
+	    else echo "$$case: expected survivor, but failed$$caught$$others"; status=1; fi; \
+	  elif [ $$count -gt 0 ]; then \
+	    echo "$$case: caught by $$count of $(words $(BENCH_RUNS)) runs:$$caught"; \
+	    first=$$(echo $$caught | cut -d' ' -f1); \
+	    echo "  $$(grep -h -m1 -o 'gate check: .*' $(GATE_BAD_DIR)/$$case/$$first.log | cut -c1-120)"; \
+	    if [ -n "$$others" ]; then echo "  failed on other checks alone:$$others"; fi; \
+	  else echo "$$case: MISSED, no run failed on a gate check$${others:+ (failed on other checks:$$others)}"; status=1; fi; \
 	done; \
 	exit $$status

@@ -1315,6 +1315,14 @@ package mdp_bench_pkg;
         end
     endfunction
 
+    // Entry bits [9:8] pick the macro. PC number n goes to macro (n + n / 4) mod 4, so every slot of
+    // the loop cycles through the four macros. The bits are flipped, not added, which keeps the
+    // entries of different PCs apart as they were: the runs alias and train exactly as before.
+    function bit [31:0] spread_pc(int number);
+      bit [1:0] macro = 2'((number + number / 4) % 4);
+      return (pc_base + 32'(number * 4)) ^ {22'b0, macro, 8'b0};
+    endfunction
+
     function bit [36:0] fresh_addr();
       address_counter++;
       return 37'h10_0000_0000 + 37'(address_counter);
@@ -1430,11 +1438,11 @@ package mdp_bench_pkg;
         mdp_op op;
         if (kinds[i] == 1) begin
           if (period > 0) begin
-            bit [31:0] pc = pc_base + 32'(template_index * 16 + load_number * 4);
+            bit [31:0] pc = spread_pc(template_index * 4 + load_number);
             op = make_load(pc, template_distance[template_index][load_number], template_exec[template_index][load_number]);
           end else begin
             int pick = urand(0, pc_count - 1);
-            bit [31:0] pc = pc_base + 32'(pick * 4);
+            bit [31:0] pc = spread_pc(pick);
             int distance = chance(alias_percent) ? pc_distance[pick % 256] : 0;
             op = make_load(pc, distance, !chance(never_exec_percent));
           end

@@ -224,6 +224,13 @@ package mdp_ref_pkg;
 
     bit [31:0]    table_word [TABLE_ENTRIES];
 
+    // clock gates that open at the edge of the last step, by row or by copy and macro
+    bit           in_reset;
+    rows_t        matrix_gate;
+    rows_t        cam_gate;
+    bit [3:0]     read_gate [4];
+    bit [3:0]     write_gate [4];
+
     // event counters for the bench
     longint       cycle;
     longint       row_writes;
@@ -242,6 +249,9 @@ package mdp_ref_pkg;
     longint       csr_writes [4];
     longint       rows_counted;
     longint       rows_counted_then_flushed;
+    longint       macro_reads [4][4];
+    longint       macro_writes [4][4];
+    longint       openings_in_reset;
 
     // meetings of two events in one port cycle
     longint       retire_with_flush;
@@ -264,6 +274,7 @@ package mdp_ref_pkg;
       sync_second = 1'b0;
       known_edges = 0;
       judged = 1'b0;
+      in_reset = 1'b0;
       cycle = 0;
       for (int i = 0; i < TABLE_ENTRIES; i++) table_word[i] = '0;
       clear_counters();
@@ -303,6 +314,12 @@ package mdp_ref_pkg;
         csr_reads[a] = 0;
         csr_writes[a] = 0;
       end
+      openings_in_reset = 0;
+      for (int s = 0; s < 4; s++)
+        for (int m = 0; m < 4; m++) begin
+          macro_reads[s][m] = 0;
+          macro_writes[s][m] = 0;
+        end
     endfunction
 
     // The tables are not reset. The initial pass clears every word before a read is used, so zero stands in.
@@ -365,14 +382,81 @@ package mdp_ref_pkg;
       endcase
     endfunction
 
+    // GATE OPENINGS
+    // The openings at this edge follow from the state and the inputs captured before it, so they are
+    // taken before the state moves. The first edge of an internal reset still applies that capture.
+    function void predict_gates();
+      lq_pos_t  lq_head_next = lq_add(lq_head, int'(captured.ret_ld_count));
+      sq_pos_t  sq_head_next = sq_add(sq_head, int'(captured.ret_st_count));
+      rows_t    freed = '0;
+      bit       clear_any = (captured.stp_valid != 0) || (captured.ret_st_count != 0);
+      bit [9:0] entry;
+
+      if (captured.ret_flush) begin
+        freed = lq_at_or_after(lq_head_next, captured.ret_flush_lq);
+        if (sq_at_or_after(sq_head_next, captured.ret_flush_sq) != 0) clear_any = 1'b1;
+      end
+
+      // matrix rows: a row write, or a clear while the row is waiting
+      for (int r = 0; r < LQ_ENTRIES; r++)
+        matrix_gate[r] = clear_any && load_valid[r] && !load_pending[r] && (row[r] != '0);
+      for (int s = 0; s < 4; s++)
+        if (pipe_valid[2][s]) matrix_gate[pipe_index[2][s]] = 1'b1;
+
+      // CAM rows: a load-pipe access that the same flush does not free
+      cam_gate = '0;
+      for (int q = 0; q < 3; q++)
+        if (captured.ldp_valid[q] && lq_index(captured.ldp_lq[q]) < LQ_ENTRIES && !freed[lq_index(captured.ldp_lq[q])])
+          cam_gate[lq_index(captured.ldp_lq[q])] = 1'b1;
+
+      // SRAM ports: one read per load, the training write in one macro, a sweep step in all
+      for (int s = 0; s < 4; s++) begin
+        read_gate[s] = '0;
+        write_gate[s] = '0;
+        if (captured.disp_ld_valid[s]) begin
+          entry = pc_hash(captured.disp_ld_pc[s]);
+          read_gate[s][entry[9:8]] = 1'b1;
+        end
+        if (train_valid) write_gate[s][train_hash[9:8]] = 1'b1;
+        else if (sweep_active) write_gate[s] = '1;
+        for (int m = 0; m < 4; m++) begin
+          macro_reads[s][m] += longint'(read_gate[s][m]);
+          macro_writes[s][m] += longint'(write_gate[s][m]);
+        end
+      end
+    endfunction
+
+    function int gate_count();
+      int count = $countones(matrix_gate) + $countones(cam_gate);
+      for (int s = 0; s < 4; s++) count += $countones(read_gate[s]) + $countones(write_gate[s]);
+      return count;
+    endfunction
+
+    function void close_gates();
+      matrix_gate = '0;
+      cam_gate = '0;
+      for (int s = 0; s < 4; s++) begin
+        read_gate[s] = '0;
+        write_gate[s] = '0;
+      end
+    endfunction
+
     function void step(mdp_inputs_t in);
       bit reset_edge = !sync_second;
       if (reset_edge) begin
+        if (in_reset) begin
+          close_gates();
+        end else begin
+          predict_gates();
+          if (judged) openings_in_reset += gate_count();
+        end
         reset_state();
         if (known_edges >= 2) judged = 1'b1;
       end else begin
+        predict_gates();
         advance(in);
       end
+      in_reset = reset_edge;
       sync_second = sync_first;
       sync_first = in.rst_n;
       if (known_edges < 2) known_edges++;

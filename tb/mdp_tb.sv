@@ -5,6 +5,7 @@ module mdp_tb;
 
   import mdp_ref_pkg::*;
   import mdp_bench_pkg::*;
+  import mdp_gate_pkg::*;
 
   // PORTS
   logic                      clk;
@@ -114,6 +115,15 @@ module mdp_tb;
   bit [31:0]     marked_waits;
   bit            read_after_lost_events;
   bit            read_after_reset;
+  longint        gate_compares;
+  bit            gate_cells;      // the clock gate cells report, so every gate is judged at its own pins
+  bit            gates_required;
+  int            gate_seen [GATES];
+  bit            gate_want [GATES];
+  logic          read_enable_seen [MACRO_COUNT];
+  logic          write_enable_seen [MACRO_COUNT];
+  int            read_clocks_seen [MACRO_COUNT];
+  int            write_clocks_seen [MACRO_COUNT];
 
   assign rst_n         = drive.rst_n;
   assign disp_ld_valid = drive.disp_ld_valid;
@@ -178,6 +188,126 @@ module mdp_tb;
     mismatches++;
     bench_log::fail($sformatf("%s is %h, the model expects %h", name, dut_value, model_value));
   endtask
+
+  // GATE CHECKS
+  // The cell models count the openings of every gate since the last falling edge, which the model
+  // predicts for the rising edge just passed. Openings are taken in every cycle and judged once the first
+  // reset has acted. Sign-off's netlist runs simulate the clock gate cells as logic, so no gate reports
+  // there, and the SRAM gates are then judged at the macro pins alone. +gates=cells makes gate reports
+  // compulsory, as in the project's own netlist run.
+  task automatic compare_gates(bit judge);
+    bit complete;
+    string found;
+    for (int slot = 0; slot < GATES; slot++) begin
+      gate_seen[slot] = mdp_gate_pkg::gate_openings[slot];
+      mdp_gate_pkg::gate_openings[slot] = 0;
+    end
+    for (int index = 0; index < MACRO_COUNT; index++) begin
+      read_enable_seen[index] = mdp_gate_pkg::macro_read_enable[index];
+      write_enable_seen[index] = mdp_gate_pkg::macro_write_enable[index];
+      read_clocks_seen[index] = mdp_gate_pkg::macro_read_clocks[index];
+      write_clocks_seen[index] = mdp_gate_pkg::macro_write_clocks[index];
+      mdp_gate_pkg::macro_read_clocks[index] = 0;
+      mdp_gate_pkg::macro_write_clocks[index] = 0;
+    end
+
+    if (cycle == 1) begin
+      gate_cells = gate_reports() > 0 || gates_required;
+      found = census(LQ_ENTRIES, gate_cells, complete);
+      if (inject == "gate_census") complete = 1'b0;
+      directed_checks++;
+      if (!complete)
+        bench_log::fail($sformatf("gate check: found %s, expected %0d matrix row gates, %0d CAM row gates, %0d read gates, %0d write gates and %0d macros, each once",
+                                  found, gate_cells ? LQ_ENTRIES : 0, gate_cells ? LQ_ENTRIES : 0,
+                                  gate_cells ? MACRO_COUNT : 0, gate_cells ? MACRO_COUNT : 0, MACRO_COUNT));
+      if (!gate_cells)
+        $display("gate check: no clock gate cell reports in this build, so the row gates go unchecked and the SRAM gates are judged at the macro pins");
+    end
+    if (!judge) return;
+
+    for (int slot = 0; slot < GATES; slot++) gate_want[slot] = 1'b0;
+    for (int r = 0; r < LQ_ENTRIES; r++) begin
+      gate_want[MATRIX_BASE + r] = model.matrix_gate[r];
+      gate_want[CAM_BASE + r] = model.cam_gate[r];
+    end
+    for (int index = 0; index < MACRO_COUNT; index++) begin
+      gate_want[READ_BASE + index] = model.read_gate[index / MACROS][index % MACROS];
+      gate_want[WRITE_BASE + index] = model.write_gate[index / MACROS][index % MACROS];
+    end
+    inject_gates();
+
+    gate_compares++;
+    for (int slot = 0; slot < GATES && gate_cells; slot++) begin
+      if (gate_seen[slot] > 1)
+        bench_log::fail($sformatf("gate check: %s opened %0d times at one edge", gate_name(slot), gate_seen[slot]));
+      else if (gate_seen[slot] == 1 && !gate_want[slot])
+        bench_log::fail($sformatf("gate check: %s opened outside its rule%s", gate_name(slot), gate_state(slot)));
+      else if (gate_seen[slot] == 0 && gate_want[slot])
+        bench_log::fail($sformatf("gate check: %s stayed closed where its rule opens it%s", gate_name(slot), gate_state(slot)));
+    end
+    // the same ports at the macro: its clock pins, and the enables at their edges
+    for (int index = 0; index < MACRO_COUNT; index++) begin
+      if (read_clocks_seen[index] != int'(gate_want[READ_BASE + index]))
+        bench_log::fail($sformatf("gate check: rclk of %s rose %0d times at an edge where the read gate's rule gives %0d",
+                                  macro_name(index), read_clocks_seen[index], gate_want[READ_BASE + index]));
+      else if (read_clocks_seen[index] > 0 && mdp_gate_pkg::macro_read_at_clock[index] !== 1'b1)
+        bench_log::fail($sformatf("gate check: rclk of %s rose with ren_in %b", macro_name(index),
+                                  mdp_gate_pkg::macro_read_at_clock[index]));
+      if (write_clocks_seen[index] != int'(gate_want[WRITE_BASE + index]))
+        bench_log::fail($sformatf("gate check: wclk of %s rose %0d times at an edge where the write gate's rule gives %0d",
+                                  macro_name(index), write_clocks_seen[index], gate_want[WRITE_BASE + index]));
+      else if (write_clocks_seen[index] > 0 && mdp_gate_pkg::macro_write_at_clock[index] !== 1'b1)
+        bench_log::fail($sformatf("gate check: wclk of %s rose with wen_in %b", macro_name(index),
+                                  mdp_gate_pkg::macro_write_at_clock[index]));
+    end
+    for (int index = 0; index < MACRO_COUNT && gate_cells; index++) begin
+      if (read_enable_seen[index] !== mdp_gate_pkg::gate_enable[READ_BASE + index])
+        bench_log::fail($sformatf("gate check: %s has ren_in %b and its read gate an enable of %b", macro_name(index),
+                                  read_enable_seen[index], mdp_gate_pkg::gate_enable[READ_BASE + index]));
+      if (write_enable_seen[index] !== mdp_gate_pkg::gate_enable[WRITE_BASE + index])
+        bench_log::fail($sformatf("gate check: %s has wen_in %b and its write gate an enable of %b", macro_name(index),
+                                  write_enable_seen[index], mdp_gate_pkg::gate_enable[WRITE_BASE + index]));
+    end
+  endtask
+
+  // What the model holds for a matrix row, to tell a write from a clear in a report.
+  function automatic string gate_state(int slot);
+    int r = slot - MATRIX_BASE;
+    if (slot >= CAM_BASE) return "";
+    return $sformatf(" (load %s, row %s, %0d bits set)", model.load_valid[r] ? "live" : "free",
+                     model.load_pending[r] ? "pending" : "written", $countones(model.row[r]));
+  endfunction
+
+  // The first gate of a kind whose rule opens it, or keeps it closed, at this edge.
+  function automatic int gate_where(int base, int count, bit open);
+    for (int slot = base; slot < base + count; slot++)
+      if (gate_want[slot] == open) return slot;
+    return -1;
+  endfunction
+
+  function automatic void inject_gates();
+    int slot = -1;
+    if (inject == "" || bench_log::errors > 0 || cycle < 300) return;
+    case (inject)
+      "gate_matrix_extra":  slot = gate_where(MATRIX_BASE, LQ_ENTRIES, 1'b0);
+      "gate_matrix_missed": slot = gate_where(MATRIX_BASE, LQ_ENTRIES, 1'b1);
+      "gate_cam_extra":     slot = gate_where(CAM_BASE, LQ_ENTRIES, 1'b0);
+      "gate_cam_missed":    slot = gate_where(CAM_BASE, LQ_ENTRIES, 1'b1);
+      "gate_read_extra":    slot = gate_where(READ_BASE, MACRO_COUNT, 1'b0);
+      "gate_read_missed":   slot = gate_where(READ_BASE, MACRO_COUNT, 1'b1);
+      "gate_write_extra":   slot = gate_where(WRITE_BASE, MACRO_COUNT, 1'b0);
+      "gate_write_missed":  slot = gate_where(WRITE_BASE, MACRO_COUNT, 1'b1);
+      "gate_twice":         slot = gate_where(MATRIX_BASE, LQ_ENTRIES, 1'b1);
+      "macro_ren":          read_enable_seen[5] = !read_enable_seen[5];
+      "macro_wen":          write_enable_seen[10] = !write_enable_seen[10];
+      "macro_rclk_extra":   read_clocks_seen[7] += 1;
+      "macro_wclk_missed":  if (gate_want[WRITE_BASE + 3]) write_clocks_seen[3] = 0;
+      default: ;
+    endcase
+    if (slot < 0) return;
+    if (inject == "gate_twice") gate_seen[slot] = 2;
+    else gate_seen[slot] = gate_want[slot] ? 0 : 1;
+  endfunction
 
   // The checkers judge only after the first reset has acted.
   task automatic sample_outputs();
@@ -332,11 +462,13 @@ module mdp_tb;
   // At each falling edge: advance the model over the rising edge just passed, judge the outputs, plan the next inputs.
   task automatic cycle_step();
     mdp_inputs_t next;
+    bit judged_before = model.judged;
     cycle++;
     bench_log::cycle = cycle;
     model.step(drive);
     check_reset_timing();
     if (model.judged) compare_outputs();
+    compare_gates(judged_before);
     sample_outputs();
     rules.now = cycle;
     rules.check_outputs(seen, model.judged && model.out.disp_ready);
@@ -2323,8 +2455,8 @@ module mdp_tb;
   endtask
 
   task automatic report();
-    $display("run %s seed %0d: %0d cycles, %0d output compares, %0d directed checks, %0d rule checks",
-             test_name, seed, cycle, checks, directed_checks, rules.rule_checks);
+    $display("run %s seed %0d: %0d cycles, %0d output compares, %0d gate compares, %0d directed checks, %0d rule checks",
+             test_name, seed, cycle, checks, gate_compares, directed_checks, rules.rule_checks);
     $display("loads %0d, stores %0d, row writes %0d, squashes %0d, training writes %0d, flushes %0d, resets %0d",
              core.loads_dispatched, core.stores_dispatched, model.row_writes, model.squashes, model.train_writes,
              core.flushes, core.resets_seen);
@@ -2345,6 +2477,12 @@ module mdp_tb;
     $display("rows counted by WAITS %0d (freed by a flush in D+3 %0d), counter writes meeting an event %0d, reads meeting one %0d, events at all ones %0d",
              model.rows_counted, model.rows_counted_then_flushed, model.counter_writes_at_event, model.counter_reads_at_event,
              model.counter_events_saturated);
+    $display("gate openings in the first cycle of a reset %0d", model.openings_in_reset);
+    for (int copy = 0; copy < COPIES; copy++)
+      $display("copy %0d: macro reads %0d %0d %0d %0d, macro writes %0d %0d %0d %0d", copy,
+               model.macro_reads[copy][0], model.macro_reads[copy][1], model.macro_reads[copy][2], model.macro_reads[copy][3],
+               model.macro_writes[copy][0], model.macro_writes[copy][1], model.macro_writes[copy][2],
+               model.macro_writes[copy][3]);
     if (bench_log::errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
   endtask
@@ -2374,6 +2512,9 @@ module mdp_tb;
     marked_waits = '0;
     read_after_lost_events = 1'b0;
     read_after_reset = 1'b0;
+    gate_compares = 0;
+    gate_cells = 1'b0;
+    gates_required = $test$plusargs("gates=cells");
     if (!$value$plusargs("test=%s", test_name)) test_name = "random";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("inject=%s", inject)) inject = "";

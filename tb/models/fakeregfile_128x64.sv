@@ -32,4 +32,19 @@ module fakeregfile_128x64 (
     end
   end
 
+  // REPORTS TO THE BENCH
+  // Clock edges and enables go to the bench's gate checks, which find the macro from this instance's path.
+  int index = -1;
+
+  initial begin
+    index = mdp_gate_pkg::enlist_macro($sformatf("%m"));
+    mdp_gate_pkg::macro_levels(index, ren_in, wen_in);
+  end
+
+  always @(ren_in or wen_in) mdp_gate_pkg::macro_levels(index, ren_in, wen_in);
+
+  always @(posedge rclk) mdp_gate_pkg::macro_read_clock(index, ren_in);
+
+  always @(posedge wclk) mdp_gate_pkg::macro_write_clock(index, wen_in);
+
 endmodule

@@ -45,9 +45,11 @@ The bench first asked about the points below. The interface specification now an
 
 ## Row gates and macro reads
 
-The row clock gates of the wait matrix and the read enables of the table macros are there to save power. An extra row
-clock or macro read changes no output, so the bench cannot see one at the ports. Assertions in the RTL check both in every
-run instead, and a failed assertion fails the run.
+The row clock gates of the wait matrix and the CAM and the SRAM clock gates are there to save power. An extra row clock or
+macro read changes no output, so the bench cannot see one at the ports. Two layers judge them. Assertions in the RTL check the
+matrix row gates and the macro reads in every run of the RTL, and a failed assertion fails the run. Since release 2.2 the
+bench's gate checks judge every gate at the pins of its cell (Testbench, Gate checks), also where the assertions are absent:
+in sign-off's mutant runs and on a netlist.
 
 Since release 2.1 the read enable of a macro is also the enable of its read clock gate, so `macro_reads_for_entry` holds the
 gate to the same rule. A write gate takes the copy's registered write enable, and an extra write changes the table, which a later
@@ -62,13 +64,15 @@ prediction can show at the ports.
 The interface specification (Portage-MDP interface, Dispatch, Ready, Retire and flush) changes a row only by its row write in
 D+4 and by column clears, and the specification (Portage-MDP specification, Sizes and Pipelines) reads one macro of the copy
 in D+1. Neither says that a free, pending or zero row must stay unclocked on a clear, or that a macro must stay idle when no
-load needs it. Those rules come from the RTL notes (Wait matrix, Prediction tables), and the assertions hold the RTL to them.
+load needs it. The assertions were written from the RTL notes (Wait matrix, Prediction tables). Since release 2.2 the
+specification states the rules for every gate (Portage-MDP specification, Clock gating rules), and the gate checks follow it.
 The reset of `waiting` follows the specification's rule that every control flop is reset synchronously (Portage-MDP
 specification, Clocking, reset and modes). Note that the gate still opens on a clear that misses every set bit of a waiting
-row. The RTL does this, so `gate_opens_for_change` allows it.
+row. The RTL does this, and both the rules and `gate_opens_for_change` allow it.
 
 Each surviving control mutant of the sign-off mutant check was made by hand in a copy of the RTL, at the row or macro of the
-draw, and the twelve runs of `make bench` were repeated on that copy.
+draw, and the twelve runs of `make bench` were repeated on that copy with the assertions in place, before the gate checks
+existed.
 
 | mutant | change | runs failed | failing assertion |
 |---|---|---|---|
@@ -84,15 +88,105 @@ The sign-off mutant check of release 1.1 (its patched copy, commit daf1a47) drew
 merged RTL of the main line, which carries the counters. The four hand
 runs, repeated on the patched RTL with the patched bench, fail the same runs on the same assertions as in the table above.
 
-The sign-off mutant check (`signoff run signoff/mdp.toml --only mutants`) still lists 90, 94, 99 and 102 as survivors. It
-reads the RTL with assertions removed and simulates the mutated design that it writes, so no mutant run contains the
-assertions. Run again with the assertions in place, it gave the same draw and the same verdicts as before, 30 of 30 caught
-and 16 of 20 in control logic. The four remain survivors of that count, and the hand runs above are their test.
+The sign-off mutant check reads the RTL with the assertions removed and simulates the mutated design that it writes, so no
+mutant run contains them. Up to release 2.1 it caught 30 of 30 and 16 of 20 in control logic, with 90, 94, 99 and 102 as
+survivors. The gate checks now catch them in the mutant runs themselves (next section).
 
 The assertions do not change synthesis. The synthesis step writes the same netlist byte for byte with and without them, and
 the equivalence step proves the RTL with them against that netlist. Yosys `read_slang` accepts them only with
 `--ignore-assertions`, which the sign-off command passes. `make bench-sizes`, `make bench-inject`, the bench in the
 in-house simulator and `make check-xprop` also pass with them.
+
+## Survivors and the gate checks
+
+`make bench-gates-bad` makes each survivor by hand in a copy of the RTL, with the scripts `tests/cases/gate_*.sed`, builds
+the copy with the assertions switched off (Verilator `--no-assert`), as sign-off simulates its mutants, and runs the twelve
+runs of `make bench`. A run catches a copy when it fails on a `gate check:` message. Two more copies are made: mutant 94 in
+the form that sign-off's flat design gives it, and the write enable of one macro held at 1.
+
+| copy | change | runs failed on a gate check | first message |
+|---|---|---|---|
+| `gate_mutant_90` | `~zero_next` held at 1 in `waiting` of matrix row 11 | 11 of 12, all but `ordering` | matrix row gate 11 opened outside its rule (load live, row written, 0 bits set) |
+| `gate_mutant_94` | reset value of `waiting` of matrix row 9 held at 1 | none, an expected survivor | |
+| `gate_mutant_94_held` | `waiting` of matrix row 9 held at 1 in every cycle | 12 of 12 | matrix row gate 9 opened outside its rule (load free, row written, 0 bits set) |
+| `gate_mutant_99` | read enable of macro 2 of copy 3 held at 1 | 12 of 12 | read gate of copy 3 macro 2 opened outside its rule |
+| `gate_mutant_102` | enable of the clock gate of matrix row 11 held at 1 | 12 of 12 | matrix row gate 11 opened outside its rule (load free, row written, 0 bits set) |
+| `gate_write_held` | write enable of macro 1 of copy 2 held at 1 | 12 of 12 | write gate of copy 2 macro 1 opened outside its rule |
+
+No copy failed a run on another check alone. The table is the output of `make bench-gates-bad` on the RTL of commit c6fa0a5.
+Mutant 90 shows only when a column is cleared while a live load holds a written row that is zero, which the `ordering` run
+never does.
+
+Mutant 94 as the draw describes it passes every run, as the specification predicts. `waiting` of row 9 is then 1 in cycles
+A+3 to T+2, the reset cycles after the first and the first cycle after the reset, and no column is cleared in those cycles, so
+the enable of the gate, and every other pin, keeps its value. The premise was checked with a probe outside the project: a copy of the RTL with an assertion
+that no column is cleared in a cycle after a reset edge passed all twelve runs, and the same assertion with the condition
+inverted failed the `workload` run in cycle 1,000. That is a simulation over the twelve runs, not a proof. The target lists
+`gate_mutant_94` as an expected survivor with its reason, and fails if any run fails on it.
+
+Sign-off's mutant 94 is not the change its description gives. Synthesis folds the reset into the D input of `waiting` as the
+AND of the synchroniser output and the next value, and the mutant ORs a 1 onto that input, so `waiting` of row 9 is 1 in every
+cycle (in its mutated design, `_04332_ = _02840_ | on[94]` drives the flop). The gate check catches that at the first clear while
+row 9 is free, and `gate_mutant_94_held` is this form made by hand.
+
+Sign-off's function checks on the RTL of commit c6fa0a5 with this bench, the cell models reporting to it
+(`signoff run signoff/mdp.toml --only design,bench` and `--only coverage,mutants,gatesim`, the netlists of the first release
+2.2 layout), give:
+
+| check | result |
+|---|---|
+| mutants | 30 of 30 caught, 1 proved equivalent (2); 20 of 20 in control logic |
+| 90, 94, 99, 102 | caught, each first by `latency` |
+| 98 | caught by `latency`; until release 2.1 it was proved equivalent, since it changes no output |
+| coverage | 417 of 417 lines, 117 of 117 branches |
+| bench | 15 of 15 items, the twelve runs pass |
+| design | 14 of 14 items |
+| gatesim | 24 of 24 items, each run from three random starts and all ones on both netlists; the row gates unchecked there |
+
+## Limits of the gate checks
+
+- Sign-off's design check counts a `bind` as reaching inside the design, so the bench binds nothing: the project's models of
+  the clock gate cell and the macro report their own pins.
+- Sign-off's gate-level simulation turns every standard cell into logic, the ICG included, and keeps the macros as instances
+  under renamed paths (`\u_g_copy[0].u_table.g_macro[0].u_sram.u_ram`). There no gate reports, the census expects none, the
+  log says that the row gates go unchecked, and the SRAM gates are judged at the macro pins alone (their clock edges and
+  enables). `make check-gates` runs the twelve runs on the final netlist with the project's clock gate model and requires
+  every gate's reports, so the row gates of the final netlist are judged there. The synthesized netlist gets no such run.
+- The levels of `ren_in`, `wen_in` and `ENA` are compared once a cycle, at the falling edge. A difference that lasts less than
+  half a cycle is not seen. In a simulation without delays none can occur.
+- `SE` is not read. `scan_en` is 0 in every run, so the rule of shift mode (every gate opens at every edge) is not checked by
+  the bench. A test enable held at 1 opens its gate at every edge and fails the opening checks.
+- The expected openings come from the reference model, which shares the bench's reading of the specification. No directed
+  case states a gate opening of its own.
+- Openings before edge A+3 of the first reset are counted and dropped. Openings at the first edge of a later reset (A+2) are
+  judged. The `reset` run has 237 of them, `random` seeds 1 and 2 have 66 and 31 (`make bench`, Verilator).
+- A run stops after 20 errors, so a gate held open reports its first openings only.
+
+## Workload PCs
+
+Up to release 2.1 the `workload` loop and the `random` runs took their PCs as 0x2000 + 4n for n = 0 to 63, which hash into
+entries 0 to 255, so every copy read only its macro 0. The traffic now inverts PC bits [9:8] by (n + n / 4) mod 4. Entry bits
+[9:8] then take every value in every dispatch slot, and a load of the loop reads macro (template + slot) mod 4. An inversion
+keeps different PCs on different entries, so the traffic aliases, trains and predicts as before: every run of `make bench` has
+the same cycle count, statistics and figures as before the change. The `alias` run, which trains every distance 1 to 48,
+uses PCs of its own and is unchanged.
+
+| figure of the `workload` run (`make bench`, Verilator, seed 1) | before | after |
+|---|---|---|
+| `loads_per_cycle` | 4.000 | 4.000 |
+| `squashes` | 128 | 128 |
+| `waits` | 2,889 | 2,889 |
+
+Reads of each macro in the `workload` run, as the model predicts them from reset to the end of the run:
+
+| copy | before: macros 0, 1, 2, 3 | after: macros 0, 1, 2, 3 |
+|---|---|---|
+| 0 | 6,006, 0, 0, 0 | 1,502, 1,502, 1,501, 1,501 |
+| 1 | 6,006, 0, 0, 0 | 1,501, 1,502, 1,502, 1,501 |
+| 2 | 6,006, 0, 0, 0 | 1,501, 1,501, 1,502, 1,502 |
+| 3 | 6,006, 0, 0, 0 | 1,502, 1,501, 1,501, 1,502 |
+
+The `random` runs of seeds 1 and 2 read every macro of every copy 490 to 922 times.
 
 ## Counters of release 1.1
 
