@@ -2,12 +2,12 @@ Portage-MDP integration
 =======================
 
 Portage-MDP is placed once in each core tile, twelve times on the chip. It is a flat hard block of 213.84 by 106.92 um in ASAP7,
-closed at 1,000 ps in releases 2.0 and 2.1 (1,111 ps in releases 1.0 and 1.1), with sixteen ``fakeregfile_128x64`` SRAMs in a band along its north edge. The ports and their cycle behaviour
+closed at 1,000 ps in releases 2.0, 2.1 and 2.2 (1,111 ps in releases 1.0 and 1.1), with sixteen ``fakeregfile_128x64`` SRAMs in a band along its north edge. The ports and their cycle behaviour
 are in the interface note (Portage-MDP interface), and the structure of the block is in the specification (Portage-MDP
 specification).
 
-The section Release 2.0 below says what the 1.0 GHz grade changes for the tile, and the section Release 2.1 what its power
-release changes. The sections between here and them describe the release 1.0 layout, and hold for the later releases where
+The section Release 2.0 below says what the 1.0 GHz grade changes for the tile, the section Release 2.1 what its power
+release changes, and the section Release 2.2 what the input capture and the gate checks change. The sections between here and them describe the release 1.0 layout, and hold for the later releases where
 those sections do not say otherwise.
 
 The layout described here is the one rebuilt at commit 62ef56a, with one clock leaf per SRAM pair and the hold patch (run record
@@ -503,3 +503,30 @@ views come from ``make handoff`` in ``build/mdp/handoff/``, as before. For the c
   clocked every cycle as in release 2.0, and the tables' contents are not kept through a scan test. A reset after the test
   starts the sweep pass, which clears them.
 
+Release 2.2
+-----------
+
+Release 2.2 is the release 2.1 function at 1,000 ps, with ``disp_ld_pc`` registered at the port and the table hash formed
+behind that register, and with the bench judging every clock gate at its pins (run record Release 2.2). Its views come from
+``make handoff`` in ``build/mdp/handoff/``, as before. For the core tile:
+
+- Ports and function: unchanged cycle for cycle, as the bench judges it. ``disp_ld_pc`` now goes from the port to its capture
+  register (``g_copy[s].u_predict.capture_pc``) through buffers only, like ``disp_ld_lq`` and ``disp_ld_sq``. Port budgets are
+  unchanged in picoseconds.
+- Timing models: the same 2,710 arcs of the same form, no arc added or removed. ``make check-models`` now passes at SS, TT and FF:
+  every arc of each model agrees with flat timing of the routed block within 1 ps (largest 0.67, 0.72 and 0.69 ps, none on
+  ``disp_ld_pc``). The rule of releases 2.0 and 2.1, 11 ps of extra hold margin on ``disp_ld_pc`` when the chip times the block
+  with the models, is withdrawn. Each model's ``minimum_period`` is 933.1 ps at SS, 660.8 ps at TT and 526.2 ps at FF. The worst
+  setup and hold in the sessions that wrote them are +66.9 and +5.1 ps at SS, +208.7 and +4.2 ps at TT, and +244.8 and +2.5 ps
+  at FF; sign-off reads +75.2 ps of setup at SS and +11.4 ps of hold at FF. In flat timing the ``disp_ld_pc`` paths keep 48.9 ps
+  of hold at SS and 14.8 ps at FF (``make port-hold``).
+- Power: 50.9 mW on the workload at TT, against 50.3 mW for release 2.1. The workload's loads now read all four SRAMs of each
+  copy, so the SRAM address pins switch (0.11 mW), and the 88 new registers and the hash add 0.4 mW. The rule on SWEEP of the
+  section Release 2.1 stands: the ``train_sweep`` run reads 69.7 mW (``make power-sweep``; 69.5 mW in release 2.1). The figures are estimates, since the SRAM view is typical only.
+- Clock: ``clk`` at 1,000 ps. Skew and insertion over flops and SRAM clock pins are 55.8 / 229.5 ps at SS, 43.2 / 173.9 ps at TT
+  and 38.2 / 144.1 ps at FF (``mdp_clock.rpt``, estimates as before). The mean register arrival that the port budgets count from
+  is 202.1 ps at SS, 152.9 ps at TT and 125.6 ps at FF (sign-off).
+- Outline, pins, abstract and power grid: unchanged. ``make check-dropin`` compares the new ``mdp.lef`` with the release 1.1
+  reference and passes. No route of the tile changes.
+- Scan: 9,006 flops on 16 chains of 562 to 564 flops. Chains 0, 1, 4 and 14 present the shifted data at ``scan_out``, the other
+  twelve its complement. ``make check-scan`` shifts and captures through every chain of the final netlist.

@@ -237,3 +237,14 @@ hold at the stage's own corner. Area is the placed cell area plus macros. A dash
      - 0
      - 13,000 (57.1%)
      - release_2_1.rst
+   * - release 2.2, PC registered ahead of its hash, gate checks in the bench
+     - a79aecc (RTL c6fa0a5)
+     - GDS, full sign-off with ``--record``: SIGNOFF PASS; own checks pass; hand-off views built and checked; ``make
+       check-models`` passes
+     - 0 (slack +75.2)
+     - 0
+     - +11.4 at FF
+     - 0 (as above)
+     - 0
+     - 13,064 (57.4%)
+     - release_2_2.rst
