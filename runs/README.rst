@@ -248,3 +248,13 @@ hold at the stage's own corner. Area is the placed cell area plus macros. A dash
      - 0
      - 13,064 (57.4%)
      - release_2_2.rst
+   * - release 2.2, clean checkout
+     - e9709fd
+     - GDS, hand-off views, ``make check-models``, full sign-off with ``--release``: SIGNOFF PASS
+     - 0 (slack +75.2)
+     - 0
+     - +11.4 at FF
+     - 0 (as above)
+     - 0
+     - 13,064 (57.4%)
+     - release_2_2.rst

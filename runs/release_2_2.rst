@@ -245,3 +245,37 @@ modes. The hold at FF of the input ports is 14.8 ps or more (``make port-hold``)
 
 Not checked: the row gates in sign-off's netlist runs, which model the gate cells as logic (``make check-gates`` covers the final
 netlist, not the synthesized one), and the shift-mode rule of the gates, since every bench run holds ``scan_en`` at 0.
+
+Release run
+-----------
+
+Release 2.2 is commit e9709fd. A clean checkout of it with an empty build folder ran ``make signoff`` on 8 threads in 34.1
+minutes (21.7 for release 2.1; ``make check-gates`` and its bad netlist add about 7). It rebuilt the layout of the working
+build (``final.def``, ``final.spef``, ``final.v``, ``5_place.def`` and ``1_synth.v`` equal byte for byte; the GDS differs only
+in its date records, and ``strmcmp`` finds no difference), gave SIGNOFF PASS with the record check comparing every figure with
+``runs/signoff.csv``, and every own check passed.
+
+.. code-block:: text
+
+   SIGNOFF PASS mdp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   check-gates: every gate of build/mdp/final.v opens as its rule says in all 12 runs
+   check-faults: check-gates refused its bad input: ... cycle 4: gate check: matrix row gate 11 opened outside its rule
+   own-checks: every check passed and every bad input was refused
+
+On the same build ``make handoff`` wrote and checked every view in 10.8 minutes, ``make check-models`` passed at every corner,
+and ``signoff run signoff/mdp.toml --release`` gave SIGNOFF PASS in 12.1 minutes, with ``release`` true in its report:
+
+.. code-block:: text
+
+   HANDOFF-LIB: PASS mdp_ss, 681 of 681 ports, 0 extra pins, clock pin clk present, 2710 arcs (240 output, 556 setup, 555 hold arc sets)
+   DROPIN: PASS build/mdp/handoff/mdp.lef matches tests/cases/abstract_release_1_1.txt: 213.84 x 106.92 um, 681 signal pins, 2 supply pins
+   HANDOFF-MODEL: PASS ss mdp_ss.lib, 5404 arcs at 2 points, 0 failing at a tolerance of 1.0 ps, largest +0.67 ps at scan_out[10] late fall
+   HANDOFF-MODEL: PASS tt mdp_tt.lib, 5404 arcs at 2 points, 0 failing at a tolerance of 1.0 ps, largest -0.72 ps at squash_valid early fall
+   HANDOFF-MODEL: PASS ff mdp_ff.lib, 5404 arcs at 2 points, 0 failing at a tolerance of 1.0 ps, largest -0.69 ps at squash_lq[1] early fall
+   SIGNOFF PASS mdp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   (report.json: release true)
+
+The release figures: ``power_mw`` 50.862, setup +75.2 ps at SS, hold +11.4 ps at FF, as in the working build.
+
+CI (``.ci/run``) passed in a fresh clone of commit e9709fd in 4 minutes 37 seconds: ``9 passed, 0 failed``. Release 2.1's
+checkout (commit e5f66e8) passes today's lock check (``signoff lock``: LOCK PASS), since the lock now holds the limits alone;
+its layout was not rebuilt again for this release.
