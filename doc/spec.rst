@@ -742,7 +742,7 @@ the cell models and not from checkers bound to them.
 
 Sign-off's netlist runs turn every standard cell into logic, so no clock gate reports there. The bench then judges the SRAM
 gates at the macro pins alone and says in its log that the row gates go unchecked. ``make check-gates`` runs the twelve runs on
-the final netlist with the project's clock gate model and requires every gate's reports. The flow lists every ICG cell as
+the synthesized and the final netlist with the project's clock gate model and requires every gate's reports. The flow lists every ICG cell as
 do-not-use, so repair never gives a gate another master and the netlists hold the same cells.
 
 We expect 90, 99 and 102 to fail the new checks in every run that clears a column or dispatches a load. 94 sets ``waiting`` to 1

@@ -85,7 +85,9 @@ cycle, and the gate check sees that. ``make bench-gates-bad``:
 
 ``make bench-inject`` shows each of the 14 new checks fail once on a wrong report, and ``make check-faults`` shows ``make
 check-gates`` refuse the final netlist with the enable of row 11's gate tied high (``gate check: matrix row gate 11 opened
-outside its rule``, from cycle 5 on). ``make check-gates`` on the final netlist passes all twelve runs in 3.5 minutes.
+outside its rule``, from cycle 5 on). ``make check-gates`` on the final netlist passed all twelve runs in 3.5 minutes. After the
+release run it was extended to the synthesized netlist as well (the commit after this record's release run); on the same build both
+netlists pass all twelve runs, 24 of 24, in 8.8 minutes.
 
 The workload's PCs read all four macros of every copy (1,501 or 1,502 reads each, against 6,006 of macro 0 before), with the
 same figures: 4.000 loads a cycle, 128 squashes, 2,889 waits. The twelve runs take 2.3 s in ``make bench`` (1.7 s before).
@@ -243,8 +245,8 @@ wdata_in[7]`` (+75.2 ps), the shared write data of one copy, as in release 2.1 o
 ``u_lq_state.entry_hash[446]`` to the scan input of ``entry_hash[441]`` (+11.4 ps), a scan path, which sign-off times in both
 modes. The hold at FF of the input ports is 14.8 ps or more (``make port-hold``).
 
-Not checked: the row gates in sign-off's netlist runs, which model the gate cells as logic (``make check-gates`` covers the final
-netlist, not the synthesized one), and the shift-mode rule of the gates, since every bench run holds ``scan_en`` at 0.
+Not checked: the row gates in sign-off's netlist runs, which model the gate cells as logic (``make check-gates`` covers both
+netlists outside sign-off), and the shift-mode rule of the gates, since every bench run holds ``scan_en`` at 0.
 
 Release run
 -----------

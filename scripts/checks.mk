@@ -12,7 +12,7 @@ MODELS_DIR ?= $(CHECKS_DIR)/models
 
 # INPUTS
 SCAN_NETLIST ?= $(BUILD_DIR)/final.v
-GATES_NETLIST ?= $(BUILD_DIR)/final.v
+GATES_NETLISTS ?= $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/final.v
 XPROP_NETLIST ?= $(BUILD_DIR)/final.v
 SHARES_DEF ?= $(BUILD_DIR)/final.def
 CLOCK_DEF ?= $(BUILD_DIR)/final.def
@@ -90,31 +90,37 @@ check-xprop: $(MODELS_DIR)/functions.json
 	if [ $$status -ne 0 ]; then echo "check-xprop: FAIL"; exit 1; fi; \
 	echo "check-xprop: no control output unknown after reset, RTL and $(XPROP_NETLIST)"
 
-# GATE CHECKS ON THE FINAL NETLIST
+# GATE CHECKS ON THE NETLISTS
 # Sign-off's netlist runs simulate the clock gate cells as logic, so the bench's gate checks see only the
-# macro pins there. Here the twelve bench runs take the final netlist with the project's clock gate model,
-# whose reports are then required (+gates=cells), so every row, CAM and SRAM gate is judged at its pins.
+# macro pins there. Here the twelve bench runs take the synthesized and the final netlist with the
+# project's clock gate model, whose reports are then required (+gates=cells), so every row, CAM and SRAM
+# gate is judged at its pins.
 GATES_DIR = $(CHECKS_DIR)/gates
 GATES_BUILD := verilator --binary --timing -j $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style \
                --x-assign unique --x-initial unique --timescale 1ns/1ps --top-module mdp_tb
 
 check-gates: $(MODELS_DIR)/functions.json
 	@rm -rf $(GATES_DIR) && mkdir -p $(GATES_DIR)
-	@test -f $(GATES_NETLIST) || { echo "FAIL gates: no netlist $(GATES_NETLIST)"; exit 1; }
-	@$(CHECK_TIMEOUT) $(GATES_BUILD) -Mdir $(GATES_DIR)/obj -o gates_tb rtl/mdp_pkg.sv $(GATES_NETLIST) \
-		$(MODELS_DIR)/cells.v $(BENCH_PACKAGE) $(BENCH_MODELS) $(BENCH_FILES) > $(GATES_DIR)/build.log 2>&1 || \
-		{ echo "FAIL gates: the bench did not build (log $(GATES_DIR)/build.log)"; grep -m10 '%Error' $(GATES_DIR)/build.log; exit 1; }
 	@status=0; \
-	for run in $(BENCH_RUNS); do \
-		test=$${run%.*}; seed=$${run##*.}; log=$(GATES_DIR)/$$run.log; \
-		$(CHECK_TIMEOUT) $(GATES_DIR)/obj/gates_tb +test=$$test +seed=$$seed +gates=cells +verilator+seed+$$seed \
-			+verilator+rand+reset+2 +verilator+error+limit+100 +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
-		if [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' $$log; then \
-			echo "PASS gates $$run: $$(grep -h -o '[0-9]* gate compares' $$log)"; \
-		else echo "FAIL gates $$run (log $$log)"; grep -h -m3 'gate check: \|Error' $$log; status=1; fi; \
+	for netlist in $(GATES_NETLISTS); do \
+		dir=$(GATES_DIR)/$$(basename $$netlist .v); mkdir -p $$dir; \
+		if [ ! -f $$netlist ]; then echo "FAIL gates: no netlist $$netlist"; status=1; continue; fi; \
+		if ! $(CHECK_TIMEOUT) $(GATES_BUILD) -Mdir $$dir/obj -o gates_tb rtl/mdp_pkg.sv $$netlist \
+			$(MODELS_DIR)/cells.v $(BENCH_PACKAGE) $(BENCH_MODELS) $(BENCH_FILES) > $$dir/build.log 2>&1; then \
+			echo "FAIL gates: the bench did not build on $$netlist (log $$dir/build.log)"; \
+			grep -m10 '%Error' $$dir/build.log; status=1; continue; \
+		fi; \
+		for run in $(BENCH_RUNS); do \
+			test=$${run%.*}; seed=$${run##*.}; log=$$dir/$$run.log; \
+			$(CHECK_TIMEOUT) $$dir/obj/gates_tb +test=$$test +seed=$$seed +gates=cells +verilator+seed+$$seed \
+				+verilator+rand+reset+2 +verilator+error+limit+100 +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+			if [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' $$log; then \
+				echo "PASS gates $$(basename $$netlist) $$run: $$(grep -h -o '[0-9]* gate compares' $$log)"; \
+			else echo "FAIL gates $$(basename $$netlist) $$run (log $$log)"; grep -h -m3 'gate check: \|Error' $$log; status=1; fi; \
+		done; \
 	done; \
-	if [ $$status -ne 0 ]; then echo "check-gates: FAIL on $(GATES_NETLIST)"; exit 1; fi; \
-	echo "check-gates: every gate of $(GATES_NETLIST) opens as its rule says in all $(words $(BENCH_RUNS)) runs"
+	if [ $$status -ne 0 ]; then echo "check-gates: FAIL on $(GATES_NETLISTS)"; exit 1; fi; \
+	echo "check-gates: every gate of $(GATES_NETLISTS) opens as its rule says in all $(words $(BENCH_RUNS)) runs"
 
 # CELL AND PIN FIGURES
 check-shares:
@@ -173,10 +179,10 @@ check-faults: $(MODELS_DIR)/functions.json
 	@status=0; \
 	$(call planted,tests/cases/scan_enable_cut.sed,$(SCAN_NETLIST),$(FAULTS_DIR)/scan_enable_cut.v); \
 	$(call planted,tests/cases/xprop_ack_feedback.sed,$(XPROP_NETLIST),$(FAULTS_DIR)/xprop_ack_feedback.v); \
-	$(call planted,tests/cases/gates_row_open.sed,$(GATES_NETLIST),$(FAULTS_DIR)/gates_row_open.v); \
+	$(call planted,tests/cases/gates_row_open.sed,$(BUILD_DIR)/final.v,$(FAULTS_DIR)/gates_row_open.v); \
 	$(call expect_failure,scan,SCAN_NETLIST=$(FAULTS_DIR)/scan_enable_cut.v,^SCAN FAIL chain [0-9]+ cycle); \
 	$(call expect_failure,xprop,XPROP_NETLIST=$(FAULTS_DIR)/xprop_ack_feedback.v,^XPROP FAIL cycle [0-9]+: csr_ack); \
-	$(call expect_failure,gates,GATES_NETLIST=$(FAULTS_DIR)/gates_row_open.v,gate check: matrix row gate 11 opened outside its rule); \
+	$(call expect_failure,gates,GATES_NETLISTS=$(FAULTS_DIR)/gates_row_open.v,gate check: matrix row gate 11 opened outside its rule); \
 	$(call expect_failure,shares,SHARES_EDIT=tests/cases/shares_slvt_swapped.tcl,^FAIL slvt); \
 	$(call expect_failure,clock,CLOCK_EDIT=tests/cases/clock_macro_late.tcl \
 		CLOCK_REPORT=$(FAULTS_DIR)/clock_arrivals.rpt,^FAIL skew); \

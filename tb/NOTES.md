@@ -150,8 +150,8 @@ Sign-off's function checks on the RTL of commit c6fa0a5 with this bench, the cel
 - Sign-off's gate-level simulation turns every standard cell into logic, the ICG included, and keeps the macros as instances
   under renamed paths (`\u_g_copy[0].u_table.g_macro[0].u_sram.u_ram`). There no gate reports, the census expects none, the
   log says that the row gates go unchecked, and the SRAM gates are judged at the macro pins alone (their clock edges and
-  enables). `make check-gates` runs the twelve runs on the final netlist with the project's clock gate model and requires
-  every gate's reports, so the row gates of the final netlist are judged there. The synthesized netlist gets no such run.
+  enables). `make check-gates` runs the twelve runs on the synthesized and the final netlist with the project's clock gate
+  model and requires every gate's reports, so the row gates of both netlists are judged there.
 - The levels of `ren_in`, `wen_in` and `ENA` are compared once a cycle, at the falling edge. A difference that lasts less than
   half a cycle is not seen. In a simulation without delays none can occur.
 - `SE` is not read. `scan_en` is 0 in every run, so the rule of shift mode (every gate opens at every edge) is not checked by
