@@ -246,7 +246,8 @@ wdata_in[7]`` (+75.2 ps), the shared write data of one copy, as in release 2.1 o
 modes. The hold at FF of the input ports is 14.8 ps or more (``make port-hold``).
 
 Not checked: the row gates in sign-off's netlist runs, which model the gate cells as logic (``make check-gates`` covers both
-netlists outside sign-off), and the shift-mode rule of the gates, since every bench run holds ``scan_en`` at 0.
+netlists outside sign-off), and the shift-mode rule of the SRAM gates, since every bench run holds ``scan_en`` at 0 and the macros are on no scan chain
+(``make check-scan`` sees the row gates open in shift, since their flops are on the chains).
 
 Release run
 -----------
