@@ -89,6 +89,46 @@ set top_signal_layer M7
 # PLACEMENT
 set place_density 0.70
 
+# SPARE CELLS
+# A unit is named by the prefixes of its register names. About 1.5% of the cells, in clusters of one
+# mix, spread over each unit's registers. The register port and counters and each table copy's
+# predict and write path get two clusters at least, since a late change to a mode bit, a register
+# field or the table write lands there.
+set spare_clusters 40
+set spare_units {
+    matrix {u_matrix.} 1
+    cam {u_cam. load_pipe_ store_pipe_} 1
+    lq {u_lq_state. flush_ retire_ disp_ready} 1
+    sq {u_sq_state. store_index store_captured} 1
+    copy0 {g_copy[0].} 2
+    copy1 {g_copy[1].} 2
+    copy2 {g_copy[2].} 2
+    copy3 {g_copy[3].} 2
+    csr {u_csr. u_counters.} 2
+    squash {u_squash.} 1
+    sweep {u_sweep. u_reset_sync.} 1
+}
+set spare_mix {
+    inv INVx1_ASAP7_75t_L 3
+    nand2 NAND2x1_ASAP7_75t_L 2
+    nor2 NOR2x1_ASAP7_75t_L 3
+    aoi21 AOI21x1_ASAP7_75t_L 1
+    oai21 OAI21x1_ASAP7_75t_L 1
+    aoi22 AOI22x1_ASAP7_75t_L 1
+    oai22 OAI22x1_ASAP7_75t_L 1
+    xor2 XOR2x1_ASAP7_75t_L 1
+    buf BUFx4f_ASAP7_75t_L 1
+    flop SDFHx1_ASAP7_75t_L 2
+}
+set spare_tie TIELOx1_ASAP7_75t_L
+# Free space is judged in bins of eight rows, over a window of three by three bins, within five bins of
+# the cluster's centre. A window used up to 65% still takes a cluster (5% of a window) and leaves room
+# for the repair that follows.
+set spare_bin_rows 8
+set spare_window 3
+set spare_search 5
+set spare_max_use 0.65
+
 # CLOCK TREE
 # The platform's clock wire estimate (51 ohm/um) is for thin layers. The tree is routed on M5 and above.
 set clock_wire_layer M5

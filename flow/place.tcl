@@ -73,6 +73,9 @@ foreach entry [concat $gates_by_x [list {1e12 NULL NULL}]] {
 }
 puts "PLACE: $placed SRAM clock gates moved under their pairs"
 
+# SPARE CELLS
+source flow/spares.tcl
+
 # SCAN STITCHING
 # The flops are cut into as many vertical strips as there are chains, with equal counts, and the strips
 # go to the chains in the west-to-east order of their scan_in pins. Each chain runs north up the west

@@ -62,6 +62,8 @@ set hold_named 0
 set hold_area 0.0
 set placed_area 0.0
 set macro_area 0.0
+set spare_count 0
+set spare_area 0.0
 set unplaced 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -75,6 +77,10 @@ foreach inst [$block getInsts] {
     }
     if {![string match {FILLER*} $name] && ![string match {DECAP*} $name]} {
         set placed_area [expr {$placed_area + [area $master]}]
+        if {[string match spare_* [$inst getName]]} {
+            incr spare_count
+            set spare_area [expr {$spare_area + [area $master]}]
+        }
     }
     set signal 0
     foreach mterm [$master getMTerms] {
@@ -118,9 +124,11 @@ verdict slvt [expr {$slvt_share <= $slvt_share_max}] \
 set core [$block getDieArea]
 set core_area [expr {[$core dx] * [$core dy] / $dbu / $dbu}]
 set utilization [expr {100.0 * ($placed_area + $macro_area) / $core_area}]
+set without_spares [expr {100.0 * ($placed_area - $spare_area + $macro_area) / $core_area}]
 verdict utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance && $unplaced == 0}] \
-    [format "cells %.1f um2 and macros %.1f um2 over a core of %.1f um2 = %.2f%% (target %s%% +/- %s), %d unplaced" \
-        $placed_area $macro_area $core_area $utilization $utilization_target $utilization_tolerance $unplaced]
+    [format "cells %.1f um2 and macros %.1f um2 over a core of %.1f um2 = %.2f%% (target %s%% +/- %s), %d unplaced; %.2f%% without the %d spare cells (%.1f um2)" \
+        $placed_area $macro_area $core_area $utilization $utilization_target $utilization_tolerance $unplaced \
+        $without_spares $spare_count $spare_area]
 
 # OUTLINE
 set die [$block getDieArea]

@@ -13,6 +13,7 @@ pixels = int(globals().get("width", "1000"))
 
 # Units by instance name, first match wins; colours are RGB.
 UNITS = [
+    ("spare cells", r"^spare_", 0xff00ff),
     ("matrix", r"^u_matrix", 0xd62728),
     ("cam", r"^u_cam", 0x1f77b4),
     ("squash", r"^u_squash", 0x9467bd),

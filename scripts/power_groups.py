@@ -65,6 +65,8 @@ UNIT = re.compile(r"^(g_copy\[\d+\]\.u_\w+|u_\w+)")
 def unit_of(name, cell):
     if cell.startswith("fakeregfile"):
         return "SRAM macros"
+    if name.startswith("spare_"):
+        return "spare cells"
     found = UNIT.match(name)
     if found:
         return re.sub(r"\[\d+\]", "[k]", found.group(1))
@@ -155,6 +157,18 @@ def main():
     print(f"{'unit (instances by name; the fixed SRAM power left out)':60s} {'cells':>7s} {'mW':>9s}")
     for unit, (count, value) in sorted(units.items(), key=lambda item: -item[1][1]):
         print(f"{unit:60s} {count:7d} {value:9.3f}")
+
+    # SPARES
+    # Their flops sit on the clock tree, whose share at their pins is in the flops' internal power.
+    spares = [row for row in rows if row["instance"].startswith("spare_")]
+    if spares:
+        flops = [row for row in spares if row["cell"].startswith("SDFH")]
+        print()
+        print(f"spare cells: {len(spares)}, of which {len(flops)} flops; "
+              f"internal {sum(float(row['internal_w']) for row in spares) * 1e3:.4f} mW "
+              f"(flops {sum(float(row['internal_w']) for row in flops) * 1e3:.4f}), "
+              f"switching {sum(float(row['switching_w']) for row in spares) * 1e3:.4f} mW, "
+              f"leakage {sum(float(row['leakage_w']) for row in spares) * 1e3:.4f} mW")
 
 
 if __name__ == "__main__":
