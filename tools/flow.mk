@@ -95,7 +95,7 @@ $(BUILD_DIR)/3_scan.stamp: $(BUILD_DIR)/2_floorplan.odb FORCE
 $(BUILD_DIR)/4_pdn.stamp: $(BUILD_DIR)/3_scan.odb FORCE
 	$(call stamp,$(BUILD_DIR)/3_scan.odb flow/config.tcl flow/pdn.tcl,)
 $(BUILD_DIR)/5_place.stamp: $(BUILD_DIR)/4_pdn.odb FORCE
-	$(call stamp,$(BUILD_DIR)/4_pdn.odb flow/config.tcl flow/place.tcl $(FLOW_SDC) $(VIEWS_SDC),)
+	$(call stamp,$(BUILD_DIR)/4_pdn.odb flow/config.tcl flow/place.tcl flow/spares.tcl $(FLOW_SDC) $(VIEWS_SDC),)
 
 $(BUILD_DIR)/6_cts.stamp: $(BUILD_DIR)/5_place.odb FORCE
 	$(call stamp,$(BUILD_DIR)/5_place.odb flow/config.tcl flow/cts.tcl $(FLOW_SDC) $(VIEWS_SDC),$(CTS_OPTIONS) $(CTS_REPAIR_OPTIONS))
