@@ -790,6 +790,226 @@ agree with flat timing on all of them.
 Costs: 88 scan flops (32 um2 at 0.3645 um2 each) and about 13 um2 of hold buffers, about 0.2 points of
 utilisation, which the frozen outline takes. The scan chains grow by five or six flops each.
 
+Release 2.3, spare cells
+------------------------
+
+Release 2.3 is the release 2.2 function and layout targets with a reserve of spare cells in the base layers, so that a small
+late change to the function can be made in the metal and via layers alone. Release 2.3.1 uses it for a first such change, the
+CTRL bit ``train_off`` (section Release 2.3.1, metal-only ECO).
+
+Mix
+~~~
+
+The mix follows the changes that this block is most likely to need late: a register bit with its write and read-back path, a
+new qualifier on an enable (training, sweep, a row write), an inverted or swapped select, and a compare bit. A register bit
+takes a scan flop and a two-way select with reset, which is an AOI22 or OAI22 with an inverter and a NOR2. An address decode or
+a qualifier takes NAND2 and NOR2, and AOI21 and OAI21 fold a qualifier into an existing term. An XOR2 serves a compare or a
+polarity change. A BUFx4f can drive a new net of 100 um or more, since a rewired net may cross a unit. Every cluster holds the
+same mix, with one tie cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - per cluster
+     - in 47 clusters
+   * - ``INVx1``
+     - 3
+     - 141
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2, 3
+     - 94, 141
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - 47 each
+   * - ``XOR2x1``
+     - 1
+     - 47
+   * - ``BUFx4f``
+     - 1
+     - 47
+   * - ``SDFHx1`` (scan flop)
+     - 2
+     - 94
+   * - ``TIELOx1``
+     - 1
+     - 47
+   * - all
+     - 17 (2.16 um2)
+     - 799 (101.4 um2)
+
+All cells are LVT, as most of the logic is. The count is 1.6% of the 48,860 cells of synthesis and 0.44% of the core area.
+
+Clusters and places
+~~~~~~~~~~~~~~~~~~~
+
+A unit is found by the names of its registers, which synthesis keeps, and gets a share of 40 clusters in proportion to its
+registers. The units where a late change is most likely get at least two: each table copy's predict pipeline and write path, and
+the register port with the counters. This gives 47 clusters:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit (register names)
+     - registers
+     - clusters
+   * - matrix (``u_matrix``)
+     - 3,100
+     - 14
+   * - CAM with the load and store pipe registers
+     - 3,241
+     - 14
+   * - LQ state with the flush and retire registers
+     - 1,268
+     - 6
+   * - SQ state with the store index registers
+     - 130
+     - 1
+   * - predict pipeline and table write path, each of four copies
+     - 253
+     - 2 each
+   * - register port and counters (``u_csr``, ``u_counters``)
+     - 164
+     - 2
+   * - squash (``u_squash``)
+     - 55
+     - 1
+   * - sweep, with the reset synchronizer
+     - 36
+     - 1
+
+The clusters are placed by a stage of their own (``flow/spares.tcl``), between global placement and scan stitching. Each unit's
+clusters start from its registers' places by k-means, and a cluster goes to the nearest window of about 6.5 by 6.5 um that is at
+most 65% used after global placement, so that legalization can take its 5% of a window. Clusters keep a window apart. Every
+input of a spare gate and the D pin of a spare flop go to the cluster's ``TIELOx1``, and outputs stay open. The gates and ties are
+do-not-touch, so repair, sizing and the patch stage leave them as placed. Their nets stay free, because the routers skip a
+do-not-touch net.
+
+Names are ``spare_<unit>_<cluster>_<cell>_<k>`` (``spare_csr_0_nor2_1``), the tie ``spare_<unit>_<cluster>_tielo`` and its net
+``spare_<unit>_<cluster>_tie``, so that every report can tell spare cells from functional ones: ``make power-groups`` gives them
+a row of their own, the layout picture draws them in magenta, and ``make check-shares`` gives the utilization with and without
+them.
+
+Clock and scan
+~~~~~~~~~~~~~~
+
+A spare flop's clock pin joins ``clk`` before the tree is built, and its ``SE`` joins the scan enable, so the tree builder puts it
+on a register leaf like any other flop, and the stitching puts it into the chain that passes it. An ECO that uses a spare flop
+then changes no clock cell, no leaf and no chain order. The flops are left free of do-not-touch, because the tree builder stops on
+a flop that it may not touch. In shift a spare flop shifts like every other flop, and in capture it takes the 0 of its tie.
+
+Costs
+~~~~~
+
+- Area: 101.4 um2, 0.44 points of utilization in the frozen outline.
+- Clock: 94 more clock pins on the register leaves, 1% of the 9,006 registers, so about 1% of the clock power of the tree and
+  registers, which we expect below 0.2 mW.
+- Leakage: 799 small LVT cells, under 2% of the cells' leakage.
+- Timing: the spares take free space only, so we expect the placed and routed slack within the run-to-run spread of release 2.2.
+
+Release 2.3.1, metal-only ECO
+-----------------------------
+
+CTRL gains bit 2, ``train_off``, reset 0. While it is 1, a squash trains no copy of the table, and prediction, the sweep, both
+counters and the squash port go on as before. The interface's register table, its section Training and its table of same-cycle
+events state it, through the ECO's patch of the interface specification. A squash on the port in cycle T trains only if
+CTRL.train_off is 0 in T. A CTRL write captured in cycle C takes effect for squashes from C+2, as CTRL.enable does.
+
+RTL
+~~~
+
+The change is a patch of the release 2.3 RTL, applied to a copy by the build:
+
+- ``mdp_csr``: the CTRL register widens to three bits, with ``ctrl_train_off`` reset to 0, written from ``write_data[2]`` and read
+  back as bit 2 of ``read_data``.
+- ``mdp_train``: each store pipe's ``squash_hit`` is masked by ``ctrl_train_off`` before the distance bits are formed, so that a
+  squash under train_off leaves no bit to write, and ``train_valid`` stays low. The sweep's hold follows ``train_valid``, so no
+  sweep step waits.
+- ``mdp``: connects the two.
+
+Mapping onto spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Scan flops have only ``QN``, so every register is read through its complement. The CTRL write strobe is rebuilt from the request,
+write and address registers, since synthesis merged the old strobe into the logic of CTRL's two bits. The reset is taken from the
+leaf of the reset buffer tree nearest the new flop. The ECO stage (``flow/eco_spares.tcl``) finds the registers by name and takes
+the nearest free spare of each kind, so that this table is what it chose on the release 2.3 layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - logic
+     - spare cell
+   * - ``ctrl_train_off``
+     - the register
+     - ``spare_csr_0_flop_0`` (``SDFHx1``)
+   * - not CTRL selected
+     - NAND2 of the address bits' complements
+     - ``spare_csr_0_nand2_0``
+   * - CTRL read or written
+     - NOR2 of request's complement and the above
+     - ``spare_csr_0_nor2_0``, inverted by ``spare_csr_0_inv_0``
+   * - CTRL written
+     - NOR2 of that inverse and write's complement
+     - ``spare_csr_0_nor2_1``, inverted by ``spare_csr_0_inv_1``
+   * - next value
+     - AOI22 selecting the complements of ``write_data[2]`` and ``train_off``
+     - ``spare_csr_0_aoi22_0``, inverted by ``spare_csr_0_inv_2``
+   * - D of the register
+     - NOR2 with the reset
+     - ``spare_csr_0_nor2_2``
+   * - ``read_data[2]`` D
+     - AOI21 of (CTRL read and D) with the old D, inverted
+     - ``spare_csr_0_aoi21_0``, ``spare_matrix_1_inv_0``
+   * - ``train_off`` at the training logic
+     - INV of the register's ``QN``
+     - ``spare_squash_0_inv_0``
+   * - each store pipe's hit, masked
+     - NOR2 of the hit's complement and ``train_off``, inverted, taking the hit's training loads
+     - ``spare_squash_0_nor2_0``, ``spare_squash_0_inv_1`` (pipe 0), ``spare_squash_0_nor2_1``, ``spare_squash_0_inv_2`` (pipe 1)
+
+That is 16 of 799 spares, 15 gates and one flop. The register port's first cluster holds three inverters, so the read-back
+inverter comes from the nearest matrix cluster, about 35 um away. The hits' scan path stays on the register's own output: an
+``SI`` pin, or a hold buffer that leads only to ``SI`` pins, keeps its net.
+
+New paths
+~~~~~~~~~
+
+Expected slack, from a trial of the ECO stage on the release 2.3 layout of the working tree before its sign-off, with the stage's
+own extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - setup at SS
+     - hold at FF
+   * - request, write, address and ``write_data[2]`` registers, reset and ``train_off`` itself to ``train_off``'s D
+     - +581 ps
+     - +41 ps
+   * - to ``read_data[2]``'s D
+     - +228 ps
+     - +79 ps
+   * - ``squash_hit`` through the masks to the table write registers of every copy
+     - +140 ps
+     - +93 ps
+   * - ``train_off`` across the block (about 125 um) to the same registers
+     - +140 ps
+     - +166 ps
+
+Layers and counts
+~~~~~~~~~~~~~~~~~
+
+The change may use the signal metals M1 to M7 and the vias V1 to V6 (the router works from M2 up, and reaches cell pins on M1
+through V1). Every other layer, the cells' own layers, the power mesh on M8 and M9 and the vias V7 and V8 included, must stay as
+it is. The ECO's sign-off configuration keeps ports, pins, pin order, outline, base layers and the clock tree from the release 2.3
+layout, and its goals are 0 cells added, removed, moved and resized. 28 nets gain or lose a pin: 15 new nets, and 13 nets of
+the start (the ``QN`` nets of seven registers and of the spare flop, the old D of ``read_data[2]``, one reset leaf and three tie
+nets). The router rewires neighbours to clear its own violations, about one for
+every two changed nets in release 1.1, so the goal for nets routed again is 60. ``make check-masks`` compares the two GDS layer by
+layer and fails on a difference outside the layers above.
+
 Counters (release 1.1)
 ----------------------
 
