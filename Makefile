@@ -5,6 +5,7 @@ include tb/bench.mk
 include tools/bench.mk
 include model/Makefile
 include scripts/checks.mk
+include scripts/masks.mk
 include tools/sim.mk
 
 .PHONY: ci function picture signoff own-checks dropin-place classes power-groups power-sweep port-hold
