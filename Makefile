@@ -7,6 +7,7 @@ include model/Makefile
 include scripts/checks.mk
 include scripts/masks.mk
 include tools/sim.mk
+include eco/train_off.mk
 
 .PHONY: ci function picture signoff own-checks dropin-place classes power-groups power-sweep port-hold
 

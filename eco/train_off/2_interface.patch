@@ -1,0 +1,44 @@
+--- a/doc/interface.rst
++++ b/doc/interface.rst
+@@ -224,12 +224,16 @@
+ Training
+ ~~~~~~~~
+ 
+-A squash on the port in cycle T trains the load's entry (the index kept since its dispatch) if CTRL.enable is 1 in T. For each store
++A squash on the port in cycle T trains the load's entry (the index kept since its dispatch) if CTRL.enable is 1 and CTRL.train_off
++is 0 in T. For each store
+ pipe whose store matched that load in N+1, the bit for its distance d (bit d-1) is set; a distance over 32 is not recorded. The write
+ sets one or two bits under the bit mask, in the addressed macro of all four copies, at edge T+1. A load whose table read is in cycle
+ T+2 or later sees the new bit; a read in T+1 returns the old word. When no bit remains, nothing is written. Training follows exactly
+ the squashes seen on the port: once a squash is out, a later flush does not cancel its training.
+ 
++CTRL.train_off stops training alone. While it is 1, no squash writes any copy of the table, and no sweep step waits for a
++training write. Prediction, the sweep, both counters and ``squash_valid`` with ``squash_lq`` go on as with train_off 0.
++
+ Sweep
+ ~~~~~
+ 
+@@ -279,9 +283,10 @@
+      - meaning
+    * - 0
+      - CTRL
+-     - [0] enable, [1] force_wait, others read 0
+-     - enable 1, force_wait 0
+-     - enable: predict and train; force_wait: every load waits for every older unresolved store
++     - [0] enable, [1] force_wait, [2] train_off, others read 0
++     - enable 1, force_wait 0, train_off 0
++     - enable: predict and train; force_wait: every load waits for every older unresolved store; train_off: squashes train
++       nothing (Training)
+    * - 1
+      - SWEEP
+      - [23:0] interval, others read 0
+@@ -356,6 +361,9 @@
+      - the read returns the old word
+    * - CTRL write and dispatch
+      - a load dispatched in cycle C+1 or later uses the new bits (C: the request's capture cycle)
++   * - CTRL write and squash
++     - a squash on the port in cycle C+2 or later trains under the new enable and train_off; one in C+1 or earlier under the
++       old
+    * - counter write and counted events in the same cycle
+      - the write wins; the events are lost, up to four row writes for WAITS (section Counters gives the cycles)
+    * - counter read and counted events
