@@ -13,7 +13,11 @@ shift mode sound. The release 2.2 plan (clock gating rules as bench checks, and 
 reviewed on the requirements, the specification with both plans and the interface, before the RTL change was committed (Q1 to
 Q6); the reviewer found the first load after reset, a flush in D and D+1, training and a read of one entry, the five-cycle row,
 the read gate's setup, the hold at the new registers, mutant 94's claim and the attribution of gate openings on a flat netlist
-sound. Each finding below was shown with a concrete case, and the plan was fixed. The last column names the bench run
+sound. The release 2.3 spare plan and the release 2.3.1 ECO plan were reviewed on the requirements, the specification with both
+plans and the interface with the ECO's patch, before the release 2.3 layout was signed off (E1 to E8); the reviewer found a CTRL
+write against a squash in C+1 and C+2, train_off against a sweep step, the reset and the first read after it, the spare flop's
+reset, scan and hold, the density at the channel mouths, the gate mapping gate by gate, and the counts and layers sound. Each
+finding below was shown with a concrete case, and the plan was fixed. The last column names the bench run
 (``+test=NAME`` of ``mdp_tb``), model or layout run that covers it, and its state.
 
 .. list-table::
@@ -270,3 +274,57 @@ sound. Each finding below was shown with a concrete case, and the plan was fixed
      - Hold at the new PC registers was judged against a minimum input delay that the interface did not state.
      - The interface gives 0 ps of minimum delay at every input and output, as the constraints and integration notes use.
      - sign-off hold at FF with the port budgets; ``make check-models``
+   * - E1
+     - serious
+     - The ECO patched the RTL and the interface but not the bench: the reference model reads CTRL bit 2 as 0, so ``reset`` and
+       ``csr`` fail on the patched RTL once a random or directed CTRL write sets it, and no run trains under train_off.
+     - A bench patch in the ECO's patch set: the reference model implements train_off, directed cases in ``csr`` (a write
+       captured in C against a squash in C+1 and C+2, set and cleared, read-back after reset), random CTRL writes in ``random``,
+       injected faults for each new check.
+     - ``make eco-bench`` and ``make eco-function`` (bench, coverage and mutants of the patched design)
+   * - E2
+     - serious
+     - The requirements ask that every cell serves the function. 816 spare cells serve none until an ECO uses them, 800 still
+       after release 2.3.1, and the flow warns of their 48 tie cells' constant outputs.
+     - None in the design: the reserve is what release 2.3 is for. The deviation is written down in the specification and the
+       README, the spare cells are named and counted apart in every report, and no spare is counted toward a size target.
+     - ``make check-shares`` (utilization with and without spares); ``make power-groups`` (spare row)
+   * - E3
+     - minor
+     - A cluster whose windows within reach were all over 65% or next to another cluster fell back to a window over a macro
+       (``spare_sweep_0`` at 100%), and legalization put it at a channel mouth.
+     - A window that touches a macro, a blockage or the core's edge is never taken; the reach doubles once, and a cluster with
+       no window at or under 65% stops the stage.
+     - placement log, every cluster at 65% or less (release 2.3 layout)
+   * - E4
+     - minor
+     - The ECO stage took the nearest spare of a kind anywhere in the block (a read-back inverter 35 um away), could take the
+       reset from a net that also drives ``scan_out[1]``, and printed a negative slack or router violations without stopping.
+     - A spare must lie within 30 um of its logic; an inverter may be a NAND2 or NOR2 with joined inputs; nets on a port are
+       never taken; negative slack or a router violation stops the stage, since the change then needs new cells.
+     - ECO stage log on the release 2.3 layout; ``make eco-signoff``
+   * - E5
+     - minor
+     - One register bit took 11 cells of the register port's cluster and an inverter from another unit, so a second bit would
+       reach further.
+     - The register port and counters get three clusters (51 cells).
+     - placement log (``spare_csr_0`` to ``spare_csr_2``)
+   * - E6
+     - minor
+     - The plan listed no hand-off statement that changes: 94 more flops change the chain lengths and which chains present the
+       complement at ``scan_out``.
+     - The integration notes' Release 2.3 section gives the new chains, flop count and polarity; clock and scan reports are
+       rerun on the release 2.3 layout.
+     - ``make check-scan``, ``make check-clock`` on the release 2.3 final netlist
+   * - E7
+     - minor
+     - The interface patch said both that no sweep step waits under train_off and that the sweep goes on as with train_off 0;
+       with a squash in a sweep cycle the two differ by one edge.
+     - Reworded: no squash writes under train_off, so no sweep step waits; the same-cycle table says so.
+     - bench ``train_sweep``-style case under train_off in the ECO's bench patch
+   * - E8
+     - minor
+     - The plan quoted 48,860 cells, which no run of release 2.3 gives, and its allocation rule gave 45 clusters without the
+       floor of one a unit that the flow applies.
+     - The figures name their run, and the floor is stated.
+     - specification, section Release 2.3, spare cells

@@ -179,6 +179,13 @@ the vector read is discarded.
 The flow's own constraints leave ``scan_en`` free, so that shift paths through the row gates are timed and repaired at 1,000 ps.
 Only the sign-off shift mode holds ``scan_en`` at 1.
 
+The shift-mode rule is checked on the final netlist. ``make check-scan`` covers the row gates, since a row flop behind a closed
+gate would break its chain. No flop sits behind an SRAM gate, so ``make check-shift-gates`` holds ``scan_en`` at 1 for 600 cycles,
+once after a reset and once from each of three random states, and requires every clock pin of every ``fakeregfile_128x64``
+instance to rise exactly once at every clock edge. It also fails when the netlist holds other than 16 macros, and
+``make check-shift-gates-bad`` shows it refusing a netlist with one write gate's test enable tied low. The simulation has no
+delays, so it shows that the gates open, not that the opened clocks meet timing in shift, which sign-off's shift mode covers.
+
 The block is flat: there is no hierarchy to time across, so flat timing is the block's own timing.
 
 Timing budgets
@@ -812,40 +819,46 @@ same mix, with one tie cell:
 
    * - cell
      - per cluster
-     - in 47 clusters
+     - in 48 clusters
    * - ``INVx1``
      - 3
-     - 141
+     - 144
    * - ``NAND2x1``, ``NOR2x1``
      - 2, 3
-     - 94, 141
+     - 96, 144
    * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
      - 1 each
-     - 47 each
+     - 48 each
    * - ``XOR2x1``
      - 1
-     - 47
+     - 48
    * - ``BUFx4f``
      - 1
-     - 47
+     - 48
    * - ``SDFHx1`` (scan flop)
      - 2
-     - 94
+     - 96
    * - ``TIELOx1``
      - 1
-     - 47
+     - 48
    * - all
      - 17 (2.16 um2)
-     - 799 (101.4 um2)
+     - 816 (103.6 um2)
 
-All cells are LVT, as most of the logic is. The count is 1.6% of the 48,860 cells of synthesis and 0.44% of the core area.
+All cells are LVT, as most of the logic is. The count is 1.6% of the 49,527 cells of synthesis (sign-off of release 2.3) and
+0.45% of the core area.
+
+The requirements ask that every cell serves the function. Spare cells serve none until an ECO wires them, so release 2.3 departs
+from that rule on purpose and says so (design review E2). They are named and counted apart in every report, and no size target
+counts them.
 
 Clusters and places
 ~~~~~~~~~~~~~~~~~~~
 
 A unit is found by the names of its registers, which synthesis keeps, and gets a share of 40 clusters in proportion to its
-registers. The units where a late change is most likely get at least two: each table copy's predict pipeline and write path, and
-the register port with the counters. This gives 47 clusters:
+registers, rounded, and at least one. The units where a late change is most likely get more: two for each table copy's predict
+pipeline and write path, and three for the register port with the counters, since one register bit with its write and read-back
+takes most of a cluster (design review E5). This gives 48 clusters:
 
 .. list-table::
    :header-rows: 1
@@ -870,7 +883,7 @@ the register port with the counters. This gives 47 clusters:
      - 2 each
    * - register port and counters (``u_csr``, ``u_counters``)
      - 164
-     - 2
+     - 3
    * - squash (``u_squash``)
      - 55
      - 1
@@ -880,7 +893,9 @@ the register port with the counters. This gives 47 clusters:
 
 The clusters are placed by a stage of their own (``flow/spares.tcl``), between global placement and scan stitching. Each unit's
 clusters start from its registers' places by k-means, and a cluster goes to the nearest window of about 6.5 by 6.5 um that is at
-most 65% used after global placement, so that legalization can take its 5% of a window. Clusters keep a window apart. Every
+most 65% used after global placement, so that legalization can take its 5% of a window. A window that touches a macro, a
+blockage or the core's edge is never taken, and clusters keep a window apart. Where no window within 11 um qualifies, the reach
+doubles once, and a cluster that still finds none stops the stage (design review E3). Every
 input of a spare gate and the D pin of a spare flop go to the cluster's ``TIELOx1``, and outputs stay open. The gates and ties are
 do-not-touch, so repair, sizing and the patch stage leave them as placed. Their nets stay free, because the routers skip a
 do-not-touch net.
@@ -901,10 +916,12 @@ a flop that it may not touch. In shift a spare flop shifts like every other flop
 Costs
 ~~~~~
 
-- Area: 101.4 um2, 0.44 points of utilization in the frozen outline.
-- Clock: 94 more clock pins on the register leaves, 1% of the 9,006 registers, so about 1% of the clock power of the tree and
+- Area: 103.6 um2, 0.45 points of utilization in the frozen outline.
+- Clock: 96 more clock pins on the register leaves, 1% of the 9,006 registers, so about 1% of the clock power of the tree and
   registers, which we expect below 0.2 mW.
-- Leakage: 799 small LVT cells, under 2% of the cells' leakage.
+- Leakage: 816 small LVT cells, under 2% of the cells' leakage.
+- Hand-off: 96 more flops on the 16 chains change the chain lengths and which chains present the complement at ``scan_out``;
+  the integration notes give the new table (design review E6). Pins, abstract, power grid and timing arcs do not change.
 - Timing: the spares take free space only, so we expect the placed and routed slack within the run-to-run spread of release 2.2.
 
 Release 2.3.1, metal-only ECO
@@ -932,8 +949,11 @@ Mapping onto spare cells
 
 Scan flops have only ``QN``, so every register is read through its complement. The CTRL write strobe is rebuilt from the request,
 write and address registers, since synthesis merged the old strobe into the logic of CTRL's two bits. The reset is taken from the
-leaf of the reset buffer tree nearest the new flop. The ECO stage (``flow/eco_spares.tcl``) finds the registers by name and takes
-the nearest free spare of each kind, so that this table is what it chose on the release 2.3 layout:
+leaf of the reset buffer tree nearest the new flop, never a net that also reaches a port. The ECO stage (``flow/eco_spares.tcl``)
+finds the registers by name and takes the nearest free spare of each kind within 30 um of the registers that its logic joins
+(about 20 ps of wire at SS). An inverter may be a NAND2 or NOR2 with joined inputs. With no spare within reach, a new path
+missing timing or a router violation, the stage stops, since the change then needs new cells in the base layers (design review
+E4). This table is what it chose on the release 2.3 layout:
 
 .. list-table::
    :header-rows: 1
@@ -961,7 +981,7 @@ the nearest free spare of each kind, so that this table is what it chose on the 
      - ``spare_csr_0_nor2_2``
    * - ``read_data[2]`` D
      - AOI21 of (CTRL read and D) with the old D, inverted
-     - ``spare_csr_0_aoi21_0``, ``spare_matrix_1_inv_0``
+     - ``spare_csr_0_aoi21_0``, ``spare_sweep_0_inv_2``
    * - ``train_off`` at the training logic
      - INV of the register's ``QN``
      - ``spare_squash_0_inv_0``
@@ -969,15 +989,15 @@ the nearest free spare of each kind, so that this table is what it chose on the 
      - NOR2 of the hit's complement and ``train_off``, inverted, taking the hit's training loads
      - ``spare_squash_0_nor2_0``, ``spare_squash_0_inv_1`` (pipe 0), ``spare_squash_0_nor2_1``, ``spare_squash_0_inv_2`` (pipe 1)
 
-That is 16 of 799 spares, 15 gates and one flop. The register port's first cluster holds three inverters, so the read-back
-inverter comes from the nearest matrix cluster, about 35 um away. The hits' scan path stays on the register's own output: an
+That is 16 of 816 spares, 15 gates and one flop. The register port's first cluster holds three inverters, so the read-back
+inverter comes from the sweep's cluster, about 25 um away. The hits' scan path stays on the register's own output: an
 ``SI`` pin, or a hold buffer that leads only to ``SI`` pins, keeps its net.
 
 New paths
 ~~~~~~~~~
 
-Expected slack, from a trial of the ECO stage on the release 2.3 layout of the working tree before its sign-off, with the stage's
-own extraction:
+Expected slack, from a trial of the ECO stage on the release 2.3 layout of the working tree (the layout that its sign-off then
+read), with the stage's own extraction:
 
 .. list-table::
    :header-rows: 1
@@ -986,17 +1006,17 @@ own extraction:
      - setup at SS
      - hold at FF
    * - request, write, address and ``write_data[2]`` registers, reset and ``train_off`` itself to ``train_off``'s D
-     - +581 ps
-     - +41 ps
+     - +574 ps
+     - +45 ps
    * - to ``read_data[2]``'s D
-     - +228 ps
-     - +79 ps
+     - +199 ps
+     - +72 ps
    * - ``squash_hit`` through the masks to the table write registers of every copy
-     - +140 ps
-     - +93 ps
+     - +145 ps
+     - +82 ps
    * - ``train_off`` across the block (about 125 um) to the same registers
-     - +140 ps
-     - +166 ps
+     - +145 ps
+     - +168 ps
 
 Layers and counts
 ~~~~~~~~~~~~~~~~~

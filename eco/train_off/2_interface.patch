@@ -12,8 +12,8 @@
  T+2 or later sees the new bit; a read in T+1 returns the old word. When no bit remains, nothing is written. Training follows exactly
  the squashes seen on the port: once a squash is out, a later flush does not cancel its training.
  
-+CTRL.train_off stops training alone. While it is 1, no squash writes any copy of the table, and no sweep step waits for a
-+training write. Prediction, the sweep, both counters and ``squash_valid`` with ``squash_lq`` go on as with train_off 0.
++CTRL.train_off stops training alone. While it is 1, no squash writes any copy of the table, so no sweep step waits for a
++training write. Prediction, both counters and ``squash_valid`` with ``squash_lq`` work as with train_off 0.
 +
  Sweep
  ~~~~~
@@ -32,7 +32,13 @@
     * - 1
       - SWEEP
       - [23:0] interval, others read 0
-@@ -356,6 +361,9 @@
+@@ -351,11 +356,14 @@
+    * - row write and column clear of the same column
+      - the clear wins; the bit is not written
+    * - training write and sweep step
+-     - training writes, the sweep step waits one cycle
++     - training writes, the sweep step waits one cycle; a squash under CTRL.train_off writes nothing, and the step goes on
+    * - table read and write of the same word
       - the read returns the old word
     * - CTRL write and dispatch
       - a load dispatched in cycle C+1 or later uses the new bits (C: the request's capture cycle)
