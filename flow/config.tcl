@@ -91,9 +91,10 @@ set place_density 0.70
 
 # SPARE CELLS
 # A unit is named by the prefixes of its register names. About 1.5% of the cells, in clusters of one
-# mix, spread over each unit's registers. The register port and counters and each table copy's
-# predict and write path get two clusters at least, since a late change to a mode bit, a register
-# field or the table write lands there.
+# mix, spread over each unit's registers, at least one a unit. Each table copy's predict and write
+# path gets two clusters at least and the register port with the counters three, since a late change
+# to a mode bit, a register field or the table write lands there, and one register bit with its
+# write and read-back takes most of a cluster.
 set spare_clusters 40
 set spare_units {
     matrix {u_matrix.} 1
@@ -104,7 +105,7 @@ set spare_units {
     copy1 {g_copy[1].} 2
     copy2 {g_copy[2].} 2
     copy3 {g_copy[3].} 2
-    csr {u_csr. u_counters.} 2
+    csr {u_csr. u_counters.} 3
     squash {u_squash.} 1
     sweep {u_sweep. u_reset_sync.} 1
 }
@@ -128,6 +129,8 @@ set spare_bin_rows 8
 set spare_window 3
 set spare_search 5
 set spare_max_use 0.65
+# An ECO takes a spare within this Manhattan distance of the logic it joins, about 20 ps of wire at SS.
+set eco_spare_reach 30.0
 
 # CLOCK TREE
 # The platform's clock wire estimate (51 ohm/um) is for thin layers. The tree is routed on M5 and above.

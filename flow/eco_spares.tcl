@@ -82,13 +82,17 @@ set read_data2 [register {u_csr.read_data[2]}]
 set hits [list [register {u_squash.squash_hit[0]}] [register {u_squash.squash_hit[1]}]]
 
 # The block's reset is the complement of the synchronizer's second stage, so its QN, and the repair
-# buffers behind it carry the same value. The new gate takes the leaf of that tree nearest to it.
+# buffers behind it carry the same value. The new gate takes the leaf of that tree nearest to it. A
+# net that also reaches a port (the scan output of the chain that ends on the synchronizer) is left
+# alone.
 set reset_nets {}
 set frontier [list [pin_net [register {u_reset_sync.sample[1]}] QN]]
 while {[llength $frontier]} {
     set net [lindex $frontier 0]
     set frontier [lrange $frontier 1 end]
-    lappend reset_nets $net
+    if {![llength [$net getBTerms]]} {
+        lappend reset_nets $net
+    }
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
             set output [[$iterm getInst] findITerm Y]
@@ -101,8 +105,10 @@ while {[llength $frontier]} {
 puts "ECO: the block's reset reaches its loads through [llength $reset_nets] nets"
 
 # SPARES
-# A spare is free while every input is on its cluster's tie net and its outputs are open. It is taken
-# nearest to the point that the new logic gathers around.
+# A spare is free while every input is on its cluster's tie net and its outputs are open. Each gate
+# takes the nearest free spare of its kind within reach of the point that its logic gathers around.
+# An inverter may be a NAND2 or NOR2 with both inputs joined. With no spare within reach the stage
+# stops: the change then needs new cells in the base layers, which a metal-only ECO cannot give.
 proc free_spare {inst} {
     set name [$inst getName]
     if {![string match spare_* $name] || [string match *_tielo $name]} {
@@ -130,26 +136,41 @@ proc free_spare {inst} {
 }
 
 set taken {}
-proc take_spare {tag point} {
-    global block taken
+proc nearest_spare {tag point} {
+    global block taken dbu eco_spare_reach
     lassign $point px py
     set best NULL
-    set best_distance Inf
+    set best_distance [expr {$eco_spare_reach * $dbu}]
     foreach inst [$block getInsts] {
         if {![regexp "^spare_\[a-z0-9\]+_\[0-9\]+_${tag}_\[0-9\]+\$" [$inst getName]]} continue
         if {[dict exists $taken [$inst getName]] || ![free_spare $inst]} continue
         lassign [inst_point $inst] x y
         set distance [expr {abs($x - $px) + abs($y - $py)}]
-        if {$distance < $best_distance} {
+        if {$distance <= $best_distance} {
             set best $inst
             set best_distance $distance
         }
     }
-    if {$best eq "NULL"} {
-        error "ECO: no free spare $tag left"
-    }
-    dict set taken [$best getName] 1
     return $best
+}
+
+proc take_spare {tag point} {
+    global taken eco_spare_reach
+    set kinds [list $tag]
+    if {$tag eq "inv"} {
+        lappend kinds nand2 nor2
+    }
+    foreach kind $kinds {
+        set inst [nearest_spare $kind $point]
+        if {$inst ne "NULL"} {
+            dict set taken [$inst getName] 1
+            return [list $inst $kind]
+        }
+    }
+    global dbu
+    lassign $point px py
+    error [format "ECO: no free spare %s within %.0f um of (%.1f, %.1f) um" $tag $eco_spare_reach \
+        [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]]
 }
 
 # REWIRING
@@ -186,7 +207,10 @@ proc new_net {name} {
 
 proc gate {tag point name inputs} {
     global mapping
-    set inst [take_spare $tag $point]
+    lassign [take_spare $tag $point] inst kind
+    if {$kind ne $tag} {
+        set inputs [list A [lindex $inputs 1] B [lindex $inputs 1]]
+    }
     set net [new_net $name]
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [[$iterm getMTerm] getIoType] eq "OUTPUT"} {
@@ -208,7 +232,7 @@ set mapping {}
 # from the request, write and address registers, since synthesis merged the old one into the two CTRL
 # bits' own logic.
 set csr_point [mean_point [list $request $write $address0 $address1 $write_data2 $read_data2]]
-set flop [take_spare flop $csr_point]
+set flop [lindex [take_spare flop $csr_point] 0]
 set train_off_n [pin_net $flop QN]
 lappend mapping [list train_off [$flop getName] [[$flop getMaster] getName]]
 
@@ -329,8 +353,9 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer $top_signal_layer \
     -output_drc $reports/${eco_stage}_drc.rpt \
     {*}[expr {[info exists ::env(ROUTE_OPTIONS)] ? $::env(ROUTE_OPTIONS) : {}}]
 set file [open $reports/${eco_stage}_drc.rpt]
-puts "ECO: [regexp -all -line {^violation type:} [read $file]] router violations"
+set violations [regexp -all -line {^violation type:} [read $file]]
 close $file
+puts "ECO: $violations router violations"
 global_connect
 write_db $build/$eco_stage.odb
 write_def $build/$eco_stage.def
@@ -355,8 +380,9 @@ proc path_slack {delay corner args} {
     }
     get_property [lindex $paths 0] slack
 }
-puts [format "ECO: new paths, slow corner setup %.1f ps, fast corner hold %.1f ps" \
-    [path_slack max slow -through [get_nets eco_*]] [path_slack min fast -through [get_nets eco_*]]]
+set new_setup [path_slack max slow -through [get_nets eco_*]]
+set new_hold [path_slack min fast -through [get_nets eco_*]]
+puts [format "ECO: new paths, slow corner setup %.1f ps, fast corner hold %.1f ps" $new_setup $new_hold]
 foreach {label selection} [list \
     "train_off flop D" [list -to [sta::find_pin "[$flop getName]/D"]] \
     "read_data[2] D" [list -to [sta::find_pin "[$read_data2 getName]/D"]] \
@@ -389,4 +415,9 @@ foreach name [dict keys $start_cells] {
 puts "ECO: [llength $mapping] spare cells used, [llength $changed] cells added, removed, moved or resized"
 if {[llength $changed]} {
     error "ECO: not a metal-only change: [lrange $changed 0 4]"
+}
+
+# Timing repair may use spare cells alone, so a miss here stops the stage for a change of plan.
+if {$violations || $new_setup < 0 || $new_hold < 0 || [worst_slack -max -corner slow] < 0 || [worst_slack -min -corner fast] < 0} {
+    error "ECO: $violations router violations, or a new path or the layout misses timing"
 }

@@ -94,17 +94,17 @@ proc cluster_centres {points count} {
 
 # FREE SPACE
 # Cell area after global placement in bins of rows, macros and placement blockages counted as full. A
-# cluster goes to the window nearest its centre that leaves room for legalization, and only where no
-# window within reach does to the nearest of the others.
+# cluster goes to the window nearest its centre that leaves room for legalization.
 set core [$block getCoreArea]
 set spare_row [[[lindex [$block getRows] 0] getSite] getHeight]
 set bin [expr {$spare_row * $spare_bin_rows}]
 set columns [expr {([$core xMax] - [$core xMin]) / $bin + 1}]
 set bin_rows [expr {([$core yMax] - [$core yMin]) / $bin + 1}]
 set used [lrepeat [expr {$columns * $bin_rows}] 0.0]
+set blocked [lrepeat [expr {$columns * $bin_rows}] 0]
 
 proc add_area {box full} {
-    global core bin columns bin_rows used
+    global core bin columns bin_rows used blocked
     set x0 [expr {max(0, ([$box xMin] - [$core xMin]) / $bin)}]
     set x1 [expr {min($columns - 1, ([$box xMax] - [$core xMin]) / $bin)}]
     set y0 [expr {max(0, ([$box yMin] - [$core yMin]) / $bin)}]
@@ -115,6 +115,7 @@ proc add_area {box full} {
             set index [expr {$by * $columns + $bx}]
             if {$full} {
                 lset used $index 1.0
+                lset blocked $index 1
                 continue
             }
             set left [expr {max([$box xMin], [$core xMin] + $bx * $bin)}]
@@ -135,8 +136,9 @@ foreach blockage [$block getBlockages] {
     add_area [$blockage getBBox] 1
 }
 
+# A window that touches a macro, a blockage or the core's edge takes no cluster.
 proc window_use {x y} {
-    global core bin columns bin_rows used spare_window
+    global core bin columns bin_rows used blocked spare_window
     set half [expr {$spare_window / 2}]
     set cx [expr {($x - [$core xMin]) / $bin}]
     set cy [expr {($y - [$core yMin]) / $bin}]
@@ -146,7 +148,11 @@ proc window_use {x y} {
     set sum 0.0
     for {set by [expr {$cy - $half}]} {$by <= $cy + $half} {incr by} {
         for {set bx [expr {$cx - $half}]} {$bx <= $cx + $half} {incr bx} {
-            set sum [expr {$sum + min(1.0, [lindex $used [expr {$by * $columns + $bx}]])}]
+            set index [expr {$by * $columns + $bx}]
+            if {[lindex $blocked $index]} {
+                return Inf
+            }
+            set sum [expr {$sum + min(1.0, [lindex $used $index])}]
         }
     }
     return [expr {$sum / (2 * $half + 1) ** 2}]
@@ -165,37 +171,40 @@ proc crowded {x y} {
     return 0
 }
 
+# The nearest window within reach that is used no more than the limit. Where the unit's edge leaves
+# none, the reach doubles once; a cluster with no window then stops the stage.
 proc free_spot {centre} {
     global bin spare_search spare_max_use
     lassign $centre x0 y0
-    set best {}
-    set best_key {Inf Inf}
-    for {set dy -$spare_search} {$dy <= $spare_search} {incr dy} {
-        for {set dx -$spare_search} {$dx <= $spare_search} {incr dx} {
-            set x [expr {$x0 + $dx * $bin}]
-            set y [expr {$y0 + $dy * $bin}]
-            set use [window_use $x $y]
-            if {$use == Inf || [crowded $x $y]} continue
-            set key [list [expr {$use > $spare_max_use}] [expr {abs($dx) + abs($dy)}]]
-            if {[lindex $key 0] < [lindex $best_key 0] ||
-                ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
-                set best [list $x $y $use]
-                set best_key $key
+    foreach reach [list $spare_search [expr {2 * $spare_search}]] {
+        set best {}
+        set best_distance Inf
+        for {set dy -$reach} {$dy <= $reach} {incr dy} {
+            for {set dx -$reach} {$dx <= $reach} {incr dx} {
+                set x [expr {$x0 + $dx * $bin}]
+                set y [expr {$y0 + $dy * $bin}]
+                set use [window_use $x $y]
+                if {$use > $spare_max_use || [crowded $x $y]} continue
+                set distance [expr {abs($dx) + abs($dy)}]
+                if {$distance < $best_distance} {
+                    set best [list $x $y $use]
+                    set best_distance $distance
+                }
             }
         }
+        if {[llength $best]} {
+            return $best
+        }
     }
-    if {![llength $best]} {
-        error "SPARES: no free window near $centre"
-    }
-    return $best
+    error "SPARES: no window used at most [expr {round(100 * $spare_max_use)}]% within [expr {2 * $spare_search}] bins of $centre"
 }
 
 # CLUSTERS
 # Every input of a spare gate and the D pin of a spare flop are tied low by the cluster's own tie
 # cell, and the outputs stay open. The gates and ties are kept from repair and sizing. Their nets are
-# left free, because the routers pass over a net that may not be touched. The flops are
-# left free, because the tree builder stops on a flop it may not touch: they take the clock net now and
-# the scan enable, and join the chains at stitching like every other flop.
+# left free, because the routers pass over a net that may not be touched. The flops are left free
+# too, because the tree builder stops on a flop it may not touch: they take the clock net now and the
+# scan enable, and join the chains at stitching like every other flop.
 set clock_net [[$block findBTerm clk] getNet]
 set enable_net [$block findNet $scan_enable]
 set db [ord::get_db]
