@@ -36,7 +36,7 @@ signoff: gds
 	$(MAKE) own-checks
 
 own-checks:
-	$(MAKE) check-scan check-xprop check-gates check-shares check-clock check-faults check-floorplan-final \
+	$(MAKE) check-scan check-shift-gates check-xprop check-gates check-shares check-clock check-faults check-floorplan-final \
 		check-dropin-def check-dropin-def-bad
 	@echo "own-checks: every check passed and every bad input was refused"
 

@@ -63,6 +63,54 @@ check-scan: $(MODELS_DIR)/functions.json
 		echo "check-scan: every chain shifts and captures as the netlist says"; \
 	else echo "check-scan: FAIL (exit $$code, log $(SCAN_DIR)/run.log)"; exit 1; fi
 
+# SRAM CLOCK GATES IN SHIFT
+# Every clock pin of every macro must rise at every edge while scan_en is 1, once after a reset and once
+# from each random state. The macros are the instances of the cell in the macro's timing model, and their
+# count is the specification's. The simulator commands come from the tools' make include.
+SHIFT_GATES_NETLIST ?= $(BUILD_DIR)/final.v
+SHIFT_GATES_DIR = $(CHECKS_DIR)/shift_gates
+SHIFT_GATES_MACROS := 16
+SHIFT_GATES_SEEDS := 1 2 3
+
+.PHONY: check-shift-gates check-shift-gates-bad
+
+define shift_gates_judge
+if $(CHECK_TIMEOUT) $(2) $(SHIFT_GATES_DIR)/files.f +start=$(3) > $(SHIFT_GATES_DIR)/$(1).log 2>&1 && \
+	grep -qx 'SHIFT PASS' $(SHIFT_GATES_DIR)/$(1).log && ! grep -q 'SHIFT FAIL' $(SHIFT_GATES_DIR)/$(1).log; then \
+	echo "PASS shift-gates $(1): $$(grep -h '^SHIFT $(3): ' $(SHIFT_GATES_DIR)/$(1).log | cut -d' ' -f3-)"; \
+else echo "FAIL shift-gates $(1) (log $(SHIFT_GATES_DIR)/$(1).log)"; \
+	grep -h -m10 'SHIFT FAIL\|rror' $(SHIFT_GATES_DIR)/$(1).log; status=1; fi
+endef
+
+check-shift-gates: $(MODELS_DIR)/functions.json
+	@rm -rf $(SHIFT_GATES_DIR) && mkdir -p $(SHIFT_GATES_DIR)
+	@test -n '$(SHIFT_GATES_SIM)' && test -n '$(SHIFT_GATES_RANDOM_SIM)' || \
+		{ echo "FAIL shift-gates: no simulator command; the tools' include sets SHIFT_GATES_SIM and SHIFT_GATES_RANDOM_SIM"; exit 1; }
+	@test -f $(SHIFT_GATES_NETLIST) || { echo "FAIL shift-gates: no netlist $(SHIFT_GATES_NETLIST)"; exit 1; }
+	@python3 scripts/shift_gates_plan.py $(SHIFT_GATES_NETLIST) $(MODELS_DIR)/functions.json $(CLOCK_MACRO_LIB) \
+		$(SHIFT_GATES_DIR) --macros $(SHIFT_GATES_MACROS) > $(SHIFT_GATES_DIR)/plan.log 2>&1 || \
+		{ grep -h 'SHIFT FAIL\|Error' $(SHIFT_GATES_DIR)/plan.log || tail -5 $(SHIFT_GATES_DIR)/plan.log; \
+		echo "check-shift-gates: FAIL on $(SHIFT_GATES_NETLIST)"; exit 1; }
+	@grep -h '^SHIFT ' $(SHIFT_GATES_DIR)/plan.log
+	@printf '%s\n' +incdir+$(SHIFT_GATES_DIR) $(SHIFT_GATES_NETLIST) $(MODELS_DIR)/cells.v $(MODELS_DIR)/clock_gates.sv \
+		tb/mdp_gates.sv tb/models/fakeregfile_128x64.sv scripts/shift_gates_tb.sv > $(SHIFT_GATES_DIR)/files.f
+	@status=0; \
+	$(call shift_gates_judge,reset,$(call SHIFT_GATES_SIM,1),reset); \
+	$(foreach seed,$(SHIFT_GATES_SEEDS),$(call shift_gates_judge,random.$(seed),$(call SHIFT_GATES_RANDOM_SIM,$(seed)),random);) \
+	if [ $$status -ne 0 ]; then echo "check-shift-gates: FAIL on $(SHIFT_GATES_NETLIST)"; exit 1; fi; \
+	echo "check-shift-gates: every SRAM clock pin of $(SHIFT_GATES_NETLIST) rose at every edge in shift"
+
+# BAD INPUT
+# The write gate of copy 2, macro 1 with its test enable tied low, run alone or from check-faults.
+SHIFT_GATES_TIED := ^SHIFT FAIL [a-z]+ cycle [0-9]+: [^ ]*g_copy\[2\]\.u_table\.g_macro\[1\]\.u_sram\.u_ram wclk did not rise
+
+check-shift-gates-bad: $(MODELS_DIR)/functions.json
+	@mkdir -p $(FAULTS_DIR)
+	@status=0; \
+	$(call planted,tests/cases/shift_gate_tied.sed,$(SHIFT_GATES_NETLIST),$(FAULTS_DIR)/shift_gate_tied.v); \
+	$(call expect_failure,shift-gates,SHIFT_GATES_NETLIST=$(FAULTS_DIR)/shift_gate_tied.v,$(SHIFT_GATES_TIED)); \
+	exit $$status
+
 # X AFTER RESET
 # The simulator commands come from the tools' make include. A run passes on a line XPROP PASS with no
 # XPROP FAIL and exit 0.
@@ -191,5 +239,6 @@ check-faults: $(MODELS_DIR)/functions.json
 		CLOCK_REPORT=$(FAULTS_DIR)/clock_latency.rpt,^FAIL skew SS: .*latest [^ ]*u_ram/rclk,clock_latency); \
 	$(call expect_failure,clock,CLOCK_MACRO_LIBS=tests/cases/no_such_model.lib \
 		CLOCK_REPORT=$(FAULTS_DIR)/clock_no_model.rpt,^FAIL clock cannot read the timing model,clock_no_model); \
+	$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) check-shift-gates-bad MODELS_DIR=$(abspath $(MODELS_DIR)) || status=1; \
 	if [ $$status -ne 0 ]; then echo "check-faults: FAIL"; exit 1; fi; \
 	echo "check-faults: every check refused its bad input"
