@@ -12,12 +12,21 @@
  T+2 or later sees the new bit; a read in T+1 returns the old word. When no bit remains, nothing is written. Training follows exactly
  the squashes seen on the port: once a squash is out, a later flush does not cancel its training.
  
-+CTRL.train_off stops training alone. While it is 1, no squash writes any copy of the table, so no sweep step waits for a
-+training write. Prediction, both counters and ``squash_valid`` with ``squash_lq`` work as with train_off 0.
++CTRL.train_off stops only training. A squash on the port in a cycle in which train_off is 1 writes no copy of the table, so no
++sweep step waits for it. Prediction, both counters and ``squash_valid`` with ``squash_lq`` work as with train_off 0.
 +
  Sweep
  ~~~~~
  
+@@ -267,7 +271,7 @@
+ C+1 and drives ``csr_ack`` and ``csr_rdata`` in cycle C+2. The core keeps ``csr_req``, ``csr_write``, ``csr_addr`` and ``csr_wdata``
+ steady until ``csr_ack`` and drops ``csr_req`` in the cycle after it; the block ignores the port in that cycle. ``csr_rdata`` is 0
+ whenever ``csr_ack`` is 0. A read returns the register, a write returns the register's new value. A CTRL write applies to loads
+-dispatched from cycle C+1 on.
++dispatched from cycle C+1 on, and to squashes on the port from cycle C+2 on (Training).
+ 
+ .. list-table::
+    :header-rows: 1
 @@ -279,9 +283,10 @@
       - meaning
     * - 0
