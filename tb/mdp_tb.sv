@@ -2210,7 +2210,7 @@ module mdp_tb;
     int entries [$];
     int slots [$];
     int distances [$];
-    max_cycles = 40000;
+    max_cycles = 80000;
     wait_initial_pass();
     csr(1'b1, 2'd1, 32'h0);
 
@@ -2250,7 +2250,34 @@ module mdp_tb;
       end
     cam_batch(0, 1'b0, 0);
     cam_batch(0, 1'b0, 18);
+
+    // matrix: every row bit from every slot
+    csr(1'b1, 2'd0, 32'h3);
+    for (int slot = 0; slot < 4; slot++)
+      for (int column = 0; column < SQ_ENTRIES; column++)
+        matrix_column(slot);
     csr(1'b1, 2'd0, 32'h1);
+  endtask
+
+  // Under force_wait a row holds exactly the older unresolved stores. One held store takes the next SQ
+  // index, and loads from one slot alone fill every LQ position behind it, so that each row is written
+  // from that slot with that column as its only bit. A row bit lost in the write shows as a ready bit
+  // before the store resolves; the model compare sees it.
+  task automatic matrix_column(int slot);
+    mdp_op store;
+    mdp_op load;
+    wait_idle();
+    store = new_store(traffic.fresh_addr(), 8'hff, -2);
+    core.push(store);
+    for (int row = 0; row < LQ_ENTRIES; row++) begin
+      load = new_load(32'(row), traffic.fresh_addr(), 8'hff);
+      load.slot = slot;
+      load.group_end = 1'b1;
+      core.push(load);
+    end
+    wait_dispatched(load);
+    store.resolve_at = cycle + 4;
+    wait_idle();
   endtask
 
   // Violation at the given distance for the PC whose entry is given.

@@ -99,7 +99,7 @@
         training writes timed onto the sweep's current word; traffic with an interval of 20.
       - R5
     * - ``retire``
-@@ -127,7 +130,8 @@
+@@ -129,7 +132,8 @@
       - R4, S2
     * - ``random`` (seeds 1 and 2)
       - random knobs per seed: slots and pipes, aliasing, eager loads, replays (also in store resolve cycles), split stores,
@@ -109,7 +109,7 @@
       -
  
  R8, R9 and R11 to R13 concern the clock tree, scan and layout and are not covered by the bench.
-@@ -363,15 +367,22 @@
+@@ -365,15 +369,22 @@
     * - training write and sweep step
       - ``train_sweep``; random traffic of ``workload``, ``reset``, ``csr``, ``random``
       - directed: the initial pass ends one edge later for each training write, and a pass whose last step waited for a training
@@ -134,7 +134,7 @@
     * - counter write and counted events
       - ``csr``; random traffic of ``csr``
       - release 1.1 bench. Directed: a SQUASHES write captured in C with the squash in C, C+1 or C+2 reads back the
-@@ -400,8 +411,8 @@
+@@ -402,8 +413,8 @@
         no two load pipes name the same load (``bench-inject`` faults ``slot_gap`` and ``ldp_twice``).
  
  The ``random`` runs replay loads in store resolve cycles, and each log counts the replays that meet an older overlapping store
@@ -145,7 +145,7 @@
  
  ``make bench-inject`` runs each check of the bench once with a wrong output or a rule-breaking input and passes only if every
  such run fails.
-@@ -521,3 +532,111 @@
+@@ -523,3 +534,111 @@
       - ``reset``
       - SQUASHES keeping its count through a reset
       - port rules, SQUASHES
@@ -836,7 +836,7 @@
    endtask
  
    // Every copy, macro and half of the prediction table, and every CAM row and byte.
-@@ -2477,6 +2677,8 @@
+@@ -2504,6 +2704,8 @@
      $display("rows counted by WAITS %0d (freed by a flush in D+3 %0d), counter writes meeting an event %0d, reads meeting one %0d, events at all ones %0d",
               model.rows_counted, model.rows_counted_then_flushed, model.counter_writes_at_event, model.counter_reads_at_event,
               model.counter_events_saturated);
@@ -845,7 +845,7 @@
      $display("gate openings in the first cycle of a reset %0d", model.openings_in_reset);
      for (int copy = 0; copy < COPIES; copy++)
        $display("copy %0d: macro reads %0d %0d %0d %0d, macro writes %0d %0d %0d %0d", copy,
-@@ -2512,6 +2714,7 @@
+@@ -2539,6 +2741,7 @@
      marked_waits = '0;
      read_after_lost_events = 1'b0;
      read_after_reset = 1'b0;
@@ -853,7 +853,7 @@
      gate_compares = 0;
      gate_cells = 1'b0;
      gates_required = $test$plusargs("gates=cells");
-@@ -2522,6 +2725,7 @@
+@@ -2549,6 +2752,7 @@
      bench_log::errors = 0;
      mdp_op::next_id = 0;
      model = new();
