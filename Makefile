@@ -12,13 +12,14 @@ include eco/train_off.mk
 .PHONY: ci function picture signoff own-checks dropin-place classes power-groups power-sweep port-hold
 
 # CONTINUOUS INTEGRATION
-# The bench, coverage and mutants on the RTL, the flow through placement with its own checks, equivalence
-# of the synthesized and placed netlists with the RTL, the early sign-off on the placed design, the
-# floorplan check together with its refusal of a bad floorplan, and the drop-in check of the placed pins
-# and outline against release 1.1 together with its refusal of a moved pin.
-ci: function place equiv equiv-place early check-floorplan check-floorplan-bad dropin-place
+# The bench, coverage and mutants on the RTL and on the release 2.3.1 ECO's patched copy, the flow through
+# placement with its own checks, equivalence of the synthesized and placed netlists with the RTL, the
+# early sign-off on the placed design, the floorplan check together with its refusal of a bad floorplan,
+# and the drop-in check of the placed pins and outline against release 1.1 together with its refusal of
+# a moved pin.
+ci: function eco-function place equiv equiv-place early check-floorplan check-floorplan-bad dropin-place
 	@echo "ci: every step passed"
-	@echo "9 passed, 0 failed"
+	@echo "10 passed, 0 failed"
 
 function:
 	signoff run signoff/mdp.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
@@ -29,11 +30,13 @@ picture: $(BUILD_DIR)/5_place.odb
 		-rd layout=$(BUILD_DIR)/final.def -rd out=$(BUILD_DIR)/final_units.png; fi
 
 # SIGN-OFF
-# Builds the layout to GDS from whatever is missing, runs the sign-off command on it and then the
-# project's own checks, each of which is also shown to refuse its bad input.
+# Builds the release 2.3 layout to GDS from whatever is missing, runs the sign-off command on it and then
+# the project's own checks, each of which is also shown to refuse its bad input; then the same for the
+# release 2.3.1 ECO on that layout (eco/train_off.mk).
 signoff: gds
 	signoff run signoff/mdp.toml -j 8 --out build/signoff/full
 	$(MAKE) own-checks
+	$(MAKE) eco-signoff
 
 own-checks:
 	$(MAKE) check-scan check-shift-gates check-xprop check-gates check-shares check-clock check-faults check-floorplan-final \
