@@ -218,10 +218,34 @@ write_def $build/5_place.def
 write_verilog -remove_cells $tap_master $build/5_place.v
 
 # FUNCTIONAL NETLIST
-# A copy without the scan outputs, which the RTL ties low, for the equivalence check in functional mode.
+# A copy without the scan outputs, which the RTL ties low, for the equivalence check in functional mode,
+# and without the spare cells, which the RTL does not hold. A spare gate drives nothing, and a spare flop
+# only the SI pin of the next flop on its chain, which takes the spare's own SI net instead.
 foreach bterm [$block getBTerms] {
     if {[string match scan_out* [$bterm getName]]} {
         odb::dbBTerm_destroy $bterm
+    }
+}
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    set chain_in NULL
+    set chain_out NULL
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        set chain_in [[$inst findITerm SI] getNet]
+        set chain_out [[$inst findITerm QN] getNet]
+    }
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+    if {$chain_out ne "NULL" && $chain_in ne "NULL"} {
+        foreach iterm [$chain_out getITerms] {
+            $iterm disconnect
+            $iterm connect $chain_in
+        }
+        foreach bterm [$chain_out getBTerms] {
+            $bterm disconnect
+            $bterm connect $chain_in
+        }
+        odb::dbNet_destroy $chain_out
     }
 }
 write_verilog -remove_cells $tap_master $build/5_place_func.v
