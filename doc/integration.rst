@@ -2,12 +2,13 @@ Portage-MDP integration
 =======================
 
 Portage-MDP is placed once in each core tile, twelve times on the chip. It is a flat hard block of 213.84 by 106.92 um in ASAP7,
-closed at 1,000 ps in releases 2.0, 2.1 and 2.2 (1,111 ps in releases 1.0 and 1.1), with sixteen ``fakeregfile_128x64`` SRAMs in a band along its north edge. The ports and their cycle behaviour
+closed at 1,000 ps in releases 2.0 to 2.3.1 (1,111 ps in releases 1.0 and 1.1), with sixteen ``fakeregfile_128x64`` SRAMs in a band along its north edge. The ports and their cycle behaviour
 are in the interface note (Portage-MDP interface), and the structure of the block is in the specification (Portage-MDP
 specification).
 
 The section Release 2.0 below says what the 1.0 GHz grade changes for the tile, the section Release 2.1 what its power
-release changes, and the section Release 2.2 what the input capture and the gate checks change. The sections between here and them describe the release 1.0 layout, and hold for the later releases where
+release changes, the section Release 2.2 what the input capture and the gate checks change, and the section Releases 2.3 and
+2.3.1 what the spare cells and the metal-only ECO change. The sections between here and them describe the release 1.0 layout, and hold for the later releases where
 those sections do not say otherwise.
 
 The layout described here is the one rebuilt at commit 62ef56a, with one clock leaf per SRAM pair and the hold patch (run record
@@ -530,3 +531,29 @@ behind that register, and with the bench judging every clock gate at its pins (r
   reference and passes. No route of the tile changes.
 - Scan: 9,006 flops on 16 chains of 562 to 564 flops. Chains 0, 1, 4 and 14 present the shifted data at ``scan_out``, the other
   twelve its complement. ``make check-scan`` shifts and captures through every chain of the final netlist.
+
+Releases 2.3 and 2.3.1
+----------------------
+
+Release 2.3 is the release 2.2 function with 816 spare cells in the base layers, and release 2.3.1 the metal-only ECO on it
+that adds CTRL bit 2, ``train_off`` (run record Releases 2.3 and 2.3.1). The views of release 2.3 come from ``make handoff`` in
+``build/mdp/handoff/``, those of release 2.3.1 from ``make eco-handoff`` in ``build/mdp_train_off/handoff/``. For the core tile:
+
+- Outline, pins, abstract and power grid: unchanged in both. ``make check-dropin`` compares each ``mdp.lef`` with the release
+  1.1 reference and passes, and release 2.3.1's sign-off holds ports, pins, pin order and outline to release 2.3's. No route of
+  the tile changes.
+- Function: release 2.3 is release 2.2 cycle for cycle. Release 2.3.1 adds ``train_off`` (CTRL bit 2, reset 0): a squash on the
+  port while it is 1 trains no copy of the table, and a CTRL write captured in C applies to squashes from C+2. Every port and
+  every other register behave as before, and ``train_off`` reads back as written. Software that writes CTRL with bit 2 set
+  (which read 0 up to release 2.3) now stops training, so CTRL writes must keep bit 2 at 0 unless training is to stop.
+- Timing models: the same arcs of the same form in both releases, no arc added or removed, since the new bit lies behind the
+  register port's registers. Port budgets are unchanged in picoseconds.
+- Power: 51.1 mW on the workload at TT in both (50.9 mW in release 2.2). The spares add 0.12 mW, all of it in the 96 spare
+  flops' clock pins, and the tree that reaches them about 0.1 mW more. The rule on SWEEP of the section Release 2.1 stands.
+  The figures are estimates, since the SRAM view is typical only.
+- Clock: ``clk`` at 1,000 ps. Skew and insertion over flops and SRAM clock pins are 62.1 / 229.1 ps at SS, 44.1 / 168.6 ps at TT
+  and 37.8 / 138.2 ps at FF (``mdp_clock.rpt``, estimates as before). Release 2.3.1 changes no clock cell, leaf or sink.
+- Scan: 9,102 flops on 16 chains, the 96 spare flops among them. Chains 0, 1, 4 and 14 hold 568 or 570 flops and present the
+  shifted data at ``scan_out``; the other twelve hold 569 and present its complement. Release 2.3.1 keeps every chain's order;
+  its ``train_off`` flop is a link of chain 9. ``make check-scan`` shifts and captures through every chain of each final
+  netlist, and ``make check-shift-gates`` sees every SRAM clock gate open at every edge in shift.

@@ -1,6 +1,8 @@
 # Draws the placed or routed block from its DEF: die, macros and every cell coloured by its top-level unit.
-# With a start DEF, cells that it does not hold are drawn in one colour over the others in light grey.
+# With a start DEF, cells that it does not hold are drawn in one colour over the others in light grey;
+# with a list of used spare cells, those are.
 # Usage: klayout -zz -r scripts/layout_picture.py -rd layout=DEF -rd out=PNG [-rd width=PIXELS] [-rd start=DEF]
+#        [-rd used=FILE]
 import glob
 import os
 import re
@@ -37,9 +39,19 @@ for lef in lefs:
             sizes[name] = (float(words[1]), float(words[3]))
 
 # ECO VIEW
+# With a list of used spare cells, those are drawn over the other spares and the rest of the start.
+used_file = globals().get("used")
+used_cells = set(open(used_file).read().split()) if used_file else set()
 start_def = globals().get("start")
 start_cells = None
-if start_def:
+if used_cells:
+    UNITS = [
+        ("spare cells wired by the ECO", None, 0xd62728),
+        ("other spare cells", r"^spare_", 0xff00ff),
+        ("clock tree", r"(clkbuf|cts|clkload)", 0x000000),
+        ("cells of the start", r".", 0xd0d0d0),
+    ]
+elif start_def:
     start_text = open(start_def).read()
     start_components = re.search(r"\nCOMPONENTS \d+ ;(.*?)\nEND COMPONENTS", start_text, re.S).group(1)
     start_cells = set(re.findall(r"^\s*- (\S+) ", start_components, re.M))
@@ -65,6 +77,8 @@ unit_layers = [layout_db.layer(10 + index, 0) for index in range(len(UNITS))]
 top.shapes(die_layer).insert(db.DBox(die[0], die[1], die[2], die[3]))
 
 counts = [0] * len(UNITS)
+# Each used spare also gets a hollow ring 2 um wide, since a cell is a few pixels across.
+marker_layer = layout_db.layer(3, 0)
 for name, master, x, y, orient in placed:
     width, height = sizes.get(master, (0.0, 0.0))
     if width == 0.0 or master.startswith(("TAPCELL", "FILLER", "DECAP")):
@@ -78,8 +92,10 @@ for name, master, x, y, orient in placed:
     clean = name.replace("\\", "")
     for index, (label, pattern, colour) in enumerate(UNITS):
         if pattern is None:
-            if start_cells is not None and name not in start_cells:
+            if clean in used_cells or (start_cells is not None and name not in start_cells):
                 top.shapes(unit_layers[index]).insert(box)
+                if clean in used_cells:
+                    top.shapes(marker_layer).insert(box.enlarged(2.0, 2.0))
                 counts[index] += 1
                 break
             continue
@@ -107,6 +123,8 @@ add_layer(die_layer, 0xffffff, 0x000000, 1)
 add_layer(macro_layer, 0xc8c8c8, 0x404040, 0)
 for index, (label, pattern, colour) in enumerate(UNITS):
     add_layer(unit_layers[index], colour, colour, 0)
+if used_cells:
+    add_layer(marker_layer, 0xd62728, 0xd62728, 1)
 view.max_hier()
 view.zoom_fit()
 height = int(pixels * (die[3] - die[1]) / (die[2] - die[0]))
