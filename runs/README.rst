@@ -258,3 +258,24 @@ hold at the stage's own corner. Area is the placed cell area plus macros. A dash
      - 0
      - 13,064 (57.4%)
      - release_2_2.rst
+   * - release 2.3, spare cells in the base layout
+     - bfdfdbd
+     - GDS, full sign-off: SIGNOFF PASS; own checks pass (with ``check-shift-gates``)
+     - 0 (slack +74.2)
+     - 0
+     - +11.4 at FF
+     - 0 (as above)
+     - 0
+     - 13,243 (57.9%), 103.6 of it spares
+     - release_2_3.rst
+   * - release 2.3.1, metal-only ECO (train_off) on 16 spares
+     - bfdfdbd
+     - ECO stage, GDS, sign-off of its own configuration: 29 passed, ``record`` failed for want of a row; 0 cells changed, 29 nets
+       routed again, 12 layers differ (M2 to M7, V1 to V6)
+     - 0 (slack +74.2)
+     - 0
+     - +11.4 at FF
+     - 0 (as above)
+     - 0
+     - 13,243 (57.9%)
+     - release_2_3.rst

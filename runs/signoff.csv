@@ -2,19 +2,19 @@ name,figure,value
 mdp,bench_loads_per_cycle,4
 mdp,bench_squashes,128
 mdp,bench_waits,2889
-mdp,cell_area_um2,8569.83
+mdp,cell_area_um2,8694.27
 mdp,core_area_um2,22863.8
 mdp,die_area_um2,22863.8
 mdp,excepted_endpoints,4
 mdp,exceptions,6
-mdp,hold_slack_ns,0.011358
+mdp,hold_slack_ns,0.011427
 mdp,max_delays_ns,0.5
 mdp,period_ns,1
-mdp,power_mw,50.8621
-mdp,setup_slack_ns,0.075176
+mdp,power_mw,51.0791
+mdp,setup_slack_ns,0.074164
 mdp,synth_cells,49527
-mdp,timed_endpoints,41184
-mdp,wire_length_um,525584
+mdp,timed_endpoints,41376
+mdp,wire_length_um,529478
 mdp_counters,bench_loads_per_cycle,4
 mdp_counters,bench_squashes,128
 mdp_counters,bench_waits,2889
