@@ -31,3 +31,19 @@ mdp_counters,setup_slack_ns,0.059584
 mdp_counters,synth_cells,48590
 mdp_counters,timed_endpoints,40768
 mdp_counters,wire_length_um,531599
+mdp_train_off,bench_loads_per_cycle,4
+mdp_train_off,bench_squashes,128
+mdp_train_off,bench_waits,2889
+mdp_train_off,cell_area_um2,8694.27
+mdp_train_off,core_area_um2,22863.8
+mdp_train_off,die_area_um2,22863.8
+mdp_train_off,excepted_endpoints,4
+mdp_train_off,exceptions,6
+mdp_train_off,hold_slack_ns,0.011427
+mdp_train_off,max_delays_ns,0.5
+mdp_train_off,period_ns,1
+mdp_train_off,power_mw,51.0793
+mdp_train_off,setup_slack_ns,0.074168
+mdp_train_off,synth_cells,48844
+mdp_train_off,timed_endpoints,41378
+mdp_train_off,wire_length_um,529868
