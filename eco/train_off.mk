@@ -10,7 +10,7 @@ ECO_START := build/mdp/final.odb
 ECO_RTL = $(ECO_SRC)/rtl/mdp_pkg.sv $(filter-out $(ECO_SRC)/rtl/mdp_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))
 ECO_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) FINAL_FROM=11_$(ECO_NAME) RTL_FILES='$(ECO_RTL)'
 
-.PHONY: eco-src eco-synth eco-bench eco-gds eco-function eco-signoff eco-own-checks eco-handoff eco-equiv eco-picture
+.PHONY: eco-src eco-synth eco-bench eco-gds eco-function eco-signoff eco-own-checks eco-handoff eco-models eco-equiv eco-picture
 
 # PATCHED COPY
 # The copy holds the RTL, the bench, the interface specification and design.json, with the paths of
@@ -63,6 +63,10 @@ eco-own-checks: eco-src
 
 eco-handoff: eco-gds
 	$(ECO_MAKE) handoff
+
+# The ECO layout's timing models against its flat timing, after eco-handoff.
+eco-models: eco-src
+	$(ECO_MAKE) check-models
 
 eco-equiv: eco-gds
 	$(ECO_MAKE) equiv
