@@ -546,8 +546,11 @@ that adds CTRL bit 2, ``train_off`` (run record Releases 2.3 and 2.3.1). The vie
   port while it is 1 trains no copy of the table, and a CTRL write captured in C applies to squashes from C+2. Every port and
   every other register behave as before, and ``train_off`` reads back as written. Software that writes CTRL with bit 2 set
   (which read 0 up to release 2.3) now stops training, so CTRL writes must keep bit 2 at 0 unless training is to stop.
-- Timing models: the same arcs of the same form in both releases, no arc added or removed, since the new bit lies behind the
-  register port's registers. Port budgets are unchanged in picoseconds.
+- Timing models: the same 2,710 arcs of the same form in both releases, no arc added or removed, since the new bit lies behind
+  the register port's registers. Port budgets are unchanged in picoseconds. ``make check-models`` passes at SS, TT and FF on
+  release 2.3 (largest 0.64, 0.77 and 0.73 ps). Each model's ``minimum_period`` is 935.2 ps at SS, 682.4 ps at TT and 563.0 ps
+  at FF; the worst setup and hold in the sessions that wrote them are +64.8 and +6.0 ps at SS, +186.1 and +5.3 ps at TT, and
+  +231.4 and +2.2 ps at FF, where sign-off reads +74.2 ps of setup at SS and +11.4 ps of hold at FF.
 - Power: 51.1 mW on the workload at TT in both (50.9 mW in release 2.2). The spares add 0.12 mW, all of it in the 96 spare
   flops' clock pins, and the tree that reaches them about 0.1 mW more. The rule on SWEEP of the section Release 2.1 stands.
   The figures are estimates, since the SRAM view is typical only.

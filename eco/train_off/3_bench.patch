@@ -1,6 +1,6 @@
 --- a/tb/NOTES.md
 +++ b/tb/NOTES.md
-@@ -161,7 +161,8 @@
+@@ -162,7 +162,8 @@
  - The expected openings come from the reference model, which shares the bench's reading of the specification. No directed
    case states a gate opening of its own.
  - Openings before edge A+3 of the first reset are counted and dropped. Openings at the first edge of a later reset (A+2) are
@@ -10,7 +10,7 @@
  - A run stops after 20 errors, so a gate held open reports its first openings only.
  
  ## Workload PCs
-@@ -188,7 +189,8 @@
+@@ -189,7 +190,8 @@
  | 2 | 6,006, 0, 0, 0 | 1,501, 1,501, 1,502, 1,502 |
  | 3 | 6,006, 0, 0, 0 | 1,502, 1,501, 1,501, 1,502 |
  
@@ -20,7 +20,7 @@
  
  ## Counters of release 1.1
  
-@@ -235,8 +237,42 @@
+@@ -236,8 +238,42 @@
    cut this risk but do not remove it.
  - The squash check at the port proves that a squash had a cause (an older overlapping store resolved three cycles earlier and
    the load had executed), not that it named the oldest matching load. Only the reference model judges the pick.

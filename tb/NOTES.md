@@ -157,7 +157,8 @@ Sign-off's function checks on the RTL of commit c6fa0a5 with this bench, the cel
 - `SE` is not read. `scan_en` is 0 in every run, so the rule of shift mode (every gate opens at every edge) is not checked by
   the bench. A test enable held at 1 opens its gate at every edge and fails the opening checks. For the row gates the shift
   rule is seen by `make check-scan` instead, since every row flop lies on a chain and a gate that stayed closed in shift would
-  break its chain. No check sees the SRAM gates in shift mode, since the macros are on no chain.
+  break its chain. The macros are on no chain, so `make check-shift-gates` holds `scan_en` at 1 on the final netlist and
+  requires every SRAM clock pin to rise at every edge.
 - The expected openings come from the reference model, which shares the bench's reading of the specification. No directed
   case states a gate opening of its own.
 - Openings before edge A+3 of the first reset are counted and dropped. Openings at the first edge of a later reset (A+2) are
