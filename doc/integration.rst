@@ -550,7 +550,9 @@ that adds CTRL bit 2, ``train_off`` (run record Releases 2.3 and 2.3.1). The vie
   the register port's registers. Port budgets are unchanged in picoseconds. ``make check-models`` passes at SS, TT and FF on
   release 2.3 (largest 0.64, 0.77 and 0.73 ps). Each model's ``minimum_period`` is 935.2 ps at SS, 682.4 ps at TT and 563.0 ps
   at FF; the worst setup and hold in the sessions that wrote them are +64.8 and +6.0 ps at SS, +186.1 and +5.3 ps at TT, and
-  +231.4 and +2.2 ps at FF, where sign-off reads +74.2 ps of setup at SS and +11.4 ps of hold at FF.
+  +231.4 and +2.2 ps at FF, where sign-off reads +74.2 ps of setup at SS and +11.4 ps of hold at FF. The models of release
+  2.3.1 (``make eco-handoff``, ``make eco-models``) pass the same check with the same largest differences, and their
+  ``minimum_period`` and session slacks lie within 0.6 ps of release 2.3's.
 - Power: 51.1 mW on the workload at TT in both (50.9 mW in release 2.2). The spares add 0.12 mW, all of it in the 96 spare
   flops' clock pins, and the tree that reaches them about 0.1 mW more. The rule on SWEEP of the section Release 2.1 stands.
   The figures are estimates, since the SRAM view is typical only.
