@@ -279,3 +279,14 @@ hold at the stage's own corner. Area is the placed cell area plus macros. A dash
      - 0
      - 13,243 (57.9%)
      - release_2_3.rst
+   * - releases 2.3 and 2.3.1, clean checkout
+     - 9bc833a
+     - ``make signoff`` of both configurations with every own check, hand-off views of both, model checks, ``--release`` of
+       both: SIGNOFF PASS
+     - 0 (slack +74.2)
+     - 0
+     - +11.4 at FF
+     - 0 (as above)
+     - 0
+     - 13,243 (57.9%)
+     - release_2_3.rst

@@ -5,7 +5,8 @@ Release 2.3 is the release 2.2 function and layout targets with 816 spare cells 
 Release 2.3, spare cells). Release 2.3.1 adds CTRL.train_off as a metal-only ECO on 16 of them (section Release 2.3.1,
 metal-only ECO). Every run used 8 threads. The figures below come from the working build at commit bfdfdbd: ``make gds``,
 ``signoff run signoff/mdp.toml``, ``make own-checks``, ``make eco-gds``, ``signoff run signoff/mdp_train_off.toml`` and
-``make eco-own-checks``. The release run at the end of this record rebuilt both in a clean checkout.
+``make eco-own-checks``. The release run at the end of this record rebuilt both in a clean checkout of commit 9bc833a, byte for
+byte.
 
 Spare cells
 -----------
@@ -160,3 +161,34 @@ What was not checked
   before an ECO wires it.
 - The ECO's new paths were timed by the stage and by sign-off, not simulated at gate level with delays.
 - Spare cells serve no function until wired, against the requirement that every cell serves it (design review E2).
+
+Release run
+-----------
+
+A clean checkout of commit 9bc833a with an empty build folder, 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - ``make signoff`` (71 minutes)
+     - release 2.3: ``SIGNOFF PASS mdp: 29 passed`` (record compared, 18 of 18), ``own-checks: every check passed and every
+       bad input was refused``; release 2.3.1: ``SIGNOFF PASS mdp_train_off: 30 passed`` (frozen 6 of 6, goals 9 of 9, record
+       18 of 18, mutants 30 of 30 and 20 of 20), its own checks with ``check-masks: PASS`` (M2 to M7 and V1 to V6) and
+       ``check-masks-bad`` refused
+   * - ``final.def``, ``final.spef`` of both layouts
+     - identical byte for byte to the working build's; the GDS differ only in their header's date (``make check-masks``
+       between the two: no layer differs)
+   * - ``make handoff``, ``make check-models`` (10 and 3 minutes)
+     - every view built and checked; every model arc within 1 ps of flat timing at SS, TT and FF (largest 0.64, 0.77 and 0.73
+       ps)
+   * - ``make eco-handoff``, the ECO's ``check-models``
+     - the same views and checks for release 2.3.1
+   * - ``signoff run signoff/mdp.toml --release``
+     - SIGNOFF PASS, 29 passed, release true
+   * - ``signoff run signoff/mdp_train_off.toml --release``
+     - SIGNOFF PASS, 30 passed, release true
+
+CI (``.ci/run`` in a fresh clone with an empty HOME) passed in 8.5 minutes at commit bfdfdbd, with the ECO copy's bench,
+coverage and mutants among its ten steps.
