@@ -1,3 +1,34 @@
+# LEVELS
+# One RTL, two products: the main line at 62 load-queue entries (mdp) and the derivative at 80
+# (mdp_lq80), the size set by define. make LEVEL=mdp_lq80 builds and checks the derivative in its own
+# folder with its own sign-off configuration; the lq80- prefix is short for that.
+LEVEL ?= mdp
+LQ_ENTRIES_mdp := 62
+LQ_ENTRIES_mdp_lq80 := 80
+LQ_ENTRIES := $(LQ_ENTRIES_$(LEVEL))
+ifeq ($(LQ_ENTRIES),)
+$(error LEVEL $(LEVEL) is neither mdp nor mdp_lq80)
+endif
+RTL_DEFINES := MDP_LQ_ENTRIES=$(LQ_ENTRIES)
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+SIGNOFF_OUT := build/signoff/$(LEVEL)
+export LEVEL
+
+# The derivative's description for sign-off is the main line's with the size define added, for the
+# RTL and the bench alike, and is written into its build folder.
+DESIGN_JSON_mdp := design.json
+DESIGN_JSON_mdp_lq80 := build/mdp_lq80/design.json
+DESIGN_JSON := $(DESIGN_JSON_$(LEVEL))
+
+build/mdp_lq80/design.json: design.json
+	@mkdir -p $(dir $@)
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); define = sys.argv[2]; \
+		d["defines"] = [define]; d["bench"]["defines"] = [define]; json.dump(d, open(sys.argv[3], "w"), indent=1)' \
+		$< MDP_LQ_ENTRIES=$(LQ_ENTRIES_mdp_lq80) $@
+
+lq80-%:
+	$(MAKE) LEVEL=mdp_lq80 BUILD_DIR=build/mdp_lq80 $*
+
 include tools/flow.mk
 include scripts/handoff.mk
 include scripts/dropin.mk
@@ -5,24 +36,22 @@ include tb/bench.mk
 include tools/bench.mk
 include model/Makefile
 include scripts/checks.mk
-include scripts/masks.mk
 include tools/sim.mk
-include eco/train_off.mk
 
 .PHONY: ci function picture signoff own-checks dropin-place classes power-groups power-sweep port-hold
 
 # CONTINUOUS INTEGRATION
-# The bench, coverage and mutants on the RTL and on the release 2.3.1 ECO's patched copy, the flow through
+# The bench, coverage and mutants on the RTL, the flow through
 # placement with its own checks, equivalence of the synthesized and placed netlists with the RTL, the
 # early sign-off on the placed design, the floorplan check together with its refusal of a bad floorplan,
 # and the drop-in check of the placed pins and outline against release 1.1 together with its refusal of
 # a moved pin.
-ci: function eco-function place equiv equiv-place early check-floorplan check-floorplan-bad dropin-place
+ci: function place equiv equiv-place early check-floorplan check-floorplan-bad dropin-place
 	@echo "ci: every step passed"
-	@echo "10 passed, 0 failed"
+	@echo "9 passed, 0 failed"
 
-function:
-	signoff run signoff/mdp.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
+function: $(DESIGN_JSON)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/function
 
 picture: $(BUILD_DIR)/5_place.odb
 	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/layout_picture.py -rd layout=$(BUILD_DIR)/5_place.def -rd out=$(BUILD_DIR)/5_place.png
@@ -30,13 +59,11 @@ picture: $(BUILD_DIR)/5_place.odb
 		-rd layout=$(BUILD_DIR)/final.def -rd out=$(BUILD_DIR)/final_units.png; fi
 
 # SIGN-OFF
-# Builds the release 2.3 layout to GDS from whatever is missing, runs the sign-off command on it and then
-# the project's own checks, each of which is also shown to refuse its bad input; then the same for the
-# release 2.3.1 ECO on that layout (eco/train_off.mk).
-signoff: gds
-	signoff run signoff/mdp.toml -j 8 --out build/signoff/full
+# Builds the layout to GDS from whatever is missing, runs the sign-off command on it and then the
+# project's own checks, each of which is also shown to refuse its bad input.
+signoff: gds $(DESIGN_JSON)
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT)/full
 	$(MAKE) own-checks
-	$(MAKE) eco-signoff
 
 own-checks:
 	$(MAKE) check-scan check-shift-gates check-xprop check-gates check-shares check-clock check-faults check-floorplan-final \
@@ -65,7 +92,7 @@ classes: $(BUILD_DIR)/final.def $(BUILD_DIR)/lib/fakeregfile_128x64_fast.lib
 # Sign-off's power of the last full run, split into the SRAMs' clock and data pins, their fixed share,
 # the tree, the registers and the logic, and by unit.
 power-groups:
-	python3 scripts/power_groups.py build/signoff/full
+	python3 scripts/power_groups.py $(SIGNOFF_OUT)/full
 
 # POWER ON A SWEEP-HEAVY RUN
 # Sign-off's power and drop checks with the bench's train_sweep run as the workload, which holds SWEEP at
@@ -73,10 +100,10 @@ power-groups:
 # is a measurement and not a sign-off configuration of the block.
 power-sweep: $(BUILD_DIR)/final.def
 	@mkdir -p build/scratch
-	printf 'include = "signoff/mdp.toml"\nname = "mdp"\n\n[power]\nworkload = "test=train_sweep,seed=1"\n' \
-		> build/scratch/mdp_sweep_power.toml
-	signoff run build/scratch/mdp_sweep_power.toml --only power,ir -j 4 --out build/signoff/sweep_power
-	python3 scripts/power_groups.py build/signoff/sweep_power
+	printf 'include = "$(SIGNOFF_CONFIG)"\nname = "$(LEVEL)"\n\n[power]\nworkload = "test=train_sweep,seed=1"\n' \
+		> build/scratch/$(LEVEL)_sweep_power.toml
+	signoff run build/scratch/$(LEVEL)_sweep_power.toml --only power,ir -j 4 --out $(SIGNOFF_OUT)/sweep_power
+	python3 scripts/power_groups.py $(SIGNOFF_OUT)/sweep_power
 
 # HOLD OF THE INPUT PORTS
 # Flat timing of the final layout under the functional constraints, the worst hold path of each input

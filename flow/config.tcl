@@ -63,6 +63,12 @@ set tap_distance 25
 
 # Signal pins as placed in release 1.1 (M4 on the east and west edges, M5 on the north and south).
 set frozen_pin_table flow/frozen_pins.txt
+# The side rule for a level without a table. The ready pins span the east edge below the macro band,
+# this far from its ends.
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_column_clearance 0.5
+set ready_margin 2.0
 
 # SCAN
 set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
@@ -164,4 +170,10 @@ foreach vt {R L SL} {
     foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLERxp5} {
         lappend fill_masters ${cell}_ASAP7_75t_$vt
     }
+}
+
+# LEVEL
+# A level other than the main line brings its own sizes, outline, pins and spare shares.
+if {[info exists ::env(LEVEL)] && $::env(LEVEL) ne "mdp"} {
+    source flow/$::env(LEVEL).tcl
 }

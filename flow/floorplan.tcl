@@ -137,24 +137,94 @@ tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_di
     -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $short_row
 
 # PINS
-# Release 2.0 is a drop-in for release 1.1 in the core tile, so every signal pin goes back to the layer,
-# size and place that it has in the 1.1 layout. The table was written from that layout by
+# The main line is a drop-in for release 1.1 in the core tile, so every signal pin goes back to the
+# layer, size and place that it has in the 1.1 layout. The table was written from that layout by
 # scripts/frozen_pins.py. A port that the table lacks, or a table row that names no port, stops the run.
-set pin_table [open $frozen_pin_table]
-set placed {}
-while {[gets $pin_table line] >= 0} {
-    if {[string match "#*" $line]} continue
-    lassign $line name layer x y width height
-    if {[$block findBTerm $name] eq "NULL"} { error "FLOORPLAN: $frozen_pin_table names $name, which is no port" }
-    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
-    dict set placed $name 1
+# A level without a table places its pins by the side rule below.
+proc ports {patterns} {
+    global block
+    set names {}
+    foreach bterm [$block getBTerms] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$bterm getName]]} {
+                lappend names [$bterm getName]
+                break
+            }
+        }
+    }
+    return $names
 }
-close $pin_table
-foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND}} continue
-    if {![dict exists $placed [$bterm getName]]} { error "FLOORPLAN: port [$bterm getName] is not in $frozen_pin_table" }
+
+if {[info exists frozen_pin_table]} {
+    set pin_table [open $frozen_pin_table]
+    set placed {}
+    while {[gets $pin_table line] >= 0} {
+        if {[string match "#*" $line]} continue
+        lassign $line name layer x y width height
+        if {[$block findBTerm $name] eq "NULL"} { error "FLOORPLAN: $frozen_pin_table names $name, which is no port" }
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+        dict set placed $name 1
+    }
+    close $pin_table
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        if {![dict exists $placed [$bterm getName]]} { error "FLOORPLAN: port [$bterm getName] is not in $frozen_pin_table" }
+    }
+    puts "FLOORPLAN: [dict size $placed] pins placed as in release 1.1"
+} else {
+    # clk and rst_n at the middle of the south edge, the ready vector down the east edge in load-queue
+    # order, and the rest by side, the dispatch fields of each slot over its own copy.
+    set pitch_vertical [expr {[[[$db getTech] findLayer $pin_layer_vertical] getPitch] / double($dbu)}]
+    set middle [expr {$core_width / 2}]
+    place_pin -pin_name clk -layer $pin_layer_vertical -location [list $middle 0] -force_to_die_boundary
+    place_pin -pin_name rst_n -layer $pin_layer_vertical \
+        -location [list [expr {$middle + 4 * $pitch_vertical}] 0] -force_to_die_boundary
+
+    set ready [lsort -dictionary [ports rdy_vec*]]
+    set ready_top [expr {$band_bottom - $ready_margin}]
+    set ready_step [expr {($ready_top - $ready_margin) / ([llength $ready] - 1)}]
+    set row 0
+    foreach name $ready {
+        set y [expr {$ready_top - $row * $ready_step}]
+        place_pin -pin_name $name -layer $pin_layer_horizontal -location [list $core_width $y] -force_to_die_boundary
+        incr row
+    }
+    puts [format "FLOORPLAN: %d ready pins on the east edge, %.3f um apart" [llength $ready] $ready_step]
+
+    set slot_width [expr {2 * $pair_width}]
+    for {set slot 0} {$slot < 4} {incr slot} {
+        set fields {}
+        foreach field {disp_ld_valid disp_ld_pc disp_ld_lq disp_ld_sq disp_st_valid disp_st_sq} {
+            set width [expr {[llength [ports [list ${field}*]]] / 4}]
+            for {set bit 0} {$bit < $width} {incr bit} {
+                lappend fields "$field\[[expr {$slot * $width + $bit}]\]"
+            }
+        }
+        set left [expr {$slot * $slot_width + 1.0}]
+        set right [expr {($slot + 1) * $slot_width - 1.0}]
+        set_io_pin_constraint -pin_names $fields -region top:$left-$right
+    }
+    set_io_pin_constraint -pin_names [ports {csr_* disp_ready}] -region top:*
+    set_io_pin_constraint -pin_names [ports {ldp_* stp_*}] -region left:2-[expr {$band_bottom - 2.0}]
+    set_io_pin_constraint -pin_names [ports {squash_* ret_* scan_*}] -region bottom:*
+
+    # A north port over an SRAM's column of pins meets the pins' line ends on M4 at the die edge, so the
+    # columns are kept free.
+    set excluded {}
+    foreach inst $macros {
+        set x_min 1e12
+        set x_max -1e12
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+            set box [$iterm getBBox]
+            set x_min [expr {min($x_min, [$box xMin] / double($dbu))}]
+            set x_max [expr {max($x_max, [$box xMax] / double($dbu))}]
+        }
+        lappend excluded -exclude [format "top:%.3f-%.3f" [expr {$x_min - $pin_column_clearance}] [expr {$x_max + $pin_column_clearance}]]
+    }
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical {*}$excluded
+    puts "FLOORPLAN: [llength [ports {clk rst_n *_*}]] pins placed by the side rule"
 }
-puts "FLOORPLAN: [dict size $placed] pins placed as in release 1.1"
 
 write_db $build/2_floorplan.odb
 write_def $build/2_floorplan.def

@@ -82,6 +82,7 @@ module mdp
 
   logic                                 ctrl_enable;
   logic                                 ctrl_force_wait;
+  logic                                 ctrl_train_off;
   logic [INTERVAL_BITS-1:0]             sweep_interval;
   logic                                 sweep_written;
   logic [CSR_BITS-1:0]                  squashes;
@@ -201,6 +202,7 @@ module mdp
     .csr_rdata        (csr_rdata),
     .ctrl_enable      (ctrl_enable),
     .ctrl_force_wait  (ctrl_force_wait),
+    .ctrl_train_off   (ctrl_train_off),
     .sweep_interval   (sweep_interval),
     .sweep_written    (sweep_written),
     .squashes         (squashes),
@@ -389,6 +391,7 @@ module mdp
   // TRAINING
   mdp_train u_train (
     .ctrl_enable     (ctrl_enable),
+    .ctrl_train_off  (ctrl_train_off),
     .squash_valid    (squash_valid),
     .squash_entry    (squash_entry),
     .squash_hit      (squash_hit),

@@ -14,6 +14,7 @@ module mdp_csr
   output logic [CSR_BITS-1:0]      csr_rdata,
   output logic                     ctrl_enable,
   output logic                     ctrl_force_wait,
+  output logic                     ctrl_train_off,
   output logic [INTERVAL_BITS-1:0] sweep_interval,
   output logic                     sweep_written,
   input  logic [CSR_BITS-1:0]      squashes,
@@ -37,7 +38,7 @@ module mdp_csr
   logic                     sweep_selected;
   logic                     squashes_selected;
   logic                     waits_selected;
-  logic [1:0]               ctrl_next;
+  logic [2:0]               ctrl_next;
   logic [INTERVAL_BITS-1:0] interval_next;
   logic [CSR_BITS-1:0]      read_value;
   logic [CSR_BITS-1:0]      read_data;
@@ -74,9 +75,9 @@ module mdp_csr
   assign waits_written = request & write & waits_selected;
 
   always_comb begin
-    ctrl_next = {ctrl_force_wait, ctrl_enable};
+    ctrl_next = {ctrl_train_off, ctrl_force_wait, ctrl_enable};
     if (request && write && ctrl_selected) begin
-      ctrl_next = write_data[1:0];
+      ctrl_next = write_data[2:0];
     end
   end
 
@@ -91,11 +92,13 @@ module mdp_csr
     if (reset) begin
       ctrl_enable <= 1'b1;
       ctrl_force_wait <= 1'b0;
+      ctrl_train_off <= 1'b0;
       sweep_interval <= INTERVAL_RESET;
     end
     else begin
       ctrl_enable <= ctrl_next[0];
       ctrl_force_wait <= ctrl_next[1];
+      ctrl_train_off <= ctrl_next[2];
       sweep_interval <= interval_next;
     end
   end
@@ -106,7 +109,7 @@ module mdp_csr
   always_comb begin
     read_value = '0;
     if (ctrl_selected) begin
-      read_value[1:0] = ctrl_next;
+      read_value[2:0] = ctrl_next;
     end
     if (sweep_selected) begin
       read_value[INTERVAL_BITS-1:0] = interval_next;

@@ -129,8 +129,8 @@ check-xprop: $(MODELS_DIR)/functions.json
 	@test -n '$(XPROP_RTL_SIM)' && test -n '$(XPROP_GATE_SIM)' || \
 		{ echo "FAIL xprop: no simulator command; the tools' include sets XPROP_RTL_SIM and XPROP_GATE_SIM"; exit 1; }
 	@test -f $(XPROP_NETLIST) || { echo "FAIL xprop: no netlist $(XPROP_NETLIST)"; exit 1; }
-	@printf '%s\n' $(RTL_FILES) tb/mdp_gates.sv $(wildcard tb/models/*.sv) scripts/xprop_tb.sv > $(XPROP_DIR)/rtl.f
-	@printf '%s\n' $(XPROP_NETLIST) $(MODELS_DIR)/cells.v $(MODELS_DIR)/clock_gates.sv $(XPROP_MODELS) \
+	@printf '%s\n' +define+MDP_LQ_ENTRIES=$(LQ_ENTRIES) $(RTL_FILES) tb/mdp_gates.sv $(wildcard tb/models/*.sv) scripts/xprop_tb.sv > $(XPROP_DIR)/rtl.f
+	@printf '%s\n' +define+MDP_LQ_ENTRIES=$(LQ_ENTRIES) $(XPROP_NETLIST) $(MODELS_DIR)/cells.v $(MODELS_DIR)/clock_gates.sv $(XPROP_MODELS) \
 		scripts/xprop_tb.sv > $(XPROP_DIR)/netlist.f
 	@status=0; \
 	$(call xprop_judge,rtl,$(XPROP_RTL_SIM) $(XPROP_DIR)/rtl.f); \
@@ -145,7 +145,8 @@ check-xprop: $(MODELS_DIR)/functions.json
 # gate is judged at its pins.
 GATES_DIR = $(CHECKS_DIR)/gates
 GATES_BUILD := verilator --binary --timing -j $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style \
-               --x-assign unique --x-initial unique --timescale 1ns/1ps --top-module mdp_tb
+               --x-assign unique --x-initial unique --timescale 1ns/1ps --top-module mdp_tb \
+               +define+MDP_LQ_ENTRIES=$(LQ_ENTRIES)
 
 check-gates: $(MODELS_DIR)/functions.json
 	@rm -rf $(GATES_DIR) && mkdir -p $(GATES_DIR)

@@ -35,8 +35,8 @@ VERILATOR_BENCH := verilator --binary --timing -j $(BENCH_JOBS) -Wno-fatal --tim
 
 .PHONY: bench bench-sizes bench-inject
 
-bench: $(BENCH_DIR)/lq62/mdp_tb
-	$(call bench_runs,62,$(BENCH_RUNS))
+bench: $(BENCH_DIR)/lq$(LQ_ENTRIES)/mdp_tb
+	$(call bench_runs,$(LQ_ENTRIES),$(BENCH_RUNS))
 
 bench-sizes: $(BENCH_DIR)/lq48/mdp_tb $(BENCH_DIR)/lq64/mdp_tb $(BENCH_DIR)/lq80/mdp_tb
 	$(call bench_runs,48,$(BENCH_RUNS))
@@ -68,11 +68,11 @@ define bench_runs
 endef
 
 # Every check of the bench, fed one bad input or one wrong output, must fail its run.
-bench-inject: $(BENCH_DIR)/lq62/mdp_tb
+bench-inject: $(BENCH_DIR)/lq$(LQ_ENTRIES)/mdp_tb
 	@status=0; \
 	for item in $(BENCH_INJECT_RUNS); do \
-	  fault=$${item%%:*}; test=$${item##*:}; log=$(BENCH_DIR)/lq62/inject.$$fault.log; \
-	  $(BENCH_DIR)/lq62/mdp_tb +test=$$test +seed=1 +inject=$$fault +verilator+error+limit+100 \
+	  fault=$${item%%:*}; test=$${item##*:}; log=$(BENCH_DIR)/lq$(LQ_ENTRIES)/inject.$$fault.log; \
+	  $(BENCH_DIR)/lq$(LQ_ENTRIES)/mdp_tb +test=$$test +seed=1 +inject=$$fault +verilator+error+limit+100 \
 	    +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	  if grep -q 'BENCH FAIL' $$log; then result=caught; else result=MISSED; status=1; fi; \
 	  printf 'inject %-18s on %-10s %s: %s\n' $$fault $$test $$result \
@@ -87,7 +87,7 @@ bench-inject: $(BENCH_DIR)/lq62/mdp_tb
 GATE_CASES := gate_mutant_90 gate_mutant_94 gate_mutant_94_held gate_mutant_99 gate_mutant_102 gate_write_held
 GATE_SURVIVORS := gate_mutant_94
 GATE_SURVIVOR_REASON := its waiting bit is 1 only in reset cycles and the first cycle after, when no column is cleared, so no pin of any cell changes
-GATE_BAD_DIR = $(BENCH_DIR)/gates_bad
+GATE_BAD_DIR = $(BENCH_DIR)/lq$(LQ_ENTRIES)/gates_bad
 
 .PHONY: bench-gates-bad
 
@@ -98,7 +98,7 @@ $(GATE_BAD_DIR)/%/mdp_tb: tests/cases/%.sed $(BENCH_SOURCES)
 	@changed=0; for file in $(RTL_FILES); do cmp -s $$file $(dir $@)$$file || changed=1; done; \
 	if [ $$changed -eq 0 ]; then echo "bench-gates-bad: $< changes nothing in the RTL"; exit 1; fi
 	@echo "bench-gates-bad: building $(notdir $<) into $(dir $@)"
-	@$(VERILATOR_BENCH) --no-assert +define+MDP_LQ_ENTRIES=62 -Mdir $(dir $@) -o mdp_tb \
+	@$(VERILATOR_BENCH) --no-assert +define+MDP_LQ_ENTRIES=$(LQ_ENTRIES) -Mdir $(dir $@) -o mdp_tb \
 		$(addprefix $(dir $@),$(RTL_FILES)) $(BENCH_PACKAGE) $(BENCH_MODELS) $(BENCH_FILES) > $(dir $@)build.log 2>&1 || \
 		{ grep -E '%Error' $(dir $@)build.log | head -20; exit 1; }
 

@@ -880,7 +880,7 @@ package mdp_bench_pkg;
     bit        csr_held_write;
     bit [1:0]  csr_held_addr;
     bit [31:0] csr_held_wdata;
-    bit [1:0]  shadow_ctrl;
+    bit [2:0]  shadow_ctrl;
     bit [23:0] shadow_interval;
     bit        csr_gap_allowed;
 
@@ -952,7 +952,7 @@ package mdp_bench_pkg;
       head_load_lq = -1;
       csr_state = 0;
       csr_ack_due = -1;
-      shadow_ctrl = 2'b01;
+      shadow_ctrl = 3'b001;
       shadow_interval = 24'(SWEEP_RESET);
       shadow_squashes = '0;
       csr_held_value = '0;
@@ -1042,7 +1042,7 @@ package mdp_bench_pkg;
         else if (csr_held_addr == 3 && !csr_held_write && longint'(seen.csr_rdata) > waits_ceiling)
           bench_log::fail($sformatf("WAITS reads %h, above %h, the last value plus the loads that could wait since",
                                     seen.csr_rdata, 32'(waits_ceiling)));
-        else if (csr_held_addr == 0 && seen.csr_rdata != {30'b0, shadow_ctrl})
+        else if (csr_held_addr == 0 && seen.csr_rdata != {29'b0, shadow_ctrl})
           bench_log::fail($sformatf("CTRL reads %h, expected %h", seen.csr_rdata, shadow_ctrl));
         else if (csr_held_addr == 1 && seen.csr_rdata != {8'b0, shadow_interval})
           bench_log::fail($sformatf("SWEEP reads %h, expected %h", seen.csr_rdata, shadow_interval));
@@ -1183,7 +1183,7 @@ package mdp_bench_pkg;
         for (int s = 0; s < 4; s++)
           if (in.disp_ld_valid[s]) begin
             int r = lq_index(in.disp_ld_lq[s]);
-            if (shadow_ctrl != 2'b00) loads_may_wait++;
+            if (shadow_ctrl[1:0] != 2'b00) loads_may_wait++;
             load_disp[r] = now;
             load_exec[r] = -1;
             load_first_exec[r] = -1;
@@ -1227,7 +1227,7 @@ package mdp_bench_pkg;
         // A write performed at edge C+1 loses the squash of C+1 and the rows of loads dispatched in C-4.
         1: begin
              csr_state = 2;
-             if (csr_held_write && csr_held_addr == 2'd0) shadow_ctrl = csr_held_wdata[1:0];
+             if (csr_held_write && csr_held_addr == 2'd0) shadow_ctrl = csr_held_wdata[2:0];
              if (csr_held_write && csr_held_addr == 2'd1) shadow_interval = csr_held_wdata[23:0];
              if (csr_held_write && csr_held_addr == 2'd2) begin
                shadow_squashes = csr_held_wdata;

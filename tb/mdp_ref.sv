@@ -201,12 +201,14 @@ package mdp_ref_pkg;
     bit [9:0]     squash_hash;
     bit [31:0]    squash_bits;
     bit           train_valid;
+    bit           train_stopped;  // a squash that would train, stopped by CTRL.train_off
     bit [9:0]     train_hash;
     bit [31:0]    train_bits;
 
     // registers and sweep
     bit           ctrl_enable;
     bit           ctrl_force_wait;
+    bit           ctrl_train_off;
     bit [23:0]    sweep_interval;
     bit           sweep_active;
     bit           sweep_initial;
@@ -216,6 +218,7 @@ package mdp_ref_pkg;
     bit           csr_write_q;
     bit [1:0]     csr_addr_q;
     bit [31:0]    csr_wdata_q;
+    bit           csr_training_changed;  // the CTRL write under way changes enable or train_off
 
     // counters, with the rows written last cycle that the next edge counts
     bit [31:0]    squash_count;
@@ -223,6 +226,9 @@ package mdp_ref_pkg;
     int           rows_to_count;
 
     bit [31:0]    table_word [TABLE_ENTRIES];
+
+    // +inject name of a fault planted in the model itself, to show that the compare sees it
+    string        fault;
 
     // clock gates that open at the edge of the last step, by row or by copy and macro
     bit           in_reset;
@@ -236,6 +242,8 @@ package mdp_ref_pkg;
     longint       row_writes;
     longint       squashes;
     longint       train_writes;
+    longint       trainings_stopped;
+    longint       trainings_stopped_in_pass;
     longint       train_sweep_collisions;
     longint       train_sweep_same_word;
     longint       sweep_steps;
@@ -264,6 +272,7 @@ package mdp_ref_pkg;
     longint       squashes_flushed;
     longint       rows_cleared_at_write;
     longint       ctrl_writes_at_dispatch;
+    longint       ctrl_writes_at_squash;
     longint       full_groups;
     longint       counter_writes_at_event;
     longint       counter_reads_at_event;
@@ -276,6 +285,7 @@ package mdp_ref_pkg;
       judged = 1'b0;
       in_reset = 1'b0;
       cycle = 0;
+      fault = "";
       for (int i = 0; i < TABLE_ENTRIES; i++) table_word[i] = '0;
       clear_counters();
       reset_state();
@@ -285,6 +295,8 @@ package mdp_ref_pkg;
       row_writes = 0;
       squashes = 0;
       train_writes = 0;
+      trainings_stopped = 0;
+      trainings_stopped_in_pass = 0;
       train_sweep_collisions = 0;
       train_sweep_same_word = 0;
       sweep_steps = 0;
@@ -304,6 +316,7 @@ package mdp_ref_pkg;
       squashes_flushed = 0;
       rows_cleared_at_write = 0;
       ctrl_writes_at_dispatch = 0;
+      ctrl_writes_at_squash = 0;
       full_groups = 0;
       rows_counted = 0;
       rows_counted_then_flushed = 0;
@@ -354,10 +367,12 @@ package mdp_ref_pkg;
       squash_hash = '0;
       squash_bits = '0;
       train_valid = 1'b0;
+      train_stopped = 1'b0;
       train_hash = '0;
       train_bits = '0;
       ctrl_enable = 1'b1;
       ctrl_force_wait = 1'b0;
+      if (fault != "train_off_reset_model") ctrl_train_off = 1'b0;
       sweep_interval = 24'(SWEEP_RESET);
       sweep_active = 1'b0;
       sweep_initial = 1'b1;
@@ -367,6 +382,7 @@ package mdp_ref_pkg;
       csr_write_q = 1'b0;
       csr_addr_q = '0;
       csr_wdata_q = '0;
+      csr_training_changed = 1'b0;
       squash_count = '0;
       wait_count = '0;
       rows_to_count = 0;
@@ -375,7 +391,7 @@ package mdp_ref_pkg;
 
     function bit [31:0] csr_value(bit [1:0] addr);
       case (addr)
-        2'd0: return {30'b0, ctrl_force_wait, ctrl_enable};
+        2'd0: return {29'b0, ctrl_train_off && fault != "ctrl_bit2_model", ctrl_force_wait, ctrl_enable};
         2'd1: return {8'b0, sweep_interval};
         2'd2: return squash_count;
         default: return wait_count;
@@ -480,6 +496,8 @@ package mdp_ref_pkg;
       bit [9:0]    squash_hash_next;
       bit [31:0]   squash_bits_next;
       bit          train_now;
+      bit          sweep_held;
+      bit          train_off_now;
       bit          sweep_write_now;
       rows_t       zero_rows;
       bit          squash_on_port = out.squash_valid;
@@ -537,11 +555,16 @@ package mdp_ref_pkg;
         if (sweep_active) train_sweep_collisions++;
         if (sweep_active && (int'(train_hash[7:1]) == sweep_word)) train_sweep_same_word++;
       end
+      if (train_stopped) begin
+        trainings_stopped++;
+        if (sweep_active) trainings_stopped_in_pass++;
+      end
+      sweep_held = train_now || (fault == "sweep_held_model" && train_stopped);
 
       // sweep step
       sweep_write_now = (csr_state == 1) && csr_write_q && (csr_addr_q == 2'd1);
       if (sweep_active) begin
-        if (!train_now) begin
+        if (!sweep_held) begin
           for (int i = 0; i < TABLE_ENTRIES; i++)
             if (((i >> 1) & 127) == sweep_word) begin
               trained_bits_swept += popcount32(table_word[i]);
@@ -704,8 +727,13 @@ package mdp_ref_pkg;
         pipe_sq[0][s] = captured.disp_ld_sq[s];
       end
 
-      // training register from the squash on the port now
-      train_valid = out.squash_valid && ctrl_enable && (squash_bits != 0);
+      // training register from the squash on the port now, under the CTRL bits of this cycle
+      train_off_now = ctrl_train_off;
+      if (fault == "train_off_model") train_off_now = 1'b0;
+      if (fault == "train_off_early_model" && csr_state == 1 && csr_write_q && csr_addr_q == 2'd0)
+        train_off_now = csr_wdata_q[2];
+      train_valid = out.squash_valid && ctrl_enable && !train_off_now && (squash_bits != 0);
+      train_stopped = out.squash_valid && ctrl_enable && train_off_now && (squash_bits != 0);
       train_hash = squash_hash;
       train_bits = squash_bits;
 
@@ -740,6 +768,9 @@ package mdp_ref_pkg;
              if (csr_write_q && csr_addr_q == 2'd0 &&
                  (captured.disp_ld_valid != 0 || (ready_now && !in.ret_flush && in.disp_ld_valid != 0)))
                ctrl_writes_at_dispatch++;
+             csr_training_changed = csr_write_q && csr_addr_q == 2'd0 &&
+                                    (csr_wdata_q[0] != ctrl_enable || csr_wdata_q[2] != ctrl_train_off);
+             if (csr_training_changed && squash_on_port) ctrl_writes_at_squash++;
              if (csr_addr_q == 2'd2 && squash_on_port) begin
                if (csr_write_q) counter_writes_at_event++;
                else counter_reads_at_event++;
@@ -755,6 +786,7 @@ package mdp_ref_pkg;
                  2'd0: begin
                    ctrl_enable = csr_wdata_q[0];
                    ctrl_force_wait = csr_wdata_q[1];
+                   ctrl_train_off = csr_wdata_q[2];
                  end
                  2'd1: sweep_interval = csr_wdata_q[23:0];
                  2'd2: squash_count_next = csr_wdata_q;
@@ -767,7 +799,10 @@ package mdp_ref_pkg;
              end
              csr_state = 2;
            end
-        2: csr_state = 3;
+        2: begin
+             if (csr_training_changed && squash_on_port) ctrl_writes_at_squash++;
+             csr_state = 3;
+           end
         default: csr_state = 0;
       endcase
       squash_count = squash_count_next;

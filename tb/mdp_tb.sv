@@ -115,6 +115,7 @@ module mdp_tb;
   bit [31:0]     marked_waits;
   bit            read_after_lost_events;
   bit            read_after_reset;
+  bit [31:0]     fault_pc;        // PC whose loads read a forced ready bit from D+5 under +inject=train_off_meeting
   longint        gate_compares;
   bit            gate_cells;      // the clock gate cells report, so every gate is judged at its own pins
   bit            gates_required;
@@ -395,6 +396,16 @@ module mdp_tb;
         if (counter_read_acked(2'd3)) seen.csr_rdata = '0;
       "reset_kept":
         if (read_after_reset && counter_read_acked(2'd2)) seen.csr_rdata = seen.csr_rdata | 32'h500;
+      "ctrl_bit2_read":
+        if (seen.csr_ack && rules.csr_state == 2 && rules.csr_held_addr == 2'd0) seen.csr_rdata[2] = 1'b0;
+      "ctrl_bit2_reset":
+        if (read_after_reset && seen.csr_ack && rules.csr_state == 2 && rules.csr_held_addr == 2'd0)
+          seen.csr_rdata[2] = 1'b1;
+      "train_off_meeting", "train_off_meeting_late":
+        for (int r = 0; r < LQ_ENTRIES; r++)
+          if (core.lq_slot[r] != null)
+            if (core.lq_slot[r].pc == fault_pc && cycle >= core.lq_slot[r].disp_cycle + 5)
+              seen.rdy_vec[r] = (inject == "train_off_meeting");
       default: ;
     endcase
   endfunction
@@ -433,6 +444,8 @@ module mdp_tb;
           next.disp_ld_lq[3] = lq_from_lin(lq_lin(next.disp_ld_lq[3]) + 1);
           next.disp_st_sq[3] = sq_from_lin(sq_lin(next.disp_st_sq[3]) + 1);
         end
+      "train_off_lost", "train_off_lost_sweep":
+        if (next.csr_req && next.csr_write && next.csr_addr == 2'd0) next.csr_wdata[2] = 1'b0;
       default: ;
     endcase
   endfunction
@@ -670,11 +683,12 @@ module mdp_tb;
     wait_dispatched(load);
   endtask
 
-  // A violation at distance 2 whose squash is on the port in cycle squash (D+6). Returns in the load's dispatch cycle.
-  task automatic violation(bit [31:0] pc, output mdp_op load, output longint squash);
+  // A violation, at distance 2 unless given, whose squash is on the port in cycle squash (D+6). Returns in the
+  // load's dispatch cycle.
+  task automatic violation(bit [31:0] pc, output mdp_op load, output longint squash, input int distance = 2);
     mdp_op store;
     bit [36:0] addr = traffic.fresh_addr();
-    store_then_load(2, 1'b0, addr, 8'hff, addr, 8'hff, pc, store, load);
+    store_then_load(distance, 1'b0, addr, 8'hff, addr, 8'hff, pc, store, load);
     load.exec_delay = -1;
     load.exec_at = cycle + 2;
     store.resolve_at = cycle + 3;
@@ -1104,6 +1118,7 @@ module mdp_tb;
     csr(1'b0, 2'd1, 32'h0);
     expect_true("held SWEEP write performed after reset", core.csr_last_rdata == 32'h00ab_cdef);
     reset_counters();
+    reset_ctrl();
 
     // mid-traffic resets at different phases
     traffic.alias_percent = 40;
@@ -1187,6 +1202,27 @@ module mdp_tb;
     expect_value("SQUASHES counting from 0 after the reset", value, 32'h1);
     read_counter(2'd3, value);
     expect_value("WAITS counting from 0 after the reset", value, 32'h4);
+    case_number++;
+  endtask
+
+  // CTRL written with train_off and force_wait reads back 7. A CTRL read held through a reset is captured in T+3
+  // and returns the reset value 1.
+  task automatic reset_ctrl();
+    longint capture;
+    longint released;
+    bit [31:0] value;
+    wait_idle();
+    csr_access(1'b1, 2'd0, 32'h7, value, capture);
+    expect_value("CTRL write before the reset", value, 32'h7);
+    csr_access(1'b0, 2'd0, 32'h0, value, capture);
+    expect_value("CTRL read before the reset", value, 32'h7);
+    apply_reset(4);
+    released = reset_high_cycle;
+    read_after_reset = 1'b1;
+    csr_access(1'b0, 2'd0, 32'h0, value, capture);
+    read_after_reset = 1'b0;
+    expect_cycle("CTRL read held through the reset captured in T+3", capture, released + 3);
+    expect_value("first CTRL read after a reset", value, 32'h1);
     case_number++;
   endtask
 
@@ -1527,10 +1563,12 @@ module mdp_tb;
   task automatic test_csr();
     bit [31:0] values [$];
     bit [31:0] value;
+    longint stopped;
     max_cycles = 12000;
     wait_ready();
     for (int addr = 0; addr < 4; addr++) begin
       csr(1'b0, 2'(addr), 32'h0);
+      if (addr == 0) expect_value("CTRL after reset", core.csr_seen_rdata, 32'h1);
       if (addr >= 2) expect_value($sformatf("address %0d after reset", addr), core.csr_seen_rdata, 32'h0);
     end
     wait_initial_pass();
@@ -1546,7 +1584,9 @@ module mdp_tb;
     csr(1'b1, 2'd1, 32'hff00_0040);
     csr(1'b0, 2'd1, 32'h0);
     csr(1'b1, 2'd0, 32'hffff_fffc);
+    expect_value("CTRL written with upper bits set", core.csr_seen_rdata, 32'h4);
     csr(1'b0, 2'd0, 32'h0);
+    expect_value("CTRL read after a write with upper bits set", core.csr_seen_rdata, 32'h4);
 
     // counters: the cycles that a read and a write take, saturation
     for (int offset = -1; offset <= 0; offset++) counter_squash_read(offset);
@@ -1563,9 +1603,16 @@ module mdp_tb;
     csr_mode_edge(2'b01, 2'b00);
     csr_mode_edge(2'b00, 2'b01);
     csr_training_off();
+    csr_train_off();
+    for (int offset = 0; offset <= 2; offset++) begin
+      csr_train_off_edge(1'b1, offset);
+      csr_train_off_edge(1'b0, offset);
+    end
+    csr_train_off_read();
     csr_request_held_through();
 
     // back-to-back requests and writes under traffic
+    stopped = model.trainings_stopped;
     traffic.alias_percent = 40;
     traffic.eager_percent = 20;
     core.squash_flush_percent = 30;
@@ -1581,7 +1628,7 @@ module mdp_tb;
       int burst = urand(1, 4);
       for (int i = 0; i < burst; i++) begin
         int pick = urand(0, 9);
-        if (pick < 3) core.csr_request(1'b1, 2'd0, {$urandom} & 32'hffff_fff3 | 32'(urand(0, 3)));
+        if (pick < 3) core.csr_request(1'b1, 2'd0, {$urandom} & 32'hffff_fff7 | 32'(urand(0, 3)));
         else if (pick < 5) core.csr_request(1'b1, 2'd1, (urand(0, 3) == 0) ? 32'h0 : 32'(urand(1, 60)) | ($urandom & 32'hff00_0000));
         else if (pick < 6) core.csr_request(1'b1, 2'(urand(2, 3)), near_all_ones($urandom));
         else core.csr_request(1'b0, 2'(urand(0, 3)), $urandom);
@@ -1598,6 +1645,7 @@ module mdp_tb;
     expect_true("CTRL written", model.csr_writes[0] > 10);
     expect_true("SWEEP written", model.csr_writes[1] > 5);
     expect_true("sweep passes under traffic", model.sweep_passes > 3);
+    expect_true("squashes stopped by train_off under traffic", model.trainings_stopped > stopped);
   endtask
 
   // One value in sixteen is moved to the last sixteen below all ones, where the traffic makes a counter stop.
@@ -1817,6 +1865,107 @@ module mdp_tb;
     case_number++;
   endtask
 
+  // A squash at distance 3 on a PC trained at distance 2 trains no copy while train_off is set, and trains every copy
+  // again once it is cleared. The sweep is stopped so that no pass clears the entry between the cases.
+  task automatic csr_train_off();
+    mdp_op load;
+    longint squash;
+    bit [31:0] squash_count;
+    bit [31:0] pc = pc_for_entry(520);
+    wait_idle();
+    csr(1'b1, 2'd1, 32'h0);
+    while (model.sweep_active) @(posedge clk);
+    csr(1'b1, 2'd0, 32'h1);
+    violation(pc, load, squash);
+    wait_until(squash + 1);
+    expect_cycle("squash at distance 2", load.squash_cycle, squash);
+    for (int slot = 0; slot < 4; slot++) probe_distances(pc, slot, 1'b0, "entry trained at distance 2");
+
+    // the squash and the probes' rows count while train_off is set
+    csr(1'b1, 2'd0, 32'h5);
+    read_counter(2'd2, squash_count);
+    violation(pc, load, squash, 3);
+    wait_until(squash + 1);
+    expect_cycle("squash at distance 3 with train_off set", load.squash_cycle, squash);
+    wait_idle();
+    counters_mark();
+    expect_value("SQUASHES after a squash with train_off set", marked_squashes, squash_count + 32'd1);
+    for (int slot = 0; slot < 4; slot++)
+      probe_distances(pc, slot, 1'b0, "entry kept by a squash at distance 3 with train_off set");
+    counters_expect("after four predicted waits with train_off set", 0, 4);
+
+    csr(1'b1, 2'd0, 32'h1);
+    violation(pc, load, squash, 3);
+    wait_until(squash + 1);
+    expect_cycle("squash at distance 3 with train_off clear", load.squash_cycle, squash);
+    for (int slot = 0; slot < 4; slot++)
+      probe_distances(pc, slot, 1'b1, "entry trained at distance 3 after train_off is cleared");
+    case_number++;
+  endtask
+
+  // A load of pc on the given slot behind held stores at distances 3 and 2, resolved in X and X+4 nearest first.
+  // It reads ready in X+2 when its entry records distance 2 alone and in X+6 when it records distance 3 as well.
+  task automatic probe_distances(bit [31:0] pc, int slot, bit both, string what);
+    mdp_op far;
+    mdp_op near;
+    mdp_op load;
+    longint first;
+    wait_idle();
+    far = new_store(traffic.fresh_addr(), 8'hff, -2);
+    near = new_store(traffic.fresh_addr(), 8'hff, -2);
+    core.push(far);
+    core.push(near);
+    core.push(filler_store());
+    load = new_load(pc, traffic.fresh_addr(), 8'hff);
+    load.slot = slot;
+    load.group_end = 1'b1;
+    core.push(load);
+    wait_dispatched(load);
+    first = load.disp_cycle + 6;
+    near.resolve_at = first;
+    far.resolve_at = first + 4;
+    wait_until(first + 8);
+    expect_cycle($sformatf("%s, slot %0d", what, slot), load.ready_cycle, both ? first + 6 : first + 2);
+  endtask
+
+  // A CTRL write captured in C turns train_off on or off, and the squash of a fresh PC is on the port in C+offset.
+  // A squash in C+1 or earlier trains under the old value, one in C+2 under the new.
+  task automatic csr_train_off_edge(bit turn_on, int offset);
+    mdp_op load;
+    longint squash;
+    bit [31:0] value;
+    bit [31:0] pc = pc_for_entry(530 + 2 * offset + int'(turn_on));
+    bit trained = (offset >= 2) != turn_on;
+    string change = "off";
+    if (turn_on) change = "on";
+    wait_idle();
+    csr(1'b1, 2'd0, turn_on ? 32'h1 : 32'h5);
+    violation(pc, load, squash);
+    csr_at(squash - longint'(offset), 1'b1, 2'd0, turn_on ? 32'h5 : 32'h1, value);
+    expect_cycle("squash", load.squash_cycle, squash);
+    wait_idle();
+    // the two meeting faults show the probe after C+1 or C+2 the other outcome
+    if (turn_on && ((inject == "train_off_meeting" && offset == 1) || (inject == "train_off_meeting_late" && offset == 2)))
+      fault_pc = pc;
+    probe_pc(pc, trained, $sformatf("squash in C+%0d of a CTRL write that turns train_off %s", offset, change));
+    fault_pc = '1;
+  endtask
+
+  // Bit 2 of CTRL after writes of 1 and of 0, with the other two bits in several states
+  task automatic csr_train_off_read();
+    bit [31:0] written [7] = '{32'h5, 32'h1, 32'h7, 32'h3, 32'h4, 32'h0, 32'h1};
+    bit [31:0] value;
+    longint capture;
+    wait_idle();
+    foreach (written[i]) begin
+      csr_access(1'b1, 2'd0, written[i], value, capture);
+      expect_value($sformatf("CTRL write of %h", written[i]), value, written[i]);
+      csr_access(1'b0, 2'd0, 32'h0, value, capture);
+      expect_value($sformatf("CTRL read after a write of %h", written[i]), value, written[i]);
+    end
+    case_number++;
+  endtask
+
   // Train one PC: violation at distance 2.
   task automatic train_pc(bit [31:0] pc, output longint write_cycle);
     mdp_op store;
@@ -1873,6 +2022,7 @@ module mdp_tb;
     while (model.sweep_active) @(posedge clk);
     probe_pc(late_pc, 1'b0, "trained bit removed by a pass whose last step waited for a training write");
     probe_pc(early_pc, 1'b0, "every word swept by the pass");
+    sweep_untrained_squash();
 
     // same-word read and write: the load reading in the training edge sees the old word
     same_word_read(pc_for_entry(500));
@@ -1890,6 +2040,7 @@ module mdp_tb;
     expect_true("trained bits lost to the sweep", model.trained_bits_swept > 0);
     expect_true("load read the word being swept", model.read_sweep_same_word > 0);
     expect_true("load read the word being trained", model.read_train_same_word > 0);
+    expect_true("squash stopped by train_off during a pass", model.trainings_stopped_in_pass > 0);
 
     // traffic with a short interval
     csr(1'b1, 2'd1, 32'd20);
@@ -1906,6 +2057,53 @@ module mdp_tb;
     join_none
     wait_cycles(2500);
     stop_traffic();
+  endtask
+
+  // With train_off set, a squash during a pass writes nothing and holds no sweep step. A word trained before the pass
+  // is cleared at the edge that the pass gives without the squash, and the squashed PC, whose word the pass has
+  // already cleared, stays untrained. The pass is the only one, started by a SWEEP write of 1 and then 0.
+  task automatic sweep_untrained_squash();
+    mdp_op readers [2];
+    mdp_op waited [2];
+    mdp_op load;
+    longint squash;
+    longint written;
+    longint read_edge;
+    int word = 120;
+    bit [31:0] kept_pc = pc_for_entry(word * 2 + 1);
+    bit [31:0] squashed_pc = pc_for_entry(40);
+    wait_idle();
+    train_pc(kept_pc, written);
+    csr(1'b1, 2'd0, 32'h5);
+    csr(1'b1, 2'd1, 32'h1);
+    while (!model.sweep_active) @(posedge clk);
+    csr(1'b1, 2'd1, 32'h0);
+    while (model.sweep_word <= 20) @(posedge clk);
+    violation(squashed_pc, load, squash);
+    core.dispatch_hold = 1'b1;
+    for (int i = 0; i < 2; i++) begin
+      waited[i] = new_store(traffic.fresh_addr(), 8'hff, -2);
+      core.push(waited[i]);
+      core.push(filler_store());
+      readers[i] = new_load(kept_pc, traffic.fresh_addr(), 8'hff);
+      readers[i].group_end = 1'b1;
+      core.push(readers[i]);
+    end
+    read_edge = cycle + longint'(word) - longint'(model.sweep_word);
+    expect_true("squash ahead of the trained word's sweep edge", squash + 4 < read_edge);
+    wait_until(read_edge - 2);
+    core.dispatch_hold = 1'b0;
+    wait_dispatched(readers[1]);
+    wait_until(readers[1].disp_cycle + 8);
+    expect_cycle("squash with train_off set during the pass", load.squash_cycle, squash);
+    expect_cycle("reader in the sweep edge sees the old word", readers[0].ready_cycle, -1);
+    expect_cycle("reader after the sweep edge sees the word cleared, the pass not held by the squash",
+                 readers[1].ready_cycle, readers[1].disp_cycle + 5);
+    for (int i = 0; i < 2; i++) waited[i].resolve_at = cycle + 1;
+    case_number++;
+    wait_idle();
+    csr(1'b1, 2'd0, 32'h1);
+    probe_pc(squashed_pc, 1'b0, "no training from a squash with train_off set during a pass");
   endtask
 
   // Store resolves in N, so the training write is at edge N+4; loads dispatched in N+3 and N+4 read in N+4 and N+5.
@@ -2184,7 +2382,7 @@ module mdp_tb;
           traffic.fill(24);
           if (chance(2)) core.retire_percent = urand(30, 100);
           if (chance(1)) core.dispatch_hold = chance(20);
-          if (chance(1)) core.csr_request(1'b1, 2'd0, 32'(urand(0, 3)));
+          if (chance(1)) core.csr_request(1'b1, 2'd0, 32'(urand(0, 7)));
           if (chance(1)) core.csr_request(1'b1, 2'd1, 32'(urand(0, 200)));
           if (chance(1)) core.csr_request(1'b0, 2'(urand(0, 3)), 32'h0);
           @(posedge clk);
@@ -2203,6 +2401,8 @@ module mdp_tb;
     core.retire_percent = 100;
     core.random_flush_percent = 0;
     stop_traffic();
+    expect_true("squashes stopped by train_off", model.trainings_stopped > 0);
+    expect_true("squashes trained with train_off clear", model.train_writes > 0);
   endtask
 
   // Every copy, macro and half of the prediction table, and every CAM row and byte.
@@ -2504,6 +2704,8 @@ module mdp_tb;
     $display("rows counted by WAITS %0d (freed by a flush in D+3 %0d), counter writes meeting an event %0d, reads meeting one %0d, events at all ones %0d",
              model.rows_counted, model.rows_counted_then_flushed, model.counter_writes_at_event, model.counter_reads_at_event,
              model.counter_events_saturated);
+    $display("squashes stopped by train_off %0d (during a pass %0d), CTRL writes of enable or train_off meeting a squash in C+1 or C+2 %0d",
+             model.trainings_stopped, model.trainings_stopped_in_pass, model.ctrl_writes_at_squash);
     $display("gate openings in the first cycle of a reset %0d", model.openings_in_reset);
     for (int copy = 0; copy < COPIES; copy++)
       $display("copy %0d: macro reads %0d %0d %0d %0d, macro writes %0d %0d %0d %0d", copy,
@@ -2539,6 +2741,7 @@ module mdp_tb;
     marked_waits = '0;
     read_after_lost_events = 1'b0;
     read_after_reset = 1'b0;
+    fault_pc = '1;
     gate_compares = 0;
     gate_cells = 1'b0;
     gates_required = $test$plusargs("gates=cells");
@@ -2549,6 +2752,7 @@ module mdp_tb;
     bench_log::errors = 0;
     mdp_op::next_id = 0;
     model = new();
+    model.fault = inject;
     core = new();
     rules = new();
     traffic = new(core);

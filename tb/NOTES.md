@@ -162,7 +162,8 @@ Sign-off's function checks on the RTL of commit c6fa0a5 with this bench, the cel
 - The expected openings come from the reference model, which shares the bench's reading of the specification. No directed
   case states a gate opening of its own.
 - Openings before edge A+3 of the first reset are counted and dropped. Openings at the first edge of a later reset (A+2) are
-  judged. The `reset` run has 237 of them, `random` seeds 1 and 2 have 66 and 31 (`make bench`, Verilator).
+  judged. With the release 2.3.1 bench the `reset` run has 274 of them, `random` seeds 1 and 2 have 4 and 64 (`make bench`,
+  Verilator).
 - A run stops after 20 errors, so a gate held open reports its first openings only.
 
 ## Workload PCs
@@ -189,7 +190,8 @@ Reads of each macro in the `workload` run, as the model predicts them from reset
 | 2 | 6,006, 0, 0, 0 | 1,501, 1,501, 1,502, 1,502 |
 | 3 | 6,006, 0, 0, 0 | 1,502, 1,501, 1,501, 1,502 |
 
-The `random` runs of seeds 1 and 2 read every macro of every copy 490 to 922 times.
+With the release 2.3.1 bench the `random` runs of seeds 1 and 2 read every macro of every copy 421 to 941 times (`make bench`,
+Verilator).
 
 ## Counters of release 1.1
 
@@ -236,8 +238,42 @@ Limits of the counter checks:
   cut this risk but do not remove it.
 - The squash check at the port proves that a squash had a cause (an older overlapping store resolved three cycles earlier and
   the load had executed), not that it named the oldest matching load. Only the reference model judges the pick.
-- In `make bench` the `random` runs draw no split stores and put no dispatch group on the port in a flush cycle, and none of
-  their replays meets an older overlapping store with the old entry alone. Those cases rest on the directed cases of `alias`,
-  `flush` and `ordering` (the in-house simulator draws other knobs from the same seeds, and its first `random` run has all
-  three). No run lets both halves of a split store match one load, and no run
+- In `make bench` the `random` runs draw no split stores and put no dispatch group on the port in a flush cycle, and only one
+  and three of their replays meet an older overlapping store with the old entry alone. Those cases rest on the directed cases
+  of `alias`, `flush` and `ordering` (the in-house simulator draws other knobs from the same seeds, and its first `random` run
+  has all three). No run lets both halves of a split store match one load, and no run
   probes the distance bit trained from a split store's match.
+
+## CTRL.train_off of release 2.3.1
+
+The train_off part of the bench follows the interface specification (Portage-MDP interface, Training, Registers and Requests
+meeting on one resource). We read it as follows where a sentence leaves room.
+
+- A squash on the port in cycle T trains under CTRL.enable and CTRL.train_off as they stand in T. A CTRL write captured in C
+  holds its new bits from C+2, so a squash in C+1 trains under the old train_off and one in C+2 under the new. Section
+  Training says only "in T", and the table of same-cycle events pins the cycles. The `csr` run checks C, C+1 and C+2 in both
+  directions.
+- "No sweep step waits for a training write" is read as: a squash stopped by train_off makes no training write, so the sweep
+  steps in that edge as if no squash had come. The next sentence says that the sweep goes on "as with train_off 0". Taken word
+  for word it contradicts the first, because with train_off 0 the same squash would hold a step. The bench follows the first
+  sentence, and the `train_sweep` run checks it.
+- In the same sentence, prediction and both counters going on "as with train_off 0" is read as working by their own rules.
+  The table then holds fewer bits, so later predictions and the WAITS count do differ from a run with train_off 0.
+- train_off resets to 0 with the other CTRL bits at every internal reset, and a CTRL read held through a reset returns 1.
+- A CTRL write keeps bits 2 to 0 and drops the bits above them, so 0xFFFFFFFC reads back 4.
+
+Limits of the train_off checks:
+
+- A stopped squash changes no output in its own cycle. A model that trains anyway is seen by the write gate check at the next
+  edge, and the directed cases see a block that trains anyway only through the ready cycle of a later load.
+- With train_off set by half the CTRL writes, the `random` runs train less: 39 and 63 training writes for seeds 1 and 2,
+  against 112 and 151 with the release 2.2 bench (`make bench`, Verilator). No load of theirs now reads a word in the edge of
+  its training write (once in each before), so that meeting rests on `train_sweep` and the traffic of `workload`, `reset`,
+  `flush` and `csr`.
+- The `reset` run sets train_off in its directed case and in random CTRL writes shortly before a reset, and it stops no
+  squash. After a reset the training under train_off 0 is judged by the model compare alone.
+- A change of CTRL.enable against a squash in C+1 or C+2 has no directed case. The model compare judges it where the traffic
+  of `reset`, `csr` and `random` meets it.
+- No directed case stops a squash whose stores matched on both store pipes.
+- The `csr` cases of train_off stop the periodic sweep first, so that no pass clears an entry between a squash and the loads
+  that read it.
