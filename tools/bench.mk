@@ -6,13 +6,13 @@ include tb/bench.mk
 endif
 
 POPPY := poppy
-POPPY_DIR ?= $(BENCH_DIR)/poppy
+POPPY_DIR ?= $(BENCH_DIR)/lq$(LQ_ENTRIES)/poppy
 
 .PHONY: bench-poppy
 
 $(POPPY_DIR)/files.f: $(BENCH_SOURCES)
 	@mkdir -p $(dir $@)
-	@printf '%s\n' $(BENCH_SOURCES) > $@
+	@printf '%s\n' +define+MDP_LQ_ENTRIES=$(LQ_ENTRIES) $(BENCH_SOURCES) > $@
 
 bench-poppy: $(POPPY_DIR)/files.f
 	@status=0; \

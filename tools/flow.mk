@@ -9,11 +9,13 @@ VIEWER := openroad -exit -no_init -threads $(THREADS)
 TOP := mdp
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-BUILD_DIR ?= build/$(TOP)
+BUILD_DIR ?= build/$(LEVEL)
 REPORTS_DIR := $(BUILD_DIR)/reports
 LOGS_DIR := $(BUILD_DIR)/logs
 FLOW_SDC := constraints/mdp_flow.sdc
 VIEWS_SDC := constraints/mdp_views.sdc
+# The flow's settings, and a level's own numbers where it has them.
+FLOW_CONFIG := flow/config.tcl $(wildcard flow/$(LEVEL).tcl)
 RTL_FILES ?= rtl/mdp_pkg.sv $(filter-out rtl/mdp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 # The stage that the final database is written from: the patch stage, or an ECO stage on its result.
 FINAL_FROM ?= 10_eco
@@ -87,28 +89,28 @@ define matched
 endef
 
 $(BUILD_DIR)/1_synth.stamp: FORCE
-	$(call stamp,$(RTL_FILES) tools/synth.tcl $(FLOW_SDC) $(VIEWS_SDC),$(RTL_FILES) $(shell $(SYNTH) --version))
+	$(call stamp,$(RTL_FILES) tools/synth.tcl $(FLOW_SDC) $(VIEWS_SDC),$(RTL_FILES) $(RTL_DEFINES) $(shell $(SYNTH) --version))
 $(BUILD_DIR)/2_floorplan.stamp: $(BUILD_DIR)/1_synth.v FORCE
-	$(call stamp,$(BUILD_DIR)/1_synth.v flow/config.tcl flow/floorplan.tcl flow/frozen_pins.txt $(FLOW_SDC) $(VIEWS_SDC),$(shell $(firstword $(PNR)) --version))
+	$(call stamp,$(BUILD_DIR)/1_synth.v $(FLOW_CONFIG) flow/floorplan.tcl flow/frozen_pins.txt $(FLOW_SDC) $(VIEWS_SDC),$(shell $(firstword $(PNR)) --version))
 $(BUILD_DIR)/3_scan.stamp: $(BUILD_DIR)/2_floorplan.odb FORCE
-	$(call stamp,$(BUILD_DIR)/2_floorplan.odb flow/config.tcl flow/scan.tcl,)
+	$(call stamp,$(BUILD_DIR)/2_floorplan.odb $(FLOW_CONFIG) flow/scan.tcl,)
 $(BUILD_DIR)/4_pdn.stamp: $(BUILD_DIR)/3_scan.odb FORCE
-	$(call stamp,$(BUILD_DIR)/3_scan.odb flow/config.tcl flow/pdn.tcl,)
+	$(call stamp,$(BUILD_DIR)/3_scan.odb $(FLOW_CONFIG) flow/pdn.tcl,)
 $(BUILD_DIR)/5_place.stamp: $(BUILD_DIR)/4_pdn.odb FORCE
-	$(call stamp,$(BUILD_DIR)/4_pdn.odb flow/config.tcl flow/place.tcl flow/spares.tcl $(FLOW_SDC) $(VIEWS_SDC),)
+	$(call stamp,$(BUILD_DIR)/4_pdn.odb $(FLOW_CONFIG) flow/place.tcl flow/spares.tcl $(FLOW_SDC) $(VIEWS_SDC),)
 
 $(BUILD_DIR)/6_cts.stamp: $(BUILD_DIR)/5_place.odb FORCE
-	$(call stamp,$(BUILD_DIR)/5_place.odb flow/config.tcl flow/cts.tcl $(FLOW_SDC) $(VIEWS_SDC),$(CTS_OPTIONS) $(CTS_REPAIR_OPTIONS))
+	$(call stamp,$(BUILD_DIR)/5_place.odb $(FLOW_CONFIG) flow/cts.tcl $(FLOW_SDC) $(VIEWS_SDC),$(CTS_OPTIONS) $(CTS_REPAIR_OPTIONS))
 $(BUILD_DIR)/7_hold.stamp: $(BUILD_DIR)/6_cts.odb $(BUILD_DIR)/lib/fakeregfile_128x64_fast.lib FORCE
-	$(call stamp,$(BUILD_DIR)/6_cts.odb flow/config.tcl flow/hold.tcl $(FLOW_SDC) $(VIEWS_SDC),$(HOLD_OPTIONS))
+	$(call stamp,$(BUILD_DIR)/6_cts.odb $(FLOW_CONFIG) flow/hold.tcl $(FLOW_SDC) $(VIEWS_SDC),$(HOLD_OPTIONS))
 $(BUILD_DIR)/8_groute.stamp: $(BUILD_DIR)/7_hold.odb FORCE
-	$(call stamp,$(BUILD_DIR)/7_hold.odb flow/config.tcl flow/global_route.tcl $(FLOW_SDC) $(VIEWS_SDC),)
+	$(call stamp,$(BUILD_DIR)/7_hold.odb $(FLOW_CONFIG) flow/global_route.tcl $(FLOW_SDC) $(VIEWS_SDC),)
 $(BUILD_DIR)/9_route.stamp: $(BUILD_DIR)/8_groute.odb FORCE
-	$(call stamp,$(BUILD_DIR)/8_groute.odb flow/config.tcl flow/route.tcl $(FLOW_SDC) $(VIEWS_SDC),$(ROUTE_OPTIONS))
+	$(call stamp,$(BUILD_DIR)/8_groute.odb $(FLOW_CONFIG) flow/route.tcl $(FLOW_SDC) $(VIEWS_SDC),$(ROUTE_OPTIONS))
 $(BUILD_DIR)/10_eco.stamp: $(BUILD_DIR)/9_route.odb FORCE
-	$(call stamp,$(BUILD_DIR)/9_route.odb flow/config.tcl flow/eco.tcl $(FLOW_SDC) $(VIEWS_SDC),$(ROUTE_OPTIONS))
+	$(call stamp,$(BUILD_DIR)/9_route.odb $(FLOW_CONFIG) flow/eco.tcl $(FLOW_SDC) $(VIEWS_SDC),$(ROUTE_OPTIONS))
 $(BUILD_DIR)/final.stamp: $(BUILD_DIR)/$(FINAL_FROM).odb FORCE
-	$(call stamp,$(BUILD_DIR)/$(FINAL_FROM).odb flow/config.tcl flow/final.tcl,)
+	$(call stamp,$(BUILD_DIR)/$(FINAL_FROM).odb $(FLOW_CONFIG) flow/final.tcl,)
 
 # STAGES
 $(BUILD_DIR)/lib/fakeregfile_128x64_fast.lib: $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
@@ -117,7 +119,7 @@ $(BUILD_DIR)/lib/fakeregfile_128x64_fast.lib: $(PLATFORM_DIR)/lib/NLDM/fakeregfi
 
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.stamp
 	@rm -rf $(BUILD_DIR)/synth_stages
-	$(call timed,1_synth,env SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) \
+	$(call timed,1_synth,env SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(RTL_FILES)" SYNTH_DEFINES="$(RTL_DEFINES)" SYNTH_SDC=$(FLOW_SDC) \
 		SYNTH_NETLIST=$@ SYNTH_REPORTS=$(REPORTS_DIR) SYNTH_STAGES=$(BUILD_DIR)/synth_stages \
 		$(SYNTH) tools/synth.tcl)
 	@grep -h 'FLOW-040' $(LOGS_DIR)/1_synth.log
@@ -192,12 +194,12 @@ STA := sta -no_init -no_splash -exit -threads $(THREADS)
 handoff: $(HANDOFF_VIEWS)
 	$(MAKE) check-handoff check-handoff-bad handoff-sdc check-handoff-sdc check-handoff-sdc-bad check-models-bad check-dropin check-dropin-bad
 
-$(HANDOFF_DIR)/$(TOP).lef: flow/handoff.tcl flow/config.tcl $(HANDOFF_LAYOUT)
+$(HANDOFF_DIR)/$(TOP).lef: flow/handoff.tcl $(FLOW_CONFIG) $(HANDOFF_LAYOUT)
 	@mkdir -p $(dir $@)
 	$(call timed,handoff_lef,env HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=lef $(PNR) flow/handoff.tcl)
 
 # One session a corner, since a session with several corners gave every model the slow clock-to-output.
-$(HANDOFF_DIR)/$(TOP)_%.lib: flow/handoff.tcl flow/config.tcl tools/model_timer.tcl $(VIEWS_SDC) $(HANDOFF_LAYOUT) $(BUILD_DIR)/lib/fakeregfile_128x64_fast.lib
+$(HANDOFF_DIR)/$(TOP)_%.lib: flow/handoff.tcl $(FLOW_CONFIG) tools/model_timer.tcl $(VIEWS_SDC) $(HANDOFF_LAYOUT) $(BUILD_DIR)/lib/fakeregfile_128x64_fast.lib
 	@mkdir -p $(dir $@)
 	$(call timed,handoff_$*,env HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=$* MODEL_TIMER_SETUP=tools/model_timer.tcl $(PNR) flow/handoff.tcl)
 	$(call matched,handoff_$*)
@@ -259,7 +261,7 @@ define equivalence
 	@rm -rf $(1) && mkdir -p $(1)/in
 	@cp $(2) $(1)/in/net.v
 	@cp -r $(BUILD_DIR)/synth_stages $(1)/in/stages
-	$(call timed,$(3)_ref,$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --threads $(THREADS) \
+	$(call timed,$(3)_ref,$(SYNTH) ref --top $(TOP) $(addprefix -D ,$(RTL_DEFINES)) $(addprefix --lib ,$(SLOW_LIBS)) --threads $(THREADS) \
 		$(5) -o $(1)/in/ref.v --findings $(1)/in/findings.txt $(4))
 	@{ echo "input_paths:"; \
 	   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
@@ -302,8 +304,8 @@ check-floorplan-bad: $(BUILD_DIR)/5_place.odb
 		cat $(LOGS_DIR)/check_floorplan_bad.log; echo "check-floorplan-bad: the check passed a bad floorplan"; exit 1; \
 	else grep -h 'FAIL' $(LOGS_DIR)/check_floorplan_bad.log; echo "check-floorplan-bad: refused as expected"; fi
 
-early: $(BUILD_DIR)/5_place.odb
-	signoff run signoff/$(TOP).toml --early $(BUILD_DIR)/5_place.def --out build/signoff/early
+early: $(BUILD_DIR)/5_place.odb $(DESIGN_JSON)
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/5_place.def --out $(SIGNOFF_OUT)/early
 
 clean-flow:
 	rm -rf $(BUILD_DIR)

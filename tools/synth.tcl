@@ -37,7 +37,9 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top $top {*}$sources
+set defines {}
+foreach define $::env(SYNTH_DEFINES) { lappend defines -define $define }
+read_rtl -top $top {*}$defines {*}$sources
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 synthesize -stages $stages
