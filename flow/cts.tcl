@@ -171,34 +171,69 @@ foreach pair $pairs {
     set input [$buffer findITerm A]
     set names [lmap iterm $pins { format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
 
-    set feeds [lmap net [feeds_near $x $gate_bottom] { if {[llength [lsearch -all -exact $used [$net getName]]] >= 3} continue; set net }]
+    set feeds [lmap candidate [feeds_near $x $gate_bottom] { if {[llength [lsearch -all -exact $used [$candidate getName]]] >= 3} continue; set candidate }]
     if {![llength $feeds]} {
         error "CTS: no free register tree net within $macro_leaf_reach um of [lindex $names 0]"
     }
     set best_gap 1e9
+    set direct_gap 1e9
     foreach feed $feeds {
         $input connect $feed
         foreach size $sizes {
             $buffer swapMaster [$db findMaster $size]
             estimate_parasitics -placement
-            set gap [expr {abs([pair_arrival $pins] - $target)}]
+            set arrival [pair_arrival $pins]
+            set gap [expr {abs($arrival - $target)}]
             if {$gap < $best_gap} {
                 set best_gap $gap
-                set best [list $feed $size]
+                set best [list $feed $size $arrival]
             }
         }
         $input disconnect
+
+        # A pair whose nearest free nets all lie at leaf depth comes a buffer's delay late, so the
+        # gates may also hang on the feeding net directly. That loads a register leaf with a pair's
+        # wire and gates, so it is taken only where no buffer meets the tolerance.
+        foreach iterm $gates {
+            $iterm connect $feed
+        }
+        estimate_parasitics -placement
+        set arrival [pair_arrival $pins]
+        set gap [expr {abs($arrival - $target)}]
+        if {$gap < $direct_gap} {
+            set direct_gap $gap
+            set direct [list $feed direct $arrival]
+        }
+        foreach iterm $gates {
+            $iterm connect $net
+        }
+    }
+    if {$best_gap > $macro_leaf_tolerance && $direct_gap < $best_gap} {
+        set best_gap $direct_gap
+        set best $direct
     }
     if {$best_gap > $macro_leaf_tolerance} {
-        error [format "CTS: the pair of %s comes %.1f ps from its target at best" [lindex $names 0] $best_gap]
+        error [format "CTS: the pair of %s comes %.1f ps from its target at best (%.1f ps against %.1f, %s on %s, of %d feeding nets)" \
+            [lindex $names 0] $best_gap [lindex $best 2] $target [lindex $best 1] [[lindex $best 0] getName] [llength $feeds]]
     }
     lassign $best feed size
-    $input connect $feed
-    $buffer swapMaster [$db findMaster $size]
     lappend used [$feed getName]
-    estimate_parasitics -placement
-    puts [format "CTS: %s driven through their gates by %s (%s) on %s, arrival %.1f ps" [join $names {, }] \
-        [$buffer getName] $size [$feed getName] [pair_arrival $pins]]
+    if {$size eq "direct"} {
+        foreach iterm $gates {
+            $iterm connect $feed
+        }
+        delete_instance [$buffer getName]
+        delete_net [$net getName]
+        estimate_parasitics -placement
+        puts [format "CTS: %s driven through their gates straight from %s, arrival %.1f ps" [join $names {, }] \
+            [$feed getName] [pair_arrival $pins]]
+    } else {
+        $input connect $feed
+        $buffer swapMaster [$db findMaster $size]
+        estimate_parasitics -placement
+        puts [format "CTS: %s driven through their gates by %s (%s) on %s, arrival %.1f ps" [join $names {, }] \
+            [$buffer getName] $size [$feed getName] [pair_arrival $pins]]
+    }
     incr index
 }
 global_connect

@@ -176,6 +176,8 @@ proc crowded {x y} {
 proc free_spot {centre} {
     global bin spare_search spare_max_use
     lassign $centre x0 y0
+    set least Inf
+    set crowded_windows 0
     foreach reach [list $spare_search [expr {2 * $spare_search}]] {
         set best {}
         set best_distance Inf
@@ -184,7 +186,12 @@ proc free_spot {centre} {
                 set x [expr {$x0 + $dx * $bin}]
                 set y [expr {$y0 + $dy * $bin}]
                 set use [window_use $x $y]
-                if {$use > $spare_max_use || [crowded $x $y]} continue
+                if {[crowded $x $y]} {
+                    if {$use <= $spare_max_use} { incr crowded_windows }
+                    continue
+                }
+                set least [expr {min($least, $use)}]
+                if {$use > $spare_max_use} continue
                 set distance [expr {abs($dx) + abs($dy)}]
                 if {$distance < $best_distance} {
                     set best [list $x $y $use]
@@ -196,7 +203,8 @@ proc free_spot {centre} {
             return $best
         }
     }
-    error "SPARES: no window used at most [expr {round(100 * $spare_max_use)}]% within [expr {2 * $spare_search}] bins of $centre"
+    error [format "SPARES: no window used at most %d%% within %d bins of %s; the least used free window is at %.0f%%, and %d windows under the limit are next to other clusters" \
+        [expr {round(100 * $spare_max_use)}] [expr {2 * $spare_search}] $centre [expr {100 * $least}] $crowded_windows]
 }
 
 # CLUSTERS
