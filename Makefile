@@ -38,17 +38,25 @@ include model/Makefile
 include scripts/checks.mk
 include tools/sim.mk
 
-.PHONY: ci function picture signoff own-checks dropin-place classes power-groups power-sweep port-hold
+.PHONY: ci ci-level function picture signoff own-checks dropin-place classes power-groups power-sweep port-hold
 
 # CONTINUOUS INTEGRATION
-# The bench, coverage and mutants on the RTL, the flow through
-# placement with its own checks, equivalence of the synthesized and placed netlists with the RTL, the
-# early sign-off on the placed design, the floorplan check together with its refusal of a bad floorplan,
-# and the drop-in check of the placed pins and outline against release 1.1 together with its refusal of
-# a moved pin.
-ci: function place equiv equiv-place early check-floorplan check-floorplan-bad dropin-place
+# For each level: the bench, coverage and mutants on the RTL, the flow through placement with its own
+# checks, equivalence of the synthesized and placed netlists with the RTL, the early sign-off on the
+# placed design, and the floorplan check together with its refusal of a bad floorplan. The main line
+# adds the drop-in check of the placed pins and outline against release 1.1 and its refusal of a
+# moved pin.
+CI_STEPS := function place equiv equiv-place early check-floorplan check-floorplan-bad
+CI_STEPS_mdp := dropin-place
+
+ci:
+	$(MAKE) ci-level LEVEL=mdp BUILD_DIR=build/mdp
+	$(MAKE) ci-level LEVEL=mdp_lq80 BUILD_DIR=build/mdp_lq80
 	@echo "ci: every step passed"
-	@echo "9 passed, 0 failed"
+	@echo "$(words $(CI_STEPS) $(CI_STEPS) $(CI_STEPS_mdp)) passed, 0 failed"
+
+ci-level: $(CI_STEPS) $(CI_STEPS_$(LEVEL))
+	@echo "ci-level: every step of $(LEVEL) passed"
 
 function: $(DESIGN_JSON)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/function
@@ -65,9 +73,12 @@ signoff: gds $(DESIGN_JSON)
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT)/full
 	$(MAKE) own-checks
 
+# The drop-in checks hold the main line to the release 1.1 tile; the derivative has a tile of its own.
+OWN_CHECKS := check-scan check-shift-gates check-xprop check-gates check-shares check-clock check-faults check-floorplan-final
+OWN_CHECKS_mdp := check-dropin-def check-dropin-def-bad
+
 own-checks:
-	$(MAKE) check-scan check-shift-gates check-xprop check-gates check-shares check-clock check-faults check-floorplan-final \
-		check-dropin-def check-dropin-def-bad
+	$(MAKE) $(OWN_CHECKS) $(OWN_CHECKS_$(LEVEL))
 	@echo "own-checks: every check passed and every bad input was refused"
 
 dropin-place: $(BUILD_DIR)/5_place.odb

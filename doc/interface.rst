@@ -9,10 +9,13 @@ This note gives everything that is visible at the ports and registers. Internal 
 Sizes and positions
 -------------------
 
-``LQ_ENTRIES`` is 62 (48 to 80 accepted; package ``mdp_pkg``, define ``MDP_LQ_ENTRIES``), as the specification's size section derives. The store queue has 48 slots.
+The load queue has ``LQ_ENTRIES`` positions, set by the define ``MDP_LQ_ENTRIES`` (package ``mdp_pkg``). It is 62 in the main
+line, as the specification's size section derives, and 80 in the 80-entry derivative (release 3.0). The RTL accepts 48 to 80.
+The store queue has 48 slots at both sizes. Elsewhere this note gives every size-dependent figure in terms of ``LQ_ENTRIES``.
 
 A queue position is ``{wrap, index}``. The index runs from 0 to N-1 (N = ``LQ_ENTRIES`` or 48) and the wrap bit toggles each
-time the index wraps to 0. ``LQ_POS`` is ``$clog2(LQ_ENTRIES) + 1`` bits (7 at 62 entries) and ``SQ_POS`` is 7 bits. We write
+time the index wraps to 0. ``LQ_POS`` is ``$clog2(LQ_ENTRIES) + 1`` bits, with the wrap bit on top, and ``SQ_POS`` is 7 bits.
+Index values from N up to the top of the index field are never used. We write
 ``lin(x) = wrap * N + index`` and ``dist(x, r) = (lin(x) - lin(r)) mod 2N``. Position x is at or after position f, seen from
 head h, when ``dist(x, h) >= dist(f, h)``.
 
@@ -35,7 +38,7 @@ Vectors are packed, slot or pipe k in bits ``[W*k + W-1 : W*k]`` where W is the 
    * - ``clk``
      - in
      - 1
-     - core clock, 1,000 ps (release 2.0; 1,111 ps in releases 1.0 and 1.1)
+     - core clock, 1,000 ps in both products (1,111 ps in releases 1.0 and 1.1)
    * - ``rst_n``
      - in
      - 1
@@ -151,7 +154,7 @@ Vectors are packed, slot or pipe k in bits ``[W*k + W-1 : W*k]`` where W is the 
    * - ``rdy_vec``
      - out
      - LQ_ENTRIES
-     - bit r: the load at LQ index r may issue
+     - bit r (0 to ``LQ_ENTRIES`` - 1): the load at LQ index r may issue
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1, 16, 16
@@ -225,11 +228,11 @@ Training
 ~~~~~~~~
 
 A squash on the port in cycle T trains the load's entry (the index kept since its dispatch) if CTRL.enable is 1 and CTRL.train_off
-is 0 in T. For each store
-pipe whose store matched that load in N+1, the bit for its distance d (bit d-1) is set; a distance over 32 is not recorded. The write
-sets one or two bits under the bit mask, in the addressed macro of all four copies, at edge T+1. A load whose table read is in cycle
-T+2 or later sees the new bit; a read in T+1 returns the old word. When no bit remains, nothing is written. Training follows exactly
-the squashes seen on the port: once a squash is out, a later flush does not cancel its training.
+is 0 in T. For each store pipe whose store matched that load in N+1, the bit for its distance d (bit d-1) is set; a distance over
+32 is not recorded. The write sets one or two bits under the bit mask, in the addressed macro of all four copies, at edge T+1. A
+load whose table read is in cycle T+2 or later sees the new bit; a read in T+1 returns the old word. When no bit remains, nothing
+is written. Training follows exactly the squashes seen on the port: once a squash is out, a later flush does not cancel its
+training.
 
 CTRL.train_off stops only training. A squash on the port in a cycle in which train_off is 1 writes no copy of the table, so no
 sweep step waits for it. Prediction, both counters and ``squash_valid`` with ``squash_lq`` work as with train_off 0.
@@ -304,7 +307,7 @@ dispatched from cycle C+1 on, and to squashes on the port from cycle C+2 on (Tra
      - dispatched loads whose row was written with at least one bit set
 
 Release 1.0 has no register at addresses 2 and 3: they read 0 and ignore writes, and bits 31 to 24 of ``csr_wdata`` reach no
-register. The counters come with release 1.1.
+register. The counters come with release 1.1, and CTRL.train_off with release 2.3.1. Earlier releases read CTRL bit 2 as 0.
 
 Counters
 ~~~~~~~~

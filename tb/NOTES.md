@@ -162,8 +162,8 @@ Sign-off's function checks on the RTL of commit c6fa0a5 with this bench, the cel
 - The expected openings come from the reference model, which shares the bench's reading of the specification. No directed
   case states a gate opening of its own.
 - Openings before edge A+3 of the first reset are counted and dropped. Openings at the first edge of a later reset (A+2) are
-  judged. With the release 2.3.1 bench the `reset` run has 274 of them, `random` seeds 1 and 2 have 4 and 64 (`make bench`,
-  Verilator).
+  judged. The `reset` run has 274 of them, and `random` seeds 1 and 2 have 4 and 64 (`make bench`, Verilator, with the
+  train_off traffic that the bench has carried since release 2.3.1).
 - A run stops after 20 errors, so a gate held open reports its first openings only.
 
 ## Workload PCs
@@ -190,8 +190,8 @@ Reads of each macro in the `workload` run, as the model predicts them from reset
 | 2 | 6,006, 0, 0, 0 | 1,501, 1,501, 1,502, 1,502 |
 | 3 | 6,006, 0, 0, 0 | 1,502, 1,501, 1,501, 1,502 |
 
-With the release 2.3.1 bench the `random` runs of seeds 1 and 2 read every macro of every copy 421 to 941 times (`make bench`,
-Verilator).
+Since release 2.3.1, with train_off in their CTRL traffic, the `random` runs of seeds 1 and 2 read every macro of every copy
+421 to 941 times (`make bench`, Verilator).
 
 ## Counters of release 1.1
 
@@ -244,7 +244,7 @@ Limits of the counter checks:
   has all three). No run lets both halves of a split store match one load, and no run
   probes the distance bit trained from a split store's match.
 
-## CTRL.train_off of release 2.3.1
+## CTRL.train_off
 
 The train_off part of the bench follows the interface specification (Portage-MDP interface, Training, Registers and Requests
 meeting on one resource). We read it as follows where a sentence leaves room.
@@ -253,11 +253,9 @@ meeting on one resource). We read it as follows where a sentence leaves room.
   holds its new bits from C+2, so a squash in C+1 trains under the old train_off and one in C+2 under the new. Section
   Training says only "in T", and the table of same-cycle events pins the cycles. The `csr` run checks C, C+1 and C+2 in both
   directions.
-- "No sweep step waits for a training write" is read as: a squash stopped by train_off makes no training write, so the sweep
-  steps in that edge as if no squash had come. The next sentence says that the sweep goes on "as with train_off 0". Taken word
-  for word it contradicts the first, because with train_off 0 the same squash would hold a step. The bench follows the first
-  sentence, and the `train_sweep` run checks it.
-- In the same sentence, prediction and both counters going on "as with train_off 0" is read as working by their own rules.
+- A squash stopped by train_off makes no training write, so the sweep steps in that edge as if no squash had come (section
+  Training and the table of same-cycle events). The `train_sweep` run checks it.
+- Prediction and both counters working "as with train_off 0" (section Training) is read as working by their own rules.
   The table then holds fewer bits, so later predictions and the WAITS count do differ from a run with train_off 0.
 - train_off resets to 0 with the other CTRL bits at every internal reset, and a CTRL read held through a reset returns 1.
 - A CTRL write keeps bits 2 to 0 and drops the bits above them, so 0xFFFFFFFC reads back 4.
