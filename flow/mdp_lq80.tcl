@@ -1,11 +1,12 @@
 # DERIVATIVE AT 80 LOAD-QUEUE ENTRIES
-# The 62-entry tile's pin table and frozen outline do not apply: the pins follow the floorplan's side
-# rule and the core is sized from synthesis until the derivative's RTL freeze.
-unset frozen_pin_table frozen_rows frozen_sites
+# The 62-entry tile's pin table does not apply: the pins follow the floorplan's side rule.
+unset frozen_pin_table
 
-# Growth from the scan-swapped synthesis to the routed layout, with the tree, hold buffers, repair and
-# spares, as measured on the main line at release 2.3 (7,699 to 8,694 um2 of cells). The first outline
-# then comes out at the derived one if the derivative grows alike.
+# Outline frozen with the derivative's RTL: 56% of its first routed design's cells, taps and macros
+# (15,416 um2), at 2:1, rounded to a row count of 4 modulo 8. The first pass was sized from synthesis
+# with the main line's growth of 13% from the scan swap to the routed layout, and came out the same.
+set frozen_rows 436
+set frozen_sites 4360
 set repair_allowance 0.13
 
 # SPARE CELLS
