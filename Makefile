@@ -99,6 +99,13 @@ classes: $(BUILD_DIR)/final.def $(BUILD_DIR)/lib/fakeregfile_128x64_fast.lib
 		{ tail -5 $(REPORTS_DIR)/classes_fast.rpt; exit 1; }
 	@grep -h '^CLASSES' $(REPORTS_DIR)/classes_slow.rpt $(REPORTS_DIR)/classes_fast.rpt
 
+# CELLS BY UNIT
+# Registers go by name, and logic to the unit of the registers that it feeds. No prerequisite, so that
+# a stale netlist is read as it is and never rebuilt.
+.PHONY: unit-cells
+unit-cells:
+	python3 scripts/unit_cells.py $(BUILD_DIR)/1_synth.v
+
 # POWER BY GROUP AND UNIT
 # Sign-off's power of the last full run, split into the SRAMs' clock and data pins, their fixed share,
 # the tree, the registers and the logic, and by unit.

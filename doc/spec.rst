@@ -238,11 +238,16 @@ Synthesis at the slow corner gave 38,457 cells at 48 entries, 48,064 at 62 and 4
 48-bit matrix row, a 45-bit CAM entry with two comparators, the LQ state and its share of the ready and squash logic). 62 entries
 come nearest the 48,000 cells of the requirements (run record Size sweep at first synthesis). With scan, the clock tree and repair, the
 first routed design holds 8,394 um2 of standard cells (taps included, fill and decap left out) and 4,494 um2 of macros.
+The derivative at 80 entries is built from the same RTL with the size set by define (section Release 3.0, the 80-entry
+derivative).
 
 The RTL is frozen. Its last logic change is commit 2fb0dab (the size), and the freeze was declared with the outline at commit
 51cbc3c. Commit 984d52d added assertions on the row clock gates and the macro read enables, which leave the netlist unchanged.
 Later RTL changes need a reason from a report, a review or a failing test. The release 1.1 counters, first built as an ECO
 with their RTL as patches, entered the main line for release 2.0 at commit 58aaaf6, as the patches stood at commit daf1a47.
+Release 3.0 changes the RTL twice, at both sizes: CTRL.train_off enters from the release 2.3.1 patches (commit 5d6bbc0), and
+the squash counter sums ahead of the squash, which fixed the derivative's worst placed path (commit cc9d9b1). The derivative's
+RTL is frozen with its outline at these commits.
 
 Floorplan
 ---------
@@ -944,6 +949,9 @@ The change is a patch of the release 2.3 RTL, applied to a copy by the build:
   sweep step waits.
 - ``mdp``: connects the two.
 
+Release 3.0 takes this change into the main line's RTL (commit 5d6bbc0), so the build no longer patches a copy. The ECO's
+patches, stage scripts and mask check left the main line with it, and release 2.3.1 rebuilds from its own commit.
+
 Mapping onto spare cells
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1127,3 +1135,251 @@ Release 1.0 statements that change with the ECO (design review C6): the sign-off
 as constant outputs and ``csr_wdata[31:24]`` as unread inputs, which the ECO's configuration drops; the integration notes'
 flop count, chain table and ``scan_out`` polarity; the timing models, which gain arcs on ``csr_wdata[31:24]`` and
 ``csr_rdata[31:24]``. In release 1.0 ``csr_rdata[31:24]`` come from a tie cell through their port buffers, not from a flop.
+
+Release 3.0, the 80-entry derivative
+------------------------------------
+
+The derivative is the main line's function, CTRL.train_off included, at ``LQ_ENTRIES`` = 80, the top of the accepted range, for a
+core with a larger load queue. It is built from the same RTL and flow scripts with ``make LEVEL=mdp_lq80``, in build/mdp_lq80,
+and its own numbers are set in ``flow/mdp_lq80.tcl``. Every target of the main line at 1,000 ps holds for it, with the goals of
+its own sign-off configuration (period 1.0 ns, at most 60 mW on the workload). It has its own outline, pins, power grid,
+abstract and timing models, so it is not a drop-in for the 62-entry tile, and a core that takes it needs a tile planned for
+it. The first pass built none of the hand-off views.
+
+Figures below are from run record Release 3.0 derivative first pass (RTL at cc9d9b1, flow at fd8915e), read from that pass's
+layout and its sign-off run (``signoff run signoff/mdp_lq80.toml``), unless another run is named. Commit cc9d9b1 changes the
+counters at both sizes. The squash count is summed ahead of the squash register, which then only selects, and the derivative's
+worst placed path rose from +38.7 ps to +47.7 ps.
+
+Size at 80 entries
+~~~~~~~~~~~~~~~~~~
+
+Cells and registers by unit of the synthesized netlists at cc9d9b1, from ``make unit-cells`` and ``make lq80-unit-cells``.
+Registers are counted by name. Every other cell goes to the unit that holds most of the registers that it feeds, and a cell that
+feeds only output ports goes to the row of port buffers. Clock gates count with their units and the macros with the tables.
+``mdp_train`` has no register of its own, so its logic is counted with the table copies' write registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - 62 entries: cells, registers
+     - 80 entries: cells, registers
+   * - matrix (``u_matrix``)
+     - 18,392, 3,100
+     - 23,255, 4,000
+   * - CAM (``u_cam``)
+     - 17,242, 2,976
+     - 22,228, 3,840
+   * - LQ state (``u_lq_state``)
+     - 5,250, 1,246
+     - 7,454, 1,607
+   * - squash (``u_squash``)
+     - 1,549, 55
+     - 2,219, 56
+   * - SQ state (``u_sq_state``)
+     - 465, 102
+     - 460, 102
+   * - predict pipelines, four copies (``g_copy[k].u_predict``)
+     - 2,419, 708
+     - 2,458, 724
+   * - tables, four copies (``g_copy[k].u_table``)
+     - 673, 304
+     - 676, 304
+   * - register port, counters, sweep, reset synchronizer
+     - 848, 201
+     - 849, 201
+   * - top-level pipe and capture registers
+     - 333, 315
+     - 337, 319
+   * - logic shared equally by two or more units
+     - 1,339
+     - 932
+   * - port buffers
+     - 118
+     - 137
+   * - total
+     - 48,628, 9,007
+     - 61,005, 11,153
+
+The shared row holds logic that feeds as many registers of one unit as of another. Most of it lies between the LQ state and the
+squash pick (about 1,020 cells at 62 entries and 640 at 80) and in the training write, which feeds the four copies alike
+(about 250), so the LQ state and squash rows are best read together with it. The 18 entries add 12,377 cells, 688 an entry, as
+the size sweep's 680 predicted (section Size), and 2,146 registers, 119 an entry. The matrix, the CAM, the LQ state and the
+squash pick, with the logic that they share, take all but 61 of the added cells. The total is 1.6% under the estimate of about
+62,000 cells and 49% of the ceiling of 124,000 in the derivative's locked limits. Sign-off counts 60,989 synthesized cells (the
+macros left out) and 60,871 with buffers and ties aside. Synthesis before cc9d9b1 gave 61,157 cells.
+
+Outline
+~~~~~~~
+
+The outline follows the main line's rule: a 2:1 rectangle at 56% utilization of the first routed run, with a row count of 4
+modulo 8 and whole sites, rounded as ``flow/floorplan.tcl`` does. We counted every standard cell of the routed DEF except fill
+and decap, by its LEF size: 74,703 logic, clock, hold and repair cells (10,730.9 um2), 2,327 taps (67.9 um2) and 969 spares
+(123.0 um2), 10,921.7 um2 in all. With the 4,494.3 um2 of macros that is 15,416.0 um2, which at 56% needs 27,528.6 um2. At 2:1
+the height is 117.32 um or 434.5 rows, rounded to 435 and taken to 436 by the row rule, and the width follows as 4,360 sites.
+
+.. list-table::
+   :header-rows: 1
+
+   * - die and core
+     - width
+     - height
+     - area
+     - rows, sites
+     - utilization of the first routed run
+   * - derived outline
+     - 235.44 um
+     - 117.72 um
+     - 27,716 um2
+     - 436, 4,360
+     - 55.6%, 55.2% without the spares
+
+The derived outline is exactly the one that the first pass was built in, which the floorplan sized from the scan-swapped
+synthesis (9,572.6 um2) with 13% growth. The routed cells and taps without spares came to 12.8% over that. Any routed area from
+about 10,710 to 11,275 um2 gives the same 436 rows, so the outline stands with about 210 um2 to spare below and 355 um2 above. The
+utilization figures match sign-off's ``utilisation_pct`` (55.62%) and ``make lq80-check-shares``. The outline is frozen with the
+derivative's RTL, and its die area of 27,716 um2 then joins the derivative's locked limits as a goal.
+
+Floorplan
+~~~~~~~~~
+
+The macro band is the main line's (section Floorplan): the sixteen macros (8.36 by 33.6 um) flush with the north edge as eight
+mirrored pairs, the west macro of each pair turned R180 and the east one flipped MX, copy s in pairs 2s and 2s+1 with slot 0 at
+the west. The channel is the widest on the M5 pitch up to 8 um, so the wider die keeps the band at 197.76 um with 8.0 um
+channels. The 37.68 um left at the east end is wide enough for rows with taps and is not blocked, and the register port and
+counters are placed there. Keep-outs are a hard placement blockage in each of the eight channels, a 1 um halo around each macro
+and an M5 blockage over each macro's pin column. The units keep the main line's sides: CAM south-west, matrix south-east, LQ
+and SQ state in the centre.
+
+Pins are placed by the floorplan's side rule, not from the release 1.1 table, which belongs to the main line. The sides and
+layers are the main line's. Every port whose width follows ``LQ_ENTRIES`` or ``LQ_POS`` (8 bits at 80 entries, 7 at 62)
+grows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge, layer
+     - ports
+     - pins at 62 (release 1.1 table)
+     - pins at 80 (side rule)
+   * - north, M5
+     - ``disp_`` (``disp_ld_lq`` 4 x 8, was 4 x 7) over their copies, ``csr_``, ``disp_ready``
+     - 290
+     - 294
+   * - west, M4
+     - ``ldp_`` (``ldp_lq`` 3 x 8, was 3 x 7), ``stp_``
+     - 265
+     - 268
+   * - east, M4
+     - ``rdy_vec`` (80, was 62)
+     - 62
+     - 80
+   * - south, M5
+     - ``clk``, ``rst_n``, ``ret_`` (``ret_flush_lq`` 8, was 7), ``squash_`` (``squash_lq`` 8, was 7), ``scan_``
+     - 64
+     - 66
+
+That is 708 signal pins against 681. The ``rdy_vec`` pins run down the east edge in LQ order from bit 0 at y = 82.14 um to
+bit 79 at y = 1.98 um, 1.014 um apart on average (1.008 or 1.056 um on the track grid, against 1.137 um in the main line).
+Global routing moved four north pins off the supply via stacks (``csr_rdata[19]``, ``csr_rdata[28]``, ``csr_wdata[4]`` and
+``csr_wdata[5]``, by 0.14 to 0.24 um), so the abstract must be written from the final layout, not from the floorplan.
+
+Power grid and clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power grid has the main line's layers, widths, pitch and centres (section Power) over the larger die: 29 VDD and 30 VSS
+straps on M9, 14 and 15 on M8, a pair of M7 straps on each SRAM, and rails on 436 rows. Sign-off's static drop is 0.74% on VDD
+(5.20 mV, at a clock leaf buffer near the east end of the band) and 0.46% on VSS (3.25 mV), against 3%. Both are estimates,
+because the SRAM view is typical only.
+
+The tree has the main line's structure (section Clock tree): the 32 SRAM clock gates come off ``clk`` first, the tree serves
+the flops and the 160 row gates, and the 32 SRAM clock pins sit in 8 pairs, each pair's four gates on one leaf buffer at its
+channel's mouth. The tree stage put the registers' mean arrival at 215.9 ps at SS, aimed the pairs at 220.9 ps and landed them
+between 220.5 and 222.7 ps. The main line's release 2.3 had 62.1 ps of skew and 229.1 ps of insertion at SS. Measured by
+``make lq80-check-clock`` over every flop and SRAM clock pin, the derivative has:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - skew (limit 80 ps)
+     - insertion (limit 350 ps)
+     - SRAM pins, late arrival
+   * - SS
+     - 57.0 ps
+     - 249.3 ps
+     - 230.7 to 239.5 ps
+   * - TT
+     - 43.3 ps
+     - 188.1 ps
+     - up to 179.3 ps
+   * - FF
+     - 38.7 ps
+     - 156.1 ps
+     - up to 146.0 ps
+
+The SRAM view states no internal latency, so 0 ps is taken and the skew is an estimate. A view stating up to 32 ps would still
+meet 80 ps at every corner. Sign-off puts the mean clock arrival at the port registers at 220.9, 166.5 and 136.8 ps, their
+spread at 9.7 ps at SS (limit 50 ps) and the worst clock slew at TT at 31.2 ps (limit 60 ps).
+
+Budgets
+~~~~~~~
+
+The hazards of 80 entries against the budgets of section Timing budgets (1,000 ps, 965 ps after uncertainty, about 919 ps of
+nominal delay after the 5% derate), with the worst slack of each path class on the routed first pass at SS. The slacks come from
+``make lq80-classes`` on the final DEF and parasitics, with propagated clocks and the functional constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - hazard
+     - class and worst path
+     - budget
+     - slack at SS
+   * - resolve to ready over 80 rows
+     - port registers to ``u_matrix`` (``flush_sq[6]`` to row 66's ready register, 21 stages), ``u_sq_state`` to ``u_matrix``
+       (row 74)
+     - 919 ps
+     - +111.8 ps, +118.7 ps
+   * - CAM search, both store addresses to 80 entries
+     - port registers to ``u_cam`` (worst path from ``load_pipe_lq[8]`` through the bypass to row 42's match register)
+     - 919 ps
+     - at least +125.9 ps
+   * - oldest-match pick across the wrap
+     - ``u_cam`` to ``u_squash`` (row 46's match to ``squash_lq[4]``, 22 stages)
+     - 919 ps
+     - +114.4 ps
+   * - dispatch to the farthest row
+     - ``g_copy[k].u_predict`` to ``u_matrix`` (copy 3 to row 62, 82 um)
+     - 919 ps
+     - +132.0 ps (copies 0 to 2: +163.6, +134.8, +138.6 ps)
+   * - SRAM read to the vector register
+     - ``sram`` to ``g_copy[k].u_predict``
+     - about 680 ps
+     - over +250 ps
+
+The class report lists only classes within 250 ps of failing, and the SRAM read is not among them, so its slack is known only to
+be above that (+509.6 ps in the release 2.0 grade). The worst path of the block is a table copy's shared write data to its
+SRAMs, as in the main line, with +81.1 ps in the class report and +88.2 ps in sign-off. Second comes a path inside copy 2's
+predict pipeline (``select_half`` to ``rotate_vector[1]``, +89.7 ps) whose 29 stages are mostly buffers and inverters in
+series. They look like hold repair on a short path, which has not been traced yet.
+
+Spare cells, hold and power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Spares follow the release 2.3 rule (section Release 2.3, spare cells), with the 40 shared clusters scaled to 49 by the
+synthesized cells (61,157 against release 2.3's 49,527, and 61,005 gives the same) and the same unit floors. The matrix gets 18
+clusters (4,000 registers), the CAM with the pipe registers 18 (4,108), the LQ state with the flush and retire registers 7
+(1,630), each copy 2, the register port with the counters 3, and the SQ state, the squash and the sweep 1 each. That makes 57
+clusters of 17 cells, 969 cells and 123.0 um2, 1.6% of the cells. The one departure is the window limit, 68% in place of
+65%. At 80 entries the placer fills the matrix and the LQ state to its 70% density, and under 65% the LQ state's second
+cluster, whose registers lie among the matrix rows, found no window within reach. At 68% a window with its cluster stays within
+3 points of the placer's density. In the first pass 28 of the 57 clusters sit in windows over 65%, 13 of them at 68%.
+
+Hold buffers are 3.86% of the cell area (419.5 um2 of 10,853.8 um2, limit 10%) and SLVT cells 0.69% (``make
+lq80-check-shares``). Hold at FF is +10.5 ps in sign-off and +10.8 ps in the class report, on a table copy's write-mask scan
+links, and the matrix's own class (self-loops and scan links) keeps +12.4 ps. Sign-off's power on the workload at TT is
+53.09 mW against 60 mW, of which 38.05 mW is in the macros, 3.16 mW in the clock tree, 5.90 mW in the registers and 5.97 mW in
+the logic. The main line's release 2.3 had 51.08 mW.
+The power and every figure that rests on the SRAM view are estimates, because that view is typical only.
