@@ -290,3 +290,34 @@ hold at the stage's own corner. Area is the placed cell area plus macros. A dash
      - 0
      - 13,243 (57.9%)
      - release_2_3.rst
+   * - release 3.0 main line, train_off in the RTL
+     - fd8915e
+     - GDS, full sign-off: SIGNOFF PASS (28 passed, recorded); own checks pass (drop-in included)
+     - 0 (slack +78.1)
+     - 0
+     - +11.5 at FF
+     - 0 (27 gcell edges over the adjusted capacity, all with free tracks)
+     - 0
+     - 13,218.7 (57.8%)
+     - release_3_0_main.rst
+   * - 80-entry derivative, trial synthesis and placement
+     - 26dda5d
+     - placement, 436 rows sized from synthesis
+     - 0 (slack +38.7, the squash counter's carry)
+     - 0
+     - -
+     - -
+     - -
+     - 14,921 (54%, placed)
+     - lq80_first_pass.rst
+   * - 80-entry derivative, first full pass
+     - fd8915e
+     - GDS, full sign-off: ``record`` failed for want of a row, then SIGNOFF PASS on the ``--record`` run (28 passed); own
+       checks pass; outline derived from it and frozen
+     - 0 (slack +88.2)
+     - 0
+     - +10.5 at FF
+     - 0 (57 gcell edges over the adjusted capacity, all with free tracks)
+     - 0
+     - 15,416.0 (55.6%)
+     - lq80_first_pass.rst
