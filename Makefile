@@ -135,3 +135,26 @@ port-hold: $(BUILD_DIR)/final.def $(BUILD_DIR)/lib/fakeregfile_128x64_fast.lib
 			|| { tail -5 $(REPORTS_DIR)/port_hold_$$corner.rpt; exit 1; }; \
 		grep -h '^PORT-HOLD' $(REPORTS_DIR)/port_hold_$$corner.rpt; \
 	done
+
+# HAZARD PATHS
+# The worst setup path at SS of each path class that the specification budgets for the size: resolve
+# to ready (any row, row 0 and the last row), the CAM search, the oldest-match pick, the flush ports
+# into the squash register, dispatch to a row and to the last row, and the SRAM read. A class with no
+# timed path or a negative slack fails. The bad case tightens the clock to 600 ps.
+HAZARDS_RUN = env PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD_DIR) HAZARDS_LQ_ENTRIES=$(LQ_ENTRIES) \
+	openroad -no_init -no_splash -exit -threads 4 scripts/hazard_paths.tcl
+
+.PHONY: hazards hazards-bad
+hazards: $(BUILD_DIR)/final.def
+	@mkdir -p $(REPORTS_DIR)
+	@$(HAZARDS_RUN) > $(REPORTS_DIR)/hazards.rpt 2>&1; code=$$?; grep -h '^HAZARDS' $(REPORTS_DIR)/hazards.rpt; \
+	if [ $$code -ne 0 ] || ! grep -q '^HAZARDS: PASS, every' $(REPORTS_DIR)/hazards.rpt; then \
+		tail -3 $(REPORTS_DIR)/hazards.rpt; echo "hazards: FAIL on $(BUILD_DIR)/final.def"; exit 1; fi
+
+hazards-bad: $(BUILD_DIR)/final.def
+	@mkdir -p $(REPORTS_DIR)
+	@if HAZARDS_EDIT=tests/cases/hazards_fast_clock.tcl $(HAZARDS_RUN) > $(REPORTS_DIR)/hazards_bad.rpt 2>&1; then \
+		grep -h '^HAZARDS' $(REPORTS_DIR)/hazards_bad.rpt; echo "hazards-bad: the check passed a 600 ps clock"; exit 1; \
+	elif line=$$(grep -h -m1 '^HAZARDS: FAIL [a-z]' $(REPORTS_DIR)/hazards_bad.rpt); then \
+		echo "hazards-bad: refused as expected: $$line"; \
+	else tail -3 $(REPORTS_DIR)/hazards_bad.rpt; echo "hazards-bad: failed, but not on a slack"; exit 1; fi

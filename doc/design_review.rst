@@ -16,8 +16,13 @@ the read gate's setup, the hold at the new registers, mutant 94's claim and the 
 sound. The release 2.3 spare plan and the release 2.3.1 ECO plan were reviewed on the requirements, the specification with both
 plans and the interface with the ECO's patch, before the release 2.3 layout was signed off (E1 to E8); the reviewer found a CTRL
 write against a squash in C+1 and C+2, train_off against a sweep step, the reset and the first read after it, the spare flop's
-reset, scan and hold, the density at the channel mouths, the gate mapping gate by gate, and the counts and layers sound. Each
-finding below was shown with a concrete case, and the plan was fixed. The last column names the bench run
+reset, scan and hold, the density at the channel mouths, the gate mapping gate by gate, and the counts and layers sound. The
+release 3.0 derivative at 80 entries was reviewed on the requirements, the specification with the derivative's section and the
+interface at both sizes, after its first full pass and before its closure (L1 to L7); the reviewer found ready by N+2 for
+rows 0 and 79, the five-cycle row into row 79, the oldest match across the wrap, a flush across the wrap with every in-flight
+stage, the widths at 80 entries, the tree's extremes with room for 32 ps of macro latency, the drop at the far corner, hold on
+the matrix self-loops, power against 60 mW, train_off against a squash at either size, the pin counts and the outline sound,
+and no serious fault. Each finding below was shown with a concrete case, and the plan was fixed. The last column names the bench run
 (``+test=NAME`` of ``mdp_tb``), model or layout run that covers it, and its state.
 
 .. list-table::
@@ -328,3 +333,47 @@ finding below was shown with a concrete case, and the plan was fixed. The last c
        floor of one a unit that the flow applies.
      - The figures name their run, and the floor is stated.
      - specification, section Release 2.3, spare cells
+   * - L1
+     - minor
+     - The derivative's budget table took the SRAM read (over +250 ps) and the flush range into the squash register from a
+       class report that keeps one path per endpoint; both endpoint groups have worse paths from elsewhere, so neither
+       figure was known.
+     - Each hazard is now timed from its own starting registers or ports to its own ending registers.
+     - ``make hazards``, ``make lq80-hazards`` with the bad case ``make hazards-bad`` (SRAM read +518.1 ps, flush range
+       +177.8 ps at 80 entries)
+   * - L2
+     - minor
+     - The interface put a flush position between the head and the tail "before that cycle's dispatch group", so a flush
+       naming the load retired in the same cycle (head {0,79}, one load retired, ``ret_flush_lq`` = {0,79}) frees nothing by
+       the interface and every live load by the RTL, which judges the range from the head before the retire.
+     - The core's rule now says after that cycle's retire; the bench's port rules already judge it so.
+     - ``make bench-inject`` faults ``flush_retired`` and ``flush_retired_sq``, each refused by the rule check at both sizes
+   * - L3
+     - minor
+     - The SWEEP rule of release 2.1 (380 cycles or more for 60 mW) does not carry to 80 entries: at SWEEP = 400 the
+       derivative reads about 62.6 mW.
+     - The derivative's section gives its own rule, 580 cycles or more, and about 95 mW at SWEEP = 1.
+     - ``make lq80-power-sweep`` (71.1 mW on ``train_sweep``); arithmetic in the specification
+   * - L4
+     - minor
+     - The spare section named one departure from the release 2.3 rule, but the 49 shared clusters (57 in all, 969 cells)
+       are a second one: the rule as written gives 49 in all.
+     - Both departures are stated with their reasons.
+     - placement log of the derivative
+   * - L5
+     - minor
+     - The hold-buffer and SLVT shares counted the 969 spare cells in their base, against the rule that spares are counted
+       apart (3.86% against 3.91% without them).
+     - The shares leave the spares out at both sizes.
+     - ``make check-shares``, ``make lq80-check-shares``
+   * - L6
+     - minor
+     - The channel was said to be the widest on the M5 pitch up to 8 um, but 8.0 um is no whole number of pitches; the cap
+       sets it at both sizes.
+     - Reworded: the 8 um cap sets the channel; the pins are reached on M4.
+     - ``make check-floorplan``
+   * - L7
+     - minor
+     - The derivative's outline was called frozen, but nothing held it: a rebuild at 444 rows would still pass sign-off.
+     - Its sign-off configuration carries the goal ``die_area_um2`` at most 27,716 until the locked limits take it over.
+     - sign-off ``goals`` of ``signoff/mdp_lq80.toml``

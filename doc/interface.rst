@@ -398,8 +398,10 @@ Rules for the core
 
 - A store resolved in cycle N is not retired before N+4.
 - A position freed by retire or flush in cycle R is dispatched again from R+1, never in R.
-- ``ret_flush_lq`` and ``ret_flush_sq`` lie between the head and the tail of their queues as they stand before that cycle's dispatch
-  group, which the flush discards.
+- ``ret_flush_lq`` and ``ret_flush_sq`` lie between the head and the tail of their queues as they stand after that cycle's retire
+  and before that cycle's dispatch group, which the flush discards. A position retired in the same cycle is never a flush
+  position: the block judges a flush range from the head before the retire, so such a flush would free every live load or
+  store.
 - A load is executed on a load pipe after its dispatch cycle and before it retires; a store resolves after its dispatch cycle.
 - A load is not retired before it has read ready.
 - The issue queue ignores ``rdy_vec[p]`` in the cycle in which position p is dispatched; it may still show the previous occupant.

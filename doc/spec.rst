@@ -1239,15 +1239,17 @@ The derived outline is exactly the one that the first pass was built in, which t
 synthesis (9,572.6 um2) with 13% growth. The routed cells and taps without spares came to 12.8% over that. Any routed area from
 about 10,710 to 11,275 um2 gives the same 436 rows, so the outline stands with about 210 um2 to spare below and 355 um2 above. The
 utilization figures match sign-off's ``utilisation_pct`` (55.62%) and ``make lq80-check-shares``. The outline is frozen with the
-derivative's RTL, and its die area of 27,716 um2 then joins the derivative's locked limits as a goal.
+derivative's RTL, and its die area of 27,716 um2 is a goal of its sign-off configuration until it joins the derivative's locked
+limits.
 
 Floorplan
 ~~~~~~~~~
 
 The macro band is the main line's (section Floorplan): the sixteen macros (8.36 by 33.6 um) flush with the north edge as eight
 mirrored pairs, the west macro of each pair turned R180 and the east one flipped MX, copy s in pairs 2s and 2s+1 with slot 0 at
-the west. The channel is the widest on the M5 pitch up to 8 um, so the wider die keeps the band at 197.76 um with 8.0 um
-channels. The 37.68 um left at the east end is wide enough for rows with taps and is not blocked, and the register port and
+the west. The channel is capped at 8 um (the pitch rule alone would give 12.672 um at this width), so the wider die keeps the band
+at 197.76 um with 8.0 um channels, as in the main line, where the cap also sets it. The macro pins are reached on M4 from the
+channel, so the channel need not sit on the M5 pitch. The 37.68 um left at the east end is wide enough for rows with taps and is not blocked, and the register port and
 counters are placed there. Keep-outs are a hard placement blockage in each of the eight channels, a 1 um halo around each macro
 and an M5 blockage over each macro's pin column. The units keep the main line's sides: CAM south-west, matrix south-east, LQ
 and SQ state in the centre.
@@ -1327,59 +1329,86 @@ Budgets
 ~~~~~~~
 
 The hazards of 80 entries against the budgets of section Timing budgets (1,000 ps, 965 ps after uncertainty, about 919 ps of
-nominal delay after the 5% derate), with the worst slack of each path class on the routed first pass at SS. The slacks come from
-``make lq80-classes`` on the final DEF and parasitics, with propagated clocks and the functional constraints.
+nominal delay after the 5% derate). Each slack is the worst setup path at SS between the registers or ports that start and end
+the hazard, on the routed layout with its parasitics, propagated clocks and the functional constraints (``make hazards`` and
+``make lq80-hazards``, at commit fd8915e). The check fails on a hazard with no timed path or a negative slack, and refuses the
+layout under a 600 ps clock (``make hazards-bad``).
 
 .. list-table::
    :header-rows: 1
 
    * - hazard
-     - class and worst path
+     - from, to
      - budget
-     - slack at SS
-   * - resolve to ready over 80 rows
-     - port registers to ``u_matrix`` (``flush_sq[6]`` to row 66's ready register, 21 stages), ``u_sq_state`` to ``u_matrix``
-       (row 74)
+     - 62 entries
+     - 80 entries
+   * - resolve to ready, any row
+     - store pipe registers, every row's ready register
      - 919 ps
-     - +111.8 ps, +118.7 ps
-   * - CAM search, both store addresses to 80 entries
-     - port registers to ``u_cam`` (worst path from ``load_pipe_lq[8]`` through the bypass to row 42's match register)
+     - +102.8 ps (row 59)
+     - +128.4 ps (row 52)
+   * - resolve to ready, first and last row
+     - the same, row 0 and row ``LQ_ENTRIES`` - 1
      - 919 ps
-     - at least +125.9 ps
+     - +137.6, +132.3 ps
+     - +139.9, +152.0 ps
+   * - CAM search, both store addresses to every entry
+     - store address and mask registers, every entry's match register
+     - 919 ps
+     - +130.3 ps
+     - +145.7 ps
    * - oldest-match pick across the wrap
-     - ``u_cam`` to ``u_squash`` (row 46's match to ``squash_lq[4]``, 22 stages)
+     - every entry's match register, the squash register
      - 919 ps
+     - +86.2 ps
      - +114.4 ps
-   * - dispatch to the farthest row
-     - ``g_copy[k].u_predict`` to ``u_matrix`` (copy 3 to row 62, 82 um)
+   * - flush range into the squash register
+     - ``ret_flush*`` ports, the squash register
+     - 520 ps
+     - +128.7 ps
+     - +177.8 ps
+   * - dispatch to row, any row and the last row
+     - the predict pipelines' write registers, the matrix row registers
      - 919 ps
-     - +132.0 ps (copies 0 to 2: +163.6, +134.8, +138.6 ps)
+     - +160.3, +217.5 ps
+     - +150.2, +167.6 ps
    * - SRAM read to the vector register
-     - ``sram`` to ``g_copy[k].u_predict``
+     - the macros' read clocks, the rotate registers
      - about 680 ps
-     - over +250 ps
+     - +510.5 ps
+     - +518.1 ps
 
-The class report lists only classes within 250 ps of failing, and the SRAM read is not among them, so its slack is known only to
-be above that (+509.6 ps in the release 2.0 grade). The worst path of the block is a table copy's shared write data to its
-SRAMs, as in the main line, with +81.1 ps in the class report and +88.2 ps in sign-off. Second comes a path inside copy 2's
-predict pipeline (``select_half`` to ``rotate_vector[1]``, +89.7 ps) whose 29 stages are mostly buffers and inverters in
-series. They look like hold repair on a short path, which has not been traced yet.
+No hazard grew worse with 18 more entries. The wider die put the matrix and the CAM further apart, and the placer spread
+both, so the oldest-match pick and the flush path gained. The worst path of the block is neither: it is a table copy's shared
+write data to its SRAMs, as in the main line, at +88.2 ps in sign-off. A path inside copy 2's predict pipeline comes close
+(``select_half`` to ``rotate_vector[1]``, +89.7 ps in ``make lq80-classes``): setup repair at placement strung 25 buffers and
+inverters (``rebuffer*``) on the half select into 32 registers. It meets timing, and the chain is left for the derivative's
+closure.
 
 Spare cells, hold and power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Spares follow the release 2.3 rule (section Release 2.3, spare cells), with the 40 shared clusters scaled to 49 by the
-synthesized cells (61,157 against release 2.3's 49,527, and 61,005 gives the same) and the same unit floors. The matrix gets 18
+Spares follow the release 2.3 rule (section Release 2.3, spare cells) with two departures. The 40 shared clusters are
+scaled to 49 by the synthesized cells (61,157 against release 2.3's 49,527, and 61,005 gives the same), so that the reserve
+stays near the main line's 1.6% of the cells; the rule as written would give 49 clusters in all, 833 cells or 1.37%. The
+unit floors stay. The matrix gets 18
 clusters (4,000 registers), the CAM with the pipe registers 18 (4,108), the LQ state with the flush and retire registers 7
 (1,630), each copy 2, the register port with the counters 3, and the SQ state, the squash and the sweep 1 each. That makes 57
-clusters of 17 cells, 969 cells and 123.0 um2, 1.6% of the cells. The one departure is the window limit, 68% in place of
+clusters of 17 cells, 969 cells and 123.0 um2, 1.6% of the cells. The second departure is the window limit, 68% in place of
 65%. At 80 entries the placer fills the matrix and the LQ state to its 70% density, and under 65% the LQ state's second
 cluster, whose registers lie among the matrix rows, found no window within reach. At 68% a window with its cluster stays within
 3 points of the placer's density. In the first pass 28 of the 57 clusters sit in windows over 65%, 13 of them at 68%.
 
-Hold buffers are 3.86% of the cell area (419.5 um2 of 10,853.8 um2, limit 10%) and SLVT cells 0.69% (``make
-lq80-check-shares``). Hold at FF is +10.5 ps in sign-off and +10.8 ps in the class report, on a table copy's write-mask scan
+Hold buffers are 3.91% of the cell area and SLVT cells 0.70% of the cells, both counted without the spares (419.5 um2 of
+10,730.9 um2 and 521 of 74,703 cells, limits 10% and 28%, ``make lq80-check-shares``). Hold at FF is +10.5 ps in sign-off and +10.8 ps in the class report, on a table copy's write-mask scan
 links, and the matrix's own class (self-loops and scan links) keeps +12.4 ps. Sign-off's power on the workload at TT is
 53.09 mW against 60 mW, of which 38.05 mW is in the macros, 3.16 mW in the clock tree, 5.90 mW in the registers and 5.97 mW in
 the logic. The main line's release 2.3 had 51.08 mW.
+
+The SWEEP rule of section Release 2.1 tightens at 80 entries. A sweep pass clocks all 32 macro clock pins, 43.04 mW while it
+runs (16 x 2.69 mW), and the workload leaves 60 - (53.09 - 0.9) = 7.81 mW for it, the 0.9 mW being the workload's own first
+pass. 43.04 x 128 / (128 + I) stays within 7.81 mW only while I is about 580 cycles or more, against 380 in the main line, and
+at I = 1 the block would reach about 95 mW. Sign-off's power on the sweep-heavy ``train_sweep`` run, which holds SWEEP at 6 and
+then 20 cycles for part of its time, is 71.1 mW with a drop of 0.74% on VDD and 0.64% on VSS (``make lq80-power-sweep``). A
+core that takes the derivative must keep SWEEP at 580 cycles or more to stay within 60 mW.
 The power and every figure that rests on the SRAM view are estimates, because that view is typical only.

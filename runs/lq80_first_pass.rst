@@ -109,7 +109,7 @@ checks in all 12 runs on both netlists, every SRAM clock pin in shift, the share
      - 57.0 / 249.3, 43.3 / 188.1, 38.7 / 156.1 ps (estimates)
    * - hold buffers, SLVT
      - under 10% of cell area, at most 28% of cells
-     - 3.86% (419.5 um2), 0.69%
+     - 3.86% (419.5 um2), 0.69%; 3.91% and 0.70% with the spares left out of the base, as the check now counts
    * - utilization
      - 56% at 2:1
      - 55.62%, 55.18% without the 969 spare cells (123.0 um2)

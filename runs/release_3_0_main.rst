@@ -82,7 +82,7 @@ Release 2.3 against release 3.0
      - 50.0 / 162.6 ps
    * - hold buffers, SLVT
      - 3.88%, 0.56%
-     - 4.20%, 0.51%
+     - 4.20%, 0.51% (4.25%, 0.51% with the spares left out of the base, as the check now counts)
    * - utilization
      - 57.92%, 57.47% without the spares
      - 57.81%, 57.36% without the 816 spares (103.6 um2)
@@ -102,3 +102,12 @@ limit at SS. The earliest pin is now an SRAM read clock of copy 2's second pair,
 below the root (``clknet_2_1__f_clk``). The stage aimed it at 210.7 ps on placement parasitics, 5 ps from its target, and
 the routed trunk wire brought it in earlier.
 This is the largest skew since release 2.0 and is listed for the next release of the main line.
+
+Hand-off views and hazards
+--------------------------
+
+``make handoff`` wrote and checked every view of this layout: the abstract against the routed DEF and the release 1.1
+reference, the three timing models against the netlist, and the six constraint files against the project's own (all slacks
+equal), each with its bad case refused. ``make check-models`` passes at SS, TT and FF (largest differences 0.65, 0.70 and
+0.64 ps, all at a ``scan_out`` early fall). ``make hazards`` times each path class that the specification budgets for the size;
+the worst is the oldest-match pick into ``squash_valid``, +86.2 ps at SS, and the SRAM read has +510.5 ps.

@@ -90,6 +90,9 @@ foreach inst [$block getInsts] {
         }
     }
     if {!$signal || [matches $physical_masters $name]} continue
+
+    # Spare cells serve no function until an ECO wires them, so neither share counts them.
+    if {[string match spare_* [$inst getName]]} continue
     incr logic_count
     set logic_area [expr {$logic_area + [area $master]}]
     if {[string match *_SL $name]} {
@@ -110,13 +113,13 @@ if {$logic_count == 0} {
 # HOLD BUFFERS
 set hold_share [expr {100.0 * $hold_area / $logic_area}]
 verdict hold_buffers [expr {$hold_share < $hold_share_max}] \
-    [format "%d cells (%d named by hold repair, %d other HB delay cells), %.1f um2 = %.2f%% of %.1f um2 of standard cells (limit %s%%)" \
+    [format "%d cells (%d named by hold repair, %d other HB delay cells), %.1f um2 = %.2f%% of %.1f um2 of standard cells without spares (limit %s%%)" \
         $hold_count $hold_named [expr {$hold_count - $hold_named}] $hold_area $hold_share $logic_area $hold_share_max]
 
 # THRESHOLD VOLTAGE
 set slvt_share [expr {100.0 * $slvt_count / $logic_count}]
 verdict slvt [expr {$slvt_share <= $slvt_share_max}] \
-    [format "%d of %d standard cells = %.2f%% (limit %s%%)" $slvt_count $logic_count $slvt_share $slvt_share_max]
+    [format "%d of %d standard cells without spares = %.2f%% (limit %s%%)" $slvt_count $logic_count $slvt_share $slvt_share_max]
 
 # UTILIZATION
 # The core is the die. The database's core box covers only the rows under the macro band, so the die

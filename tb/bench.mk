@@ -20,7 +20,7 @@ BENCH_INJECT_RUNS := none:unknown model:workload expect:latency expect_true:work
                      csr_value:csr csr_extra:csr csr_missing:csr csr_rdata_idle:csr reset_timing:reset \
                      count_over:workload retire_early:workload retire_unready:reset \
                      retire_order_load:workload retire_order_store:workload reuse_early:retire slot_gap:workload \
-                     load_sq_out:workload flush_range:workload ldp_dead:workload ldp_twice:workload \
+                     load_sq_out:workload flush_range:workload flush_retired:workload flush_retired_sq:workload ldp_dead:workload ldp_twice:workload \
                      stp_dead:workload csr_drop:csr csr_hold:csr flush_past_group:ordering \
                      replay_dropped:alias replay_old_entry:alias \
                      gate_census:workload gate_matrix_extra:workload gate_matrix_missed:workload \

@@ -426,6 +426,18 @@ module mdp_tb;
           next.ret_flush_lq = lq_from_lin(lq_lin_wrap(rules.lq_tail + 2));
           next.ret_flush_sq = sq_from_lin(sq_lin_wrap(rules.sq_tail + 2));
         end
+      "flush_retired":
+        if (!next.ret_flush && next.ret_ld_count > 0) begin
+          next.ret_flush = 1'b1;
+          next.ret_flush_lq = lq_from_lin(rules.lq_head);
+          next.ret_flush_sq = sq_from_lin(rules.sq_tail);
+        end
+      "flush_retired_sq":
+        if (!next.ret_flush && next.ret_st_count > 0) begin
+          next.ret_flush = 1'b1;
+          next.ret_flush_lq = lq_from_lin(rules.lq_tail);
+          next.ret_flush_sq = sq_from_lin(rules.sq_head);
+        end
       "ldp_dead": begin
         next.ldp_valid[0] = 1'b1;
         next.ldp_lq[0] = lq_from_lin(lq_lin_wrap(rules.lq_tail + 3));
