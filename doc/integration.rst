@@ -562,3 +562,22 @@ that adds CTRL bit 2, ``train_off`` (run record Releases 2.3 and 2.3.1). The vie
   shifted data at ``scan_out``; the other twelve hold 569 and present its complement. Release 2.3.1 keeps every chain's order;
   its ``train_off`` flop is a link of chain 9. ``make check-scan`` shifts and captures through every chain of each final
   netlist, and ``make check-shift-gates`` sees every SRAM clock gate open at every edge in shift.
+
+Release 3.0 so far
+------------------
+
+Release 3.0 is not released yet; the views in use are those of releases 2.3 and 2.3.1. What it changes for a tile, from the
+working build at commit fd8915e (run records Release 3.0, the main line with train_off, and Release 3.0, first full pass of the
+80-entry derivative):
+
+- Main line: the release 2.3.1 function, with ``train_off`` now in the RTL, rebuilt in the same outline with the same pins and
+  grid. ``make handoff`` wrote and checked its views, and ``make check-dropin`` passes against the release 1.1 reference, so
+  the tile sees the same abstract. The timing models keep 2,710 arcs and pass ``make check-models`` (largest 0.70 ps). The
+  layout is new: 9,103 flops on 16 chains of 568 to 570, skew and insertion 67.1 / 256.5 ps at SS (estimates), 50.86 mW on
+  the workload.
+- Derivative at 80 entries: a tile of its own, 235.44 by 117.72 um, with 708 pins on the same sides in the same order
+  (``rdy_vec`` 80 bits, every LQ position 8 bits). It is not a drop-in for the 62-entry tile, and its views are not built
+  yet. A core that takes it keeps SWEEP at 580 cycles or more to stay within 60 mW (specification, section Release 3.0, the
+  80-entry derivative).
+- Both: a flush position must lie at or after the head as it stands after the same cycle's retire (interface, Rules for the
+  core).
