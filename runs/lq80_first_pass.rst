@@ -141,5 +141,10 @@ Weaknesses seen in this pass:
 - The outline has about 210 um2 of routed area to spare below and 355 um2 above before the row rule would give another
   outline.
 
-Not run in this pass: the hand-off views and the timing models, the port hold report, the drop-in checks (the derivative is
-not a drop-in for the 62-entry tile) and ``--release``.
+After the review, ``make lq80-port-hold`` timed the worst flat hold of each input group: every group holds at SS and FF, the
+least at FF being ``disp_ld_lq`` at +12.7 ps (``capture_lq[7]`` of copy 0) and ``stp_addr`` at +13.6 ps; the main line's least
+is ``ret_ld_count`` at +19.9 ps. ``make lq80-hazards`` times each budgeted path class on this layout (specification, section
+Release 3.0, the 80-entry derivative, Budgets): the worst is the oldest-match pick at +114.4 ps.
+
+Not run in this pass: the hand-off views and the timing models, the drop-in checks (the derivative is not a drop-in for the
+62-entry tile) and ``--release``.
