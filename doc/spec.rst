@@ -1141,7 +1141,9 @@ Release 3.0, the 80-entry derivative
 
 The derivative is the main line's function, CTRL.train_off included, at ``LQ_ENTRIES`` = 80, the top of the accepted range, for a
 core with a larger load queue. It is built from the same RTL and flow scripts with ``make LEVEL=mdp_lq80``, in build/mdp_lq80,
-and its own numbers are set in ``flow/mdp_lq80.tcl``. Every target of the main line at 1,000 ps holds for it, with the goals of
+and its own numbers are set in ``flow/mdp_lq80.tcl``. The size comes from the define ``MDP_LQ_ENTRIES`` alone. The top's
+parameter ``LQ_ENTRIES`` mirrors it for the port widths and must not be overridden, since the units take the package's value,
+and the RTL does not check that the define lies in the accepted range of 48 to 80. Every target of the main line at 1,000 ps holds for it, with the goals of
 its own sign-off configuration (period 1.0 ns, at most 60 mW on the workload). It has its own outline, pins, power grid,
 abstract and timing models, so it is not a drop-in for the 62-entry tile, and a core that takes it needs a tile planned for
 it. The first pass built none of the hand-off views.
