@@ -127,7 +127,7 @@ The outline derived from this run at 56% is the one it was built in (specificati
 derivative), so the derivative's outline and RTL are frozen at these figures.
 
 The bench at 80 entries passes its 12 runs with 4.000 loads a cycle and catches all 69 injected faults
-(``make lq80-bench lq80-bench-inject``). The workload's squash and wait counts (128 and 2,889) are the same as at 62 entries,
+(``make lq80-bench lq80-bench-inject``), and all 71 once the review had added two faults of the flush position rule. The workload's squash and wait counts (128 and 2,889) are the same as at 62 entries,
 because its loads and stores and their addresses do not depend on the queue's size.
 
 Weaknesses seen in this pass:
