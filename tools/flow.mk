@@ -191,8 +191,11 @@ STA := sta -no_init -no_splash -exit -threads $(THREADS)
 
 # The constraints are written with their port budgets resolved, one file a mode and corner
 # (scripts/handoff.mk), and the model comparison runs on its own: its bad case runs here.
+# The drop-in check holds the main line's abstract to release 1.1; the derivative has a tile of its own.
+HANDOFF_CHECKS_mdp := check-dropin check-dropin-bad
+
 handoff: $(HANDOFF_VIEWS)
-	$(MAKE) check-handoff check-handoff-bad handoff-sdc check-handoff-sdc check-handoff-sdc-bad check-models-bad check-dropin check-dropin-bad
+	$(MAKE) check-handoff check-handoff-bad handoff-sdc check-handoff-sdc check-handoff-sdc-bad check-models-bad $(HANDOFF_CHECKS_$(LEVEL))
 
 $(HANDOFF_DIR)/$(TOP).lef: flow/handoff.tcl $(FLOW_CONFIG) $(HANDOFF_LAYOUT)
 	@mkdir -p $(dir $@)
