@@ -576,8 +576,8 @@ working build at commit fd8915e (run records Release 3.0, the main line with tra
   layout is new: 9,103 flops on 16 chains of 568 to 570, skew and insertion 67.1 / 256.5 ps at SS (estimates), 50.86 mW on
   the workload.
 - Derivative at 80 entries: a tile of its own, 235.44 by 117.72 um, with 708 pins on the same sides in the same order
-  (``rdy_vec`` 80 bits, every LQ position 8 bits). It is not a drop-in for the 62-entry tile, and its views are not built
-  yet. A core that takes it keeps SWEEP at 580 cycles or more to stay within 60 mW (specification, section Release 3.0, the
+  (``rdy_vec`` 80 bits, every LQ position 8 bits). It is not a drop-in for the 62-entry tile. ``make lq80-handoff`` builds
+  and checks its views (2,818 model arcs, ``make lq80-check-models`` within 0.77 ps), which are not released yet. A core that takes it keeps SWEEP at 580 cycles or more to stay within 60 mW (specification, section Release 3.0, the
   80-entry derivative).
 - Both: a flush position must lie at or after the head as it stands after the same cycle's retire (interface, Rules for the
   core).

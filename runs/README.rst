@@ -321,3 +321,14 @@ hold at the stage's own corner. Area is the placed cell area plus macros. A dash
      - 0
      - 15,416.0 (55.6%)
      - lq80_first_pass.rst
+   * - release 3.0 so far, clean checkout of both levels
+     - 41dc438
+     - ``make signoff`` and ``make lq80-signoff``: SIGNOFF PASS (29 passed each, record included); own checks pass; both
+       layouts byte-identical to the working build
+     - 0 (slack +78.1; +88.2)
+     - 0
+     - +11.5; +10.5 at FF
+     - 0 (as above)
+     - 0
+     - 13,218.7; 15,416.0
+     - release_3_0_main.rst, lq80_first_pass.rst

@@ -146,5 +146,12 @@ least at FF being ``disp_ld_lq`` at +12.7 ps (``capture_lq[7]`` of copy 0) and `
 is ``ret_ld_count`` at +19.9 ps. ``make lq80-hazards`` times each budgeted path class on this layout (specification, section
 Release 3.0, the 80-entry derivative, Budgets): the worst is the oldest-match pick at +114.4 ps.
 
-Not run in this pass: the hand-off views and the timing models, the drop-in checks (the derivative is not a drop-in for the
-62-entry tile) and ``--release``.
+``make lq80-handoff`` then wrote and checked the views of this layout (the abstract with 708 signal pins, three models of
+2,818 arcs, six constraint files, each check with its bad case refused), and ``make lq80-check-models`` passes at SS, TT and
+FF (largest differences 0.77, 0.74 and 0.64 ps). The session that wrote the fast model reads -1.0 ps of hold at FF (main line
++3.5 ps), since the views' constraints leave the port driver out; sign-off reads +10.5 ps. It is listed for the release.
+
+A clean checkout of commit 41dc438 with an empty build folder rebuilt this layout byte for byte, and ``make lq80-signoff``
+gave SIGNOFF PASS with 29 passed (record and the die-area goal included) and every own check passing, in 46 minutes.
+
+Not run in this pass: the drop-in checks (the derivative is not a drop-in for the 62-entry tile) and ``--release``.

@@ -111,3 +111,6 @@ reference, the three timing models against the netlist, and the six constraint f
 equal), each with its bad case refused. ``make check-models`` passes at SS, TT and FF (largest differences 0.65, 0.70 and
 0.64 ps, all at a ``scan_out`` early fall). ``make hazards`` times each path class that the specification budgets for the size;
 the worst is the oldest-match pick into ``squash_valid``, +86.2 ps at SS, and the SRAM read has +510.5 ps.
+
+A clean checkout of commit 41dc438 with an empty build folder rebuilt this layout byte for byte (DEF and parasitics), and
+``make signoff`` gave SIGNOFF PASS with 29 passed, the run record included, and every own check passing, in 36 minutes.
