@@ -1146,7 +1146,8 @@ parameter ``LQ_ENTRIES`` mirrors it for the port widths and must not be overridd
 and the RTL does not check that the define lies in the accepted range of 48 to 80. Every target of the main line at 1,000 ps holds for it, with the goals of
 its own sign-off configuration (period 1.0 ns, at most 60 mW on the workload). It has its own outline, pins, power grid,
 abstract and timing models, so it is not a drop-in for the 62-entry tile, and a core that takes it needs a tile planned for
-it. The first pass built none of the hand-off views.
+it. The views of the first pass are built and checked by ``make lq80-handoff`` and ``make lq80-check-models``, and are not
+released yet.
 
 Figures below are from run record Release 3.0 derivative first pass (RTL at cc9d9b1, flow at fd8915e), read from that pass's
 layout and its sign-off run (``signoff run signoff/mdp_lq80.toml``), unless another run is named. Commit cc9d9b1 changes the
