@@ -375,5 +375,5 @@ and no serious fault. Each finding below was shown with a concrete case, and the
    * - L7
      - minor
      - The derivative's outline was called frozen, but nothing held it: a rebuild at 444 rows would still pass sign-off.
-     - Its sign-off configuration carries the goal ``die_area_um2`` at most 27,716 until the locked limits take it over.
+     - The locked limits carry the goal ``die_area_um2`` at most 27,716 (its configuration held it until they did).
      - sign-off ``goals`` of ``signoff/mdp_lq80.toml``

@@ -84,3 +84,8 @@ load_ff = 5
 [[goal]]
 figure = "bench_loads_per_cycle"
 min = 4.0
+
+# Outline frozen with the RTL: 235.44 x 117.72 um, 2:1 at 56% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 27716

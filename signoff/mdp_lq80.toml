@@ -45,9 +45,3 @@ max = 1.0
 [[goal]]
 figure = "power_mw"
 max = 60.0
-
-# Outline frozen with the derivative's RTL (specification, section Release 3.0, the 80-entry derivative,
-# Outline): 235.44 x 117.72 um. The locked limits take it over at the derivative's closure.
-[[goal]]
-figure = "die_area_um2"
-max = 27716
