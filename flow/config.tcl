@@ -159,6 +159,57 @@ set macro_leaf_tolerance 15.0
 set hold_margin 5
 set hold_buffer_limit 10
 
+# The timing views are written with ideal inputs, so a tile may drive an input from a strong cell at the
+# edge and reach the block as early as they state. The stages that repair hold read the constraints with
+# each data input's driver kept for setup only. Hold is then repaired for ideal inputs, which arrive
+# earlier than driven ones, while setup keeps the driver. The clock port keeps its driver for both.
+proc read_flow_constraints {sdc} {
+    set ::port_drivers {}
+    rename ::set_driving_cell ::flow_set_driving_cell
+    proc ::set_driving_cell {args} { lappend ::port_drivers $args }
+    set status [catch {read_sdc $sdc} message]
+    rename ::set_driving_cell {}
+    rename ::flow_set_driving_cell ::set_driving_cell
+    if {$status} {
+        error $message
+    }
+    if {![llength $::port_drivers]} {
+        error "$sdc drives no port"
+    }
+    set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
+    set ::data_port_drivers {}
+    foreach driver $::port_drivers {
+        set options [lrange $driver 0 end-1]
+        if {[lsearch -regexp $options {^-(min|max)$}] >= 0} {
+            error "$sdc: a port driver for one side only ($driver)"
+        }
+        set clocks {}
+        set data {}
+        foreach port [lindex $driver end] {
+            if {[get_full_name $port] in $clock_ports} {
+                lappend clocks $port
+            } else {
+                lappend data $port
+            }
+        }
+        if {[llength $clocks]} {
+            set_driving_cell {*}$options $clocks
+        }
+        if {[llength $data]} {
+            set_driving_cell -max {*}$options $data
+            lappend ::data_port_drivers [list $options $data]
+        }
+    }
+}
+
+# The data inputs' drivers for hold as well, as sign-off times them.
+proc add_early_port_drivers {} {
+    foreach driver $::data_port_drivers {
+        lassign $driver options data
+        set_driving_cell -min {*}$options $data
+    }
+}
+
 # GLOBAL ROUTE
 set layer_adjustments {M2 0.35 M3 0.25 M4 0.15 M5 0.10 M6 0.10 M7 0.10}
 set groute_setup_margin 5

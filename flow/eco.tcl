@@ -7,7 +7,7 @@ foreach lib $slow_libs { read_liberty -corner slow $lib }
 foreach lib $fast_libs { read_liberty -corner fast $lib }
 read_db $build/9_route.odb
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_flow_constraints $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_dont_use $dont_use
@@ -40,7 +40,7 @@ proc extract_and_time {} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $build/10_eco.spef
     read_spef $build/10_eco.spef
-    read_sdc $::env(FLOW_SDC)
+    read_flow_constraints $::env(FLOW_SDC)
     set_propagated_clock [all_clocks]
 }
 
@@ -136,3 +136,5 @@ report_checks -path_delay min -corner fast -group_path_count 50 -endpoint_path_c
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.rpt
 report_design_area > $reports/eco_area.rpt
 puts [timing_line "final"]
+add_early_port_drivers
+puts [timing_line "final, with the input drivers for hold too"]

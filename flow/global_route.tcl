@@ -7,7 +7,7 @@ foreach lib $slow_libs { read_liberty -corner slow $lib }
 foreach lib $fast_libs { read_liberty -corner fast $lib }
 read_db $build/7_hold.odb
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_flow_constraints $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_dont_use $dont_use

@@ -7,7 +7,7 @@ foreach lib $slow_libs { read_liberty -corner slow $lib }
 foreach lib $fast_libs { read_liberty -corner fast $lib }
 read_db $build/6_cts.odb
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_flow_constraints $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
@@ -52,6 +52,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 report_design_area > $reports/hold_area.rpt
 puts [format "HOLD: fast corner worst hold slack %.1f ps, TNS %.1f ps; slow corner worst setup slack %.1f ps, TNS %.1f ps" \
     [worst_slack -min] [total_negative_slack -min] [worst_slack -max] [total_negative_slack -max]]
+add_early_port_drivers
+puts [format "HOLD: with the input drivers for hold too, fast corner worst hold slack %.1f ps" [worst_slack -min]]
 
 write_db $build/7_hold.odb
 write_def $build/7_hold.def
