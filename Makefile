@@ -38,7 +38,7 @@ include model/Makefile
 include scripts/checks.mk
 include tools/sim.mk
 
-.PHONY: ci ci-level function picture signoff own-checks dropin-place classes power-groups power-sweep port-hold
+.PHONY: ci ci-level function picture signoff own-checks dropin-place classes power-groups power-sweep
 
 # CONTINUOUS INTEGRATION
 # For each level: the bench, coverage and mutants on the RTL, the flow through placement with its own
@@ -74,7 +74,8 @@ signoff: gds $(DESIGN_JSON)
 	$(MAKE) own-checks
 
 # The drop-in checks hold the main line to the release 1.1 tile; the derivative has a tile of its own.
-OWN_CHECKS := check-scan check-shift-gates check-xprop check-gates check-shares check-clock check-faults check-floorplan-final
+OWN_CHECKS := check-scan check-shift-gates check-xprop check-gates check-shares check-clock check-faults check-floorplan-final \
+	port-hold port-hold-bad
 OWN_CHECKS_mdp := check-dropin-def check-dropin-def-bad
 
 own-checks:
@@ -125,16 +126,31 @@ power-sweep: $(BUILD_DIR)/final.def
 
 # HOLD OF THE INPUT PORTS
 # Flat timing of the final layout under the functional constraints, the worst hold path of each input
-# group at SS and FF.
+# group at SS and FF, with the constraints' port drivers (sign-off) and without them (the timing views).
+# A group with no path or a negative slack fails. The bad case raises the hold uncertainty to 40 ps.
 PORT_HOLD_RUN = env PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD_DIR) openroad -no_init -no_splash -exit -threads 4 scripts/port_hold.tcl
 
+.PHONY: port-hold port-hold-bad
 port-hold: $(BUILD_DIR)/final.def $(BUILD_DIR)/lib/fakeregfile_128x64_fast.lib
 	@mkdir -p $(REPORTS_DIR)
 	@for corner in slow fast; do \
-		PORT_HOLD_CORNER=$$corner $(PORT_HOLD_RUN) > $(REPORTS_DIR)/port_hold_$$corner.rpt 2>&1 \
-			|| { tail -5 $(REPORTS_DIR)/port_hold_$$corner.rpt; exit 1; }; \
-		grep -h '^PORT-HOLD' $(REPORTS_DIR)/port_hold_$$corner.rpt; \
+		for drivers in signoff views; do \
+			report=$(REPORTS_DIR)/port_hold_$${corner}_$$drivers.rpt; \
+			PORT_HOLD_CORNER=$$corner PORT_HOLD_DRIVERS=$$drivers $(PORT_HOLD_RUN) > $$report 2>&1 \
+				|| { grep -h '^PORT-HOLD' $$report || tail -5 $$report; echo "port-hold: FAIL"; exit 1; }; \
+			grep -h '^PORT-HOLD' $$report; \
+		done; \
 	done
+
+port-hold-bad: $(BUILD_DIR)/final.def $(BUILD_DIR)/lib/fakeregfile_128x64_fast.lib
+	@mkdir -p $(REPORTS_DIR)
+	@report=$(REPORTS_DIR)/port_hold_bad.rpt; \
+	if PORT_HOLD_CORNER=fast PORT_HOLD_DRIVERS=views PORT_HOLD_EDIT=tests/cases/port_hold_uncertainty.tcl \
+		$(PORT_HOLD_RUN) > $$report 2>&1; then \
+		grep -h '^PORT-HOLD' $$report; echo "port-hold-bad: the check passed a 40 ps hold uncertainty"; exit 1; \
+	elif line=$$(grep -h -m1 '^PORT-HOLD: FAIL fast views' $$report); then \
+		echo "port-hold-bad: refused as expected: $$line"; \
+	else tail -3 $$report; echo "port-hold-bad: failed, but not on a slack"; exit 1; fi
 
 # HAZARD PATHS
 # The worst setup path at SS of each path class that the specification budgets for the size: resolve
