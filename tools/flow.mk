@@ -292,6 +292,14 @@ $(BUILD_DIR)/eqcheck/report.json: $(BUILD_DIR)/1_synth.v
 equiv-place: $(BUILD_DIR)/eqcheck/report.json $(BUILD_DIR)/5_place.odb
 	$(call equivalence,$(realpath $(BUILD_DIR))/eqcheck_place,$(BUILD_DIR)/5_place_func.v,eqcheck_place,$(BUILD_DIR)/1_synth.v,--remove-port scan_out,registers: paired\ncontrol_rule: off\n)
 
+# SIZE CHECKS
+# scripts/checks.mk elaborates the RTL as synthesis reads it and as the equivalence reference is written,
+# with the size define, any top parameters (name=value), the sources and a scratch file as arguments.
+# read_rtl only notes the files, and the design is elaborated at link_design.
+SIZE_READ_synthesis = $(SYNTH) -e "read_liberty $(SLOW_LIBS)" "read_rtl -top $(TOP) -define $(1) $(addprefix -parameter ,$(2)) $(3)" link_design
+SIZE_READ_reference = $(SYNTH) ref --top $(TOP) -D $(1) $(addprefix -G ,$(2)) $(addprefix --lib ,$(SLOW_LIBS)) \
+	--threads $(CHECK_THREADS) -o $(4) $(3)
+
 # CHECKS
 check-floorplan: $(BUILD_DIR)/5_place.odb
 	CHECK_DEF=$(BUILD_DIR)/5_place.def $(VIEWER) scripts/check_floorplan.tcl
