@@ -41,7 +41,7 @@ include tools/sim.mk
 .PHONY: ci ci-level function picture signoff own-checks dropin-place classes power-groups power-sweep
 
 # CONTINUOUS INTEGRATION
-# For each level: the bench, coverage and mutants on the RTL, the flow through placement with its own
+# The size checks of the RTL once, then for each level: the bench, coverage and mutants on the RTL, the flow through placement with its own
 # checks, equivalence of the synthesized and placed netlists with the RTL, the early sign-off on the
 # placed design, and the floorplan check together with its refusal of a bad floorplan. The main line
 # adds the drop-in check of the placed pins and outline against release 1.1 and its refusal of a
@@ -50,10 +50,11 @@ CI_STEPS := function place equiv equiv-place early check-floorplan check-floorpl
 CI_STEPS_mdp := dropin-place
 
 ci:
+	$(MAKE) size-checks
 	$(MAKE) ci-level LEVEL=mdp BUILD_DIR=build/mdp
 	$(MAKE) ci-level LEVEL=mdp_lq80 BUILD_DIR=build/mdp_lq80
 	@echo "ci: every step passed"
-	@echo "$(words $(CI_STEPS) $(CI_STEPS) $(CI_STEPS_mdp)) passed, 0 failed"
+	@echo "$(words size-checks $(CI_STEPS) $(CI_STEPS) $(CI_STEPS_mdp)) passed, 0 failed"
 
 ci-level: $(CI_STEPS) $(CI_STEPS_$(LEVEL))
 	@echo "ci-level: every step of $(LEVEL) passed"

@@ -123,6 +123,15 @@ module mdp
   logic [HASH_BITS-1:0]                 train_entry;
   logic [VECTOR_BITS-1:0]               train_bits;
 
+  // SIZE CHECKS
+  if (mdp_pkg::LQ_ENTRIES < 48 || mdp_pkg::LQ_ENTRIES > 80) begin : g_size_range
+    $fatal(1, "MDP_LQ_ENTRIES is %0d, outside the accepted 48 to 80", mdp_pkg::LQ_ENTRIES);
+  end
+
+  if (LQ_ENTRIES != mdp_pkg::LQ_ENTRIES) begin : g_size_mirror
+    $fatal(1, "LQ_ENTRIES is %0d, but the package size set by MDP_LQ_ENTRIES is %0d", LQ_ENTRIES, mdp_pkg::LQ_ENTRIES);
+  end
+
   // RESET
   mdp_reset_sync u_reset_sync (
     .clk   (clk),

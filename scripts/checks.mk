@@ -243,3 +243,48 @@ check-faults: $(MODELS_DIR)/functions.json
 	$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) check-shift-gates-bad MODELS_DIR=$(abspath $(MODELS_DIR)) || status=1; \
 	if [ $$status -ne 0 ]; then echo "check-faults: FAIL"; exit 1; fi; \
 	echo "check-faults: every check refused its bad input"
+
+# SIZE CHECKS
+# Every reader of the RTL must take both product sizes, and must refuse a size outside 48 to 80 and a top
+# whose LQ_ENTRIES differs from the package, on the RTL's own message. The simulator, synthesis and
+# reference commands come from the tools' make includes.
+SIZE_DIR = $(CHECKS_DIR)/size
+SIZE_READERS := verilator yosys simulator synthesis reference
+SIZE_TIMEOUT := timeout 300
+SIZE_MODELS = $(BENCH_PACKAGE) $(BENCH_MODELS)
+# The clock gate and the SRAM, which the RTL instantiates.
+SIZE_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_*.lib*) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+SIZE_RANGE = MDP_LQ_ENTRIES is $(1), outside the accepted 48 to 80
+SIZE_MIRROR = LQ_ENTRIES is $(1), but the package size set by MDP_LQ_ENTRIES is $(2)
+
+SIZE_READ_verilator = verilator --lint-only $(VERILATOR_WARNINGS) --top-module mdp +define+$(1) $(addprefix -G,$(2)) $(3) $(SIZE_MODELS)
+# read_slang takes none of the RTL's concurrent assertions, so they are left out.
+SIZE_READ_yosys = yosys -p 'read_liberty -lib $(SIZE_LIBS); read_slang --ignore-assertions --top mdp -D $(1) $(addprefix -G ,$(2)) $(3)'
+
+.PHONY: size-checks
+
+# $(1) reader, $(2) case, $(3) size, $(4) top parameters, $(5) expected message, none for a design to accept
+define size_case
+log=$(SIZE_DIR)/$(1).$(2).log; \
+$(SIZE_TIMEOUT) $(call SIZE_READ_$(1),MDP_LQ_ENTRIES=$(3),$(4),$(RTL_FILES),$(SIZE_DIR)/$(1).$(2).v) > $$log 2>&1; code=$$?; \
+if [ -z '$(5)' ]; then \
+	if [ $$code -eq 0 ]; then echo "PASS size $(1) $(2): accepted"; \
+	else echo "FAIL size $(1) $(2): refused, exit $$code (log $$log)"; grep -h -m3 -i 'error' $$log; status=1; fi; \
+elif [ $$code -eq 0 ]; then echo "FAIL size $(1) $(2): accepted (log $$log)"; status=1; \
+elif line=$$(grep -h -m1 -F '$(5)' $$log); then echo "PASS size $(1) $(2): refused, exit $$code: $$line"; \
+else echo "FAIL size $(1) $(2): refused, but not on the size (exit $$code, log $$log)"; grep -h -m3 -i 'error' $$log; status=1; fi;
+endef
+
+size-checks:
+	@rm -rf $(SIZE_DIR) && mkdir -p $(SIZE_DIR)
+	@test -n '$(SIZE_READ_simulator)' && test -n '$(SIZE_READ_synthesis)' && test -n '$(SIZE_READ_reference)' || \
+		{ echo "FAIL size: no simulator, synthesis or reference command; the tools' includes set SIZE_READ_*"; exit 1; }
+	@status=0; \
+	$(foreach reader,$(SIZE_READERS), \
+		$(call size_case,$(reader),lq62,62,,) \
+		$(call size_case,$(reader),lq80,80,,) \
+		$(call size_case,$(reader),lq47,47,,$(call SIZE_RANGE,47)) \
+		$(call size_case,$(reader),lq81,81,,$(call SIZE_RANGE,81)) \
+		$(call size_case,$(reader),top64,62,LQ_ENTRIES=64,$(call SIZE_MIRROR,64,62))) \
+	if [ $$status -ne 0 ]; then echo "size-checks: FAIL"; exit 1; fi; \
+	echo "size-checks: every reader took 62 and 80 entries and refused 47, 81 and a top at 64 on their messages"

@@ -31,7 +31,10 @@ BENCH_INJECT_RUNS := none:unknown model:workload expect:latency expect_true:work
 # A patched bench in TB_DIR may bring faults of its own checks.
 -include $(TB_DIR)/bench_inject.mk
 
-VERILATOR_BENCH := verilator --binary --timing -j $(BENCH_JOBS) -Wno-fatal --timescale 1ns/1ps --top-module mdp_tb
+# Verilator reports the RTL's size checks ($fatal during elaboration) as a warning, which -Wno-fatal
+# would let through, so that warning is raised to an error.
+VERILATOR_WARNINGS := -Wno-fatal -Werror-USERFATAL
+VERILATOR_BENCH := verilator --binary --timing -j $(BENCH_JOBS) $(VERILATOR_WARNINGS) --timescale 1ns/1ps --top-module mdp_tb
 
 .PHONY: bench bench-sizes bench-inject
 

@@ -10,9 +10,10 @@ The compile order is `mdp_pkg`, `mdp_sram`, `mdp_clock_gate`, `mdp_reset_sync`, 
 `mdp_sweep`, `mdp_predict`, `mdp_table`, `mdp_train`, `mdp_wait_matrix`, `mdp_cam`, `mdp_squash`,
 `mdp_lq_state`, `mdp_sq_state` and `mdp`. Simulation adds the models in tb/models.
 
-The size is set with `+define+MDP_LQ_ENTRIES=N` (48 to 80, default 64). Every unit takes its sizes
+The size is set with `+define+MDP_LQ_ENTRIES=N` (48 to 80, default 62). Every unit takes its sizes
 from `mdp_pkg`. The top parameter `LQ_ENTRIES` only mirrors the package value for the port widths and
-must not be set to anything else.
+must not be set to anything else. Elaboration stops with `$fatal` on a size outside 48 to 80 and on a
+top parameter that differs from the package.
 
 ## Port acceptance
 
