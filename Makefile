@@ -38,7 +38,7 @@ include model/Makefile
 include scripts/checks.mk
 include tools/sim.mk
 
-.PHONY: ci ci-level function picture signoff own-checks dropin-place classes power-groups power-sweep
+.PHONY: ci ci-level function picture signoff signoff-level own-checks dropin-place classes power-groups power-sweep
 
 # CONTINUOUS INTEGRATION
 # The size checks of the RTL once, then for each level: the bench, coverage and mutants on the RTL, the flow through placement with its own
@@ -68,9 +68,15 @@ picture: $(BUILD_DIR)/5_place.odb
 		-rd layout=$(BUILD_DIR)/final.def -rd out=$(BUILD_DIR)/final_units.png; fi
 
 # SIGN-OFF
-# Builds the layout to GDS from whatever is missing, runs the sign-off command on it and then the
-# project's own checks, each of which is also shown to refuse its bad input.
-signoff: gds $(DESIGN_JSON)
+# Both products, the main line and then the derivative. For each level, the layout is built to GDS from
+# whatever is missing, the sign-off command runs on it, and then the project's own checks, each of which
+# is also shown to refuse its bad input. make signoff-level signs off the level given by LEVEL alone.
+signoff:
+	$(MAKE) signoff-level LEVEL=mdp BUILD_DIR=build/mdp
+	$(MAKE) signoff-level LEVEL=mdp_lq80 BUILD_DIR=build/mdp_lq80
+	@echo "signoff: both products signed off, and every own check passed"
+
+signoff-level: gds $(DESIGN_JSON)
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT)/full
 	$(MAKE) own-checks
 
