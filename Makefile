@@ -159,6 +159,17 @@ port-hold-bad: $(BUILD_DIR)/final.def $(BUILD_DIR)/lib/fakeregfile_128x64_fast.l
 		echo "port-hold-bad: refused as expected: $$line"; \
 	else tail -3 $$report; echo "port-hold-bad: failed, but not on a slack"; exit 1; fi
 
+# PREDICT PIPELINE PLACEMENT
+# Where each copy's predict registers are placed by group, against the copy's macros, and the paths
+# into and out of them at SS (specification, section Floorplan).
+.PHONY: predict-placement
+predict-placement: $(BUILD_DIR)/final.def
+	@mkdir -p $(REPORTS_DIR)
+	@env PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD_DIR) openroad -no_init -no_splash -exit -threads 4 \
+		scripts/predict_placement.tcl > $(REPORTS_DIR)/predict_placement.rpt 2>&1 \
+		|| { tail -5 $(REPORTS_DIR)/predict_placement.rpt; exit 1; }
+	@grep -h '^PREDICT' $(REPORTS_DIR)/predict_placement.rpt
+
 # HAZARD PATHS
 # The worst setup path at SS of each path class that the specification budgets for the size: resolve
 # to ready (any row, row 0 and the last row), the CAM search, the oldest-match pick, the flush ports

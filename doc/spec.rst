@@ -278,8 +278,8 @@ enough for rows with taps, so the rows reach the north edge there.
   each pair the west macro is mirrored and the pin edges face a shared channel of 6 to 8 um; backs abut between pairs. Copy s takes
   pairs 2s and 2s+1, slot 0 at the west. The channels and any end gap under 14 um carry a hard placement blockage, because their
   short rows get no taps. The SRAM drivers and their delay cells sit in the rows below the band.
-- Under the band: the four predict pipelines, each under its copy. Dispatch pins of slot s sit above copy s and route over the
-  macros on M5 to M7.
+- Under the band: the front of each predict pipeline, under its copy. Dispatch pins of slot s sit above copy s and route over
+  the macros on M5 to M7. The back of the four pipelines sits between the LQ state and the matrix, as described below.
 - South-west: the CAM, next to the load and store pipe pins; the squash select under it toward the south pins.
 - South-east: the matrix, ready registers at the east end of each row facing the ``rdy_`` pins.
 - Centre: LQ and SQ state, training, sweep and registers.
@@ -287,6 +287,78 @@ enough for rows with taps, so the rows reach the north edge there.
   own pair of M7 straps, and the rails climb to the core's M7 straps by via stacks.
 - North ports are kept off the SRAMs' pin columns, and M5 is blocked over each column, so the macro pins are reached on M4 from
   the channel.
+
+The placer splits each predict pipeline in two, and we leave it unguided. The front is held under its copy by the dispatch
+pins and the macros. ``capture_pc`` takes the dispatch pins above the copy, and its hash drives the macros' read address as
+well as the LQ state, which keeps each load's hash. ``rotate_vector`` takes the copy's four 64-bit read words under
+``select_macro``, ``select_half`` and ``select_use``. These are 67 of the 181 registers of a copy at 80 entries (177 at 62). The
+back carries the load's queue position (``lq``, ``sq`` and ``valid`` of the select, rotate and write stages) and the rotated
+row (``write_columns``), and none of it connects to the copy. It feeds the flush compare, the LQ state and the row data and row
+decode of every matrix row, so the backs of all four copies are placed together between the LQ state and the matrix. The
+captured queue position and the mode bits (``select_use``, ``select_force``) lie between front and back. Copy 0's registers
+thus have a median x of 131.5 um at 80 entries (116.2 um at 62), 107 um east of the centre of its macros.
+
+.. list-table:: Median x of each copy's registers, 80 entries (62 entries in parentheses)
+   :header-rows: 1
+
+   * - registers, count per copy at 80 entries
+     - copy 0
+     - copy 1
+     - copy 2
+     - copy 3
+   * - the copy's macros
+     - 0.0 to 49.4 um
+     - 49.4 to 98.9 um
+     - 98.9 to 148.3 um
+     - 148.3 to 197.8 um
+   * - ``capture_pc`` (32)
+     - 40.1 (38.9)
+     - 61.7 (88.9)
+     - 111.3 (109.9)
+     - 159.6 (160.0)
+   * - ``select_macro``, ``select_half`` (3)
+     - 36.3 (34.6)
+     - 80.4 (79.5)
+     - 126.2 (115.6)
+     - 173.8 (163.6)
+   * - ``rotate_vector`` (32)
+     - 40.2 (33.1)
+     - 89.6 (83.9)
+     - 136.3 (132.0)
+     - 171.3 (165.1)
+   * - ``select_`` ``lq``, ``sq``, ``valid`` (16)
+     - 132.2 (119.7)
+     - 133.7 (119.3)
+     - 136.9 (121.9)
+     - 139.0 (124.0)
+   * - ``rotate_`` ``lq``, ``sq``, ``valid``, ``force`` (17)
+     - 137.2 (122.9)
+     - 139.5 (123.5)
+     - 139.4 (125.9)
+     - 141.3 (126.4)
+   * - ``write_columns`` (48)
+     - 142.1 (128.1)
+     - 147.7 (134.9)
+     - 151.9 (141.2)
+     - 162.7 (150.6)
+   * - ``write_index``, ``write_sq``, ``write_valid`` (15)
+     - 143.4 (128.4)
+     - 143.9 (134.0)
+     - 144.5 (135.8)
+     - 158.5 (131.5)
+
+The distance from the west copies to the matrix must lie on some stage of the pipeline, and the placer puts it on the rotator,
+from ``rotate_vector`` to ``write_columns``. For copy 0 at 80 entries that path has 130.9 um of wire and +475.4 ps of slack
+(116.2 um and +487.3 ps at 62). Copy 3's rotator has 31.2 um and +576.5 ps, so a micron of this wire costs about 1 ps at SS.
+The tightest path out of the back is the row write control into the rows' waiting and ready registers, at +124.3 ps with 160.6
+um of wire for copy 0 (+133.6 ps and 111.0 um at 62). The rotated rows reach the matrix with +273.9 to +323.7 ps. A placement
+region under each copy would move the back 85 to 95 um west for copy 0 and 35 to 50 um for copy 1. The wire would leave the
+rotator for the row write and the flush compare, so the stretch would move to the paths with the least slack and not get
+shorter. At about 1 ps per um, copy 0's row write control would keep an estimated 30 to 40 ps.
+
+Wire is the sum of the driver-to-load distances along a path. The figures are medians and worst setup paths at SS with the
+routed parasitics, measured by ``scripts/predict_placement.tcl`` on the release 3.0 layouts of both sizes, built by the flow at
+commit c6d8645 (RTL at cc9d9b1). No placement with a region was run.
 
 Clock tree
 ----------
@@ -1255,7 +1327,7 @@ at 197.76 um with 8.0 um channels, as in the main line, where the cap also sets 
 channel, so the channel need not sit on the M5 pitch. The 37.68 um left at the east end is wide enough for rows with taps and is not blocked, and the register port and
 counters are placed there. Keep-outs are a hard placement blockage in each of the eight channels, a 1 um halo around each macro
 and an M5 blockage over each macro's pin column. The units keep the main line's sides: CAM south-west, matrix south-east, LQ
-and SQ state in the centre.
+and SQ state in the centre. The predict pipelines are split as in the main line (section Floorplan).
 
 Pins are placed by the floorplan's side rule, not from the release 1.1 table, which belongs to the main line. The sides and
 layers are the main line's. Every port whose width follows ``LQ_ENTRIES`` or ``LQ_POS`` (8 bits at 80 entries, 7 at 62)
