@@ -332,3 +332,13 @@ hold at the stage's own corner. Area is the placed cell area plus macros. A dash
      - 0
      - 13,218.7; 15,416.0
      - release_3_0_main.rst, lq80_first_pass.rst
+   * - repair buffer chains, listing of both release 3.0 layouts and two placement tries on the derivative
+     - c6d8645 with ``scripts/repair_chains.tcl``
+     - global route (tries); listing of every stage and of the final layouts
+     - 0 (slack +81.1 base, +61.1 and +57.0 tries, at global route)
+     - 0
+     - +7.3, +7.0, +7.9 at FF (global route)
+     - -
+     - -
+     - 15,310; 15,321; 15,355 (global route)
+     - repair_chains.rst

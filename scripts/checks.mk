@@ -204,6 +204,32 @@ check-clock:
 		--skew-limit $(CLOCK_SKEW_MAX) --insertion-limit $(CLOCK_INSERTION_MAX) --report $(CLOCK_REPORT) || \
 		{ echo "check-clock: FAIL on $(CLOCK_DEF)"; exit 1; }
 
+# REPAIR CHAINS
+# Series of more than eight buffers or inverters that the router's repairs added, with their start,
+# loads, area and, on the final layout after a full sign-off run of the level, their power from its
+# table. The script stops where it cannot read the layout or finds no repair cell at all, so the
+# floorplan, which holds none, is its bad case.
+CHAINS_LAYOUT ?= $(BUILD_DIR)/final.def
+CHAINS_POWER ?= $(if $(filter $(BUILD_DIR)/final.def,$(CHAINS_LAYOUT)),$(wildcard $(SIGNOFF_OUT)/full/power/instances.tsv))
+CHAINS_RUN = env PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD_DIR) $(CHECK_TIMEOUT) $(CHECK_VIEWER) scripts/repair_chains.tcl
+
+.PHONY: repair-chains repair-chains-bad
+repair-chains:
+	@mkdir -p $(CHECKS_DIR)
+	@CHAINS_LAYOUT=$(CHAINS_LAYOUT) $(if $(CHAINS_POWER),CHAINS_POWER=$(CHAINS_POWER)) $(CHAINS_RUN) \
+		> $(CHECKS_DIR)/repair_chains.log 2>&1 || \
+		{ grep -h '^CHAINS: FAIL\|ERROR' $(CHECKS_DIR)/repair_chains.log || tail -5 $(CHECKS_DIR)/repair_chains.log; exit 1; }
+	@grep -h '^CHAIN' $(CHECKS_DIR)/repair_chains.log
+	@echo "repair-chains: details in $(CHECKS_DIR)/repair_chains.log"
+
+repair-chains-bad: $(BUILD_DIR)/2_floorplan.odb
+	@mkdir -p $(CHECKS_DIR)
+	@if CHAINS_LAYOUT=$(BUILD_DIR)/2_floorplan.def $(CHAINS_RUN) > $(CHECKS_DIR)/repair_chains_bad.log 2>&1; then \
+		echo "repair-chains-bad: the script passed a layout without repair cells"; exit 1; \
+	elif grep -h '^CHAINS: FAIL no repair cells' $(CHECKS_DIR)/repair_chains_bad.log; then \
+		echo "repair-chains-bad: refused as expected"; \
+	else echo "repair-chains-bad: failed, but not for want of repair cells"; tail -5 $(CHECKS_DIR)/repair_chains_bad.log; exit 1; fi
+
 # BAD INPUTS
 # Each check runs on its case from tests/cases and must fail there on the planted fault, not on some
 # other trouble: the failing line has to match the fault.
