@@ -44,13 +44,18 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 
 # LEAVES FOR THE SRAM GATES
 # The two macros of a pair face each other across their channel, so their four clock pins and the four
-# gates in front of them lie within a few microns. Each pair gets one leaf buffer at the channel's mouth,
+# gates in front of them lie within a few microns. Each pair gets one leaf buffer beside its feeding net,
 # driving its four gates, and the leaf is fed from a register tree net whose arrival, with the buffer's
 # and the gate's delay, comes closest to the registers' mean at the macro pins. At most three pairs share
 # a feeding net: twenty leaves on one level-3 net once slowed every register below it by 15 ps and set
 # the latest clock arrival of the block. A pair fed from the net that feeds the register leaves (the
 # first 1,000 ps layout, east pair of copy 3) came 28 ps after the latest flop at SS, so the feeds start
 # one level above that net, and the gate's own delay moves them up to one level more.
+#
+# The leaf buffer stands at the feeding net's pin nearest to the pair, and the wire up to the channel's
+# mouth belongs to the pair's own net. Where that wire hung on the feeding net, or the gates hung on a
+# register leaf directly, it delayed the registers beyond: in the release 3.0 layout such nets held the
+# latest flops, and taking the wire off them moved the latest arrival at SS from 256.5 to 240.9 ps.
 estimate_parasitics -placement
 
 proc pin_arrival {name} {
@@ -144,6 +149,19 @@ proc feeds_near {x y} {
     dict values $nets
 }
 
+proc nearest_pin {net x y} {
+    set best_distance 1e18
+    foreach iterm [$net getITerms] {
+        set place [centre [[$iterm getInst] getBBox]]
+        set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $place
+        }
+    }
+    return $best
+}
+
 proc pair_arrival {pins} {
     set arrivals [lmap iterm $pins { pin_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
     expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
@@ -166,7 +184,6 @@ foreach pair $pairs {
     foreach iterm $gates {
         $iterm connect $net
     }
-    $buffer setLocation [expr {int($x)}] [expr {$gate_bottom - 2 * [[$buffer getMaster] getHeight]}]
     $buffer setPlacementStatus PLACED
     set input [$buffer findITerm A]
     set names [lmap iterm $pins { format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
@@ -176,8 +193,9 @@ foreach pair $pairs {
         error "CTS: no free register tree net within $macro_leaf_reach um of [lindex $names 0]"
     }
     set best_gap 1e9
-    set direct_gap 1e9
     foreach feed $feeds {
+        set tap [nearest_pin $feed $x $gate_bottom]
+        $buffer setLocation {*}[lmap value $tap { expr {int($value)} }]
         $input connect $feed
         foreach size $sizes {
             $buffer swapMaster [$db findMaster $size]
@@ -186,54 +204,23 @@ foreach pair $pairs {
             set gap [expr {abs($arrival - $target)}]
             if {$gap < $best_gap} {
                 set best_gap $gap
-                set best [list $feed $size $arrival]
+                set best [list $feed $size $arrival $tap]
             }
         }
         $input disconnect
-
-        # A pair whose nearest free nets all lie at leaf depth comes a buffer's delay late, so the
-        # gates may also hang on the feeding net directly. That loads a register leaf with a pair's
-        # wire and gates, so it is taken only where no buffer meets the tolerance.
-        foreach iterm $gates {
-            $iterm connect $feed
-        }
-        estimate_parasitics -placement
-        set arrival [pair_arrival $pins]
-        set gap [expr {abs($arrival - $target)}]
-        if {$gap < $direct_gap} {
-            set direct_gap $gap
-            set direct [list $feed direct $arrival]
-        }
-        foreach iterm $gates {
-            $iterm connect $net
-        }
-    }
-    if {$best_gap > $macro_leaf_tolerance && $direct_gap < $best_gap} {
-        set best_gap $direct_gap
-        set best $direct
     }
     if {$best_gap > $macro_leaf_tolerance} {
         error [format "CTS: the pair of %s comes %.1f ps from its target at best (%.1f ps against %.1f, %s on %s, of %d feeding nets)" \
             [lindex $names 0] $best_gap [lindex $best 2] $target [lindex $best 1] [[lindex $best 0] getName] [llength $feeds]]
     }
-    lassign $best feed size
+    lassign $best feed size arrival tap
     lappend used [$feed getName]
-    if {$size eq "direct"} {
-        foreach iterm $gates {
-            $iterm connect $feed
-        }
-        delete_instance [$buffer getName]
-        delete_net [$net getName]
-        estimate_parasitics -placement
-        puts [format "CTS: %s driven through their gates straight from %s, arrival %.1f ps" [join $names {, }] \
-            [$feed getName] [pair_arrival $pins]]
-    } else {
-        $input connect $feed
-        $buffer swapMaster [$db findMaster $size]
-        estimate_parasitics -placement
-        puts [format "CTS: %s driven through their gates by %s (%s) on %s, arrival %.1f ps" [join $names {, }] \
-            [$buffer getName] $size [$feed getName] [pair_arrival $pins]]
-    }
+    $buffer setLocation {*}[lmap value $tap { expr {int($value)} }]
+    $input connect $feed
+    $buffer swapMaster [$db findMaster $size]
+    estimate_parasitics -placement
+    puts [format "CTS: %s driven through their gates by %s (%s) on %s at (%.1f, %.1f), arrival %.1f ps" [join $names {, }] \
+        [$buffer getName] $size [$feed getName] {*}[lmap value $tap { expr {double($value) / $dbu} }] [pair_arrival $pins]]
     incr index
 }
 global_connect
