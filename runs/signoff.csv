@@ -18,16 +18,16 @@ mdp,wire_length_um,517168
 mdp_lq80,bench_loads_per_cycle,4
 mdp_lq80,bench_squashes,128
 mdp_lq80,bench_waits,2889
-mdp_lq80,cell_area_um2,10853.8
+mdp_lq80,cell_area_um2,10901.2
 mdp_lq80,core_area_um2,27716
 mdp_lq80,die_area_um2,27716
 mdp_lq80,excepted_endpoints,4
 mdp_lq80,exceptions,6
-mdp_lq80,hold_slack_ns,0.010495
+mdp_lq80,hold_slack_ns,0.010589
 mdp_lq80,max_delays_ns,0.5
 mdp_lq80,period_ns,1
-mdp_lq80,power_mw,53.0868
-mdp_lq80,setup_slack_ns,0.088214
+mdp_lq80,power_mw,53.1247
+mdp_lq80,setup_slack_ns,0.087154
 mdp_lq80,synth_cells,60989
 mdp_lq80,timed_endpoints,50110
-mdp_lq80,wire_length_um,663039
+mdp_lq80,wire_length_um,664076
