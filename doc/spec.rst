@@ -365,9 +365,11 @@ Clock tree
 
 The 32 SRAM clock gates are taken off the clock before the tree is built. The tree then serves the flops and the 124 row clock
 gates (62 matrix rows and 62 CAM rows), with every gated branch listed to the builder. The macros of a pair face each other across
-their channel, so their four clock pins and the four gates in front of them lie within 8 um. Each pair then gets one leaf buffer at
-the channel's mouth, driving its four gates, fed from a register tree net one to three levels above the input net of a nearby
-register leaf, and sized so that the macro pins, behind their gates, arrive 5 ps after the registers' mean arrival. The stage
+their channel, so their four clock pins and the four gates in front of them lie within 8 um. Each pair then gets one leaf buffer,
+driving its four gates, fed from a register tree net one to three levels above the input net of a nearby register leaf, and
+sized so that the macro pins, behind their gates, arrive 5 ps after the registers' mean arrival. The buffer stands at the
+feeding net's pin nearest the pair, so the wire up to the channel's mouth belongs to the pair's own net and loads no register
+branch (from release 3.0; section Closure of release 3.0). The stage
 stops if a pair's best choice misses that target by more than 15 ps. In release 2.0 the leaf drove the four macro pins (100 fF)
 directly, and a pair fed from a register leaf's own input net came 28 ps after the latest flop in the first grade layout (run
 record Release 2.0 grade at 1,000 ps). At most three pairs share a feeding net, because a net
@@ -788,8 +790,8 @@ Layout of the gates
 
 The four gates of a pair are placed after global placement at the mouth of the pair's channel, in the rows just under the macro
 band, so that each gated net is a few microns of wire to its pin. Before the tree is built their clock inputs are taken off
-``clk``, and afterwards each pair's four gates hang on one leaf buffer at the channel's mouth, fed from a register tree net one to
-three levels above a nearby register leaf's input net. Net and buffer size are chosen so that the arrival at the four macro pins,
+``clk``, and afterwards each pair's four gates hang on one leaf buffer, fed from a register tree net one to three levels above
+a nearby register leaf's input net. Up to the first layout of release 3.0 that buffer stood at the channel's mouth. Net and buffer size are chosen so that the arrival at the four macro pins,
 through the gates, comes closest to the registers' mean plus 5 ps. The row gates keep the tree builder's own branches.
 
 Result
@@ -1487,3 +1489,132 @@ at I = 1 the block would reach about 95 mW. Sign-off's power on the sweep-heavy 
 then 20 cycles for part of its time, is 71.1 mW with a drop of 0.74% on VDD and 0.64% on VSS (``make lq80-power-sweep``). A
 core that takes the derivative must keep SWEEP at 580 cycles or more to stay within 60 mW.
 The power and every figure that rests on the SRAM view are estimates, because that view is typical only.
+
+Closure of release 3.0
+----------------------
+
+The first layouts of both products left five open points. Each is fixed at its cause or listed with its figure below. The figures come
+from the working builds of both products at commit 87c92ba (flow at d5cd3db) and their sign-off runs (``make signoff-level`` of
+each level), unless another run is named.
+
+Input hold under the views' conditions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The timing views are written from the constraints without their port drivers (integration notes, section Timing models), so a
+tile that drives an input from a strong cell next to the edge reaches the block as early as the views state. In the derivative's
+first pass the session that wrote the fast model read -1.0 ps of hold at FF. The path runs from ``disp_ld_lq[7]`` on the north
+edge through three hold cells into ``g_copy[0].u_predict.capture_lq[7]``, which sits just under its pin above copy 0. Its clock
+leaf at the north-west corner arrives 22.1 ps after the register that the port budgets count from (141.7 against 119.6 ps), and
+the data path is the hold cells alone. Sign-off's constraints drive the port from ``BUFx2_ASAP7_75t_R``, whose delay and slew
+added 11.8 ps, so the hold stage's 5 ps margin had been met with the driver's help (+10.8 ps with it).
+
+The stages that repair hold (hold, global route and the patch stage) now read the constraints with each data input's driver
+kept for setup only. Hold is thus repaired for ideal inputs, and setup still sees the driver. The clock port keeps its driver for
+both, since it moves every clock pin alike. An ideal input arrives earlier than a driven one, so this bounds both conditions. On
+the derivative's first-pass layout it read 1.9 ps below the ideal case on the path above, because the clock driver's delay is
+derated early at the reference register and late at the capture register. ``make port-hold`` times every input group at SS and
+FF under both conditions and fails on a negative slack.
+
+.. list-table:: Least input hold at FF (ps), worst group in brackets
+   :header-rows: 1
+
+   * - layout
+     - views' conditions (no driver)
+     - sign-off's conditions
+   * - derivative, first pass
+     - -1.0 (``disp_ld_lq``)
+     - +12.7
+   * - derivative, closed
+     - +20.8 (``ldp_lq``)
+     - +20.4 (``ldp_lq``)
+   * - main line, closed
+     - +20.6 (``disp_st_sq``)
+     - +24.2 (``ret_flush_sq``)
+
+The session that writes each fast model now reads +11.1 ps of hold at FF for the derivative, on an internal path. The models
+therefore ask the tile for no hold time beyond the interface's minimum input delay of 0 ps.
+
+Main line clock skew
+~~~~~~~~~~~~~~~~~~~~
+
+Skew at SS rose from 62.1 ps (release 2.3) to 67.1 ps with train_off in the RTL, and insertion from 229.1 to 256.5 ps. Each SRAM
+pair's leaf buffer stood at its channel's mouth, so the 40 um wire from the feeding net up to the band hung on a register tree
+net. Three such wires hung on ``clknet_2_2__f_clk`` and made its matrix row leaves the latest of the block (171.3 ps at SS against
+154 to 164 ps for the other level-3 buffers). One pair, with no buffer within the 15 ps tolerance, hung its four gates straight
+on ``clknet_leaf_5_clk`` and delayed its 1,990 flops by about 11 ps. Taking the pair feeds off the tree at the hold stage's
+estimate brought the skew from 74.6 to 55.7 ps. The early end was not at fault: the earliest SRAM pin sat within 1.2 ps of the
+earliest flop.
+
+The leaf buffer now stands at the feeding net's pin nearest the pair, so the wire to the band is the pair's own, and the direct
+hang is gone. Every pair of both products meets the tolerance with a buffer, the closest at 12.5 ps. About 12 ps of the insertion
+stays above release 2.3, because the tree builder now puts one more buffer level under the root.
+
+.. list-table:: Skew / insertion over every flop and SRAM clock pin (ps, ``make check-clock``, estimates)
+   :header-rows: 1
+
+   * - layout
+     - SS
+     - TT
+     - FF
+   * - main line, release 2.3
+     - 62.1 / 229.1
+     - 44.1 / 168.6
+     - 37.8 / 138.2
+   * - main line, 3.0 first layout
+     - 67.1 / 256.5
+     - 54.7 / 195.5
+     - 50.0 / 162.6
+   * - main line, closed
+     - 56.8 / 240.1
+     - 46.2 / 181.5
+     - 41.6 / 149.9
+   * - derivative, first pass
+     - 57.0 / 249.3
+     - 43.3 / 188.1
+     - 38.7 / 156.1
+   * - derivative, closed
+     - 53.7 / 244.9
+     - 40.5 / 184.3
+     - 35.4 / 152.0
+
+Repair buffer chains
+~~~~~~~~~~~~~~~~~~~~
+
+Slew repair at placement strings buffers along a row of loads, in place of a tree, and later setup repair leaves the series
+alone while its path keeps more than its margin. The rotate select lines (each drives 62 to 64 pins in a strip along the band)
+and the ``write_ones`` write data (256 SRAM pins) carry them. ``make repair-chains`` lists every series of more than eight
+repair cells (run record Repair buffer chains). In the first layouts they came to 68 cells and 0.06% of the cell area in the main
+line and 142 cells and 0.10% in the derivative, 0.02 and 0.04 mW. Two flow changes (the placer's own buffering kept, and a fan-out
+limit of 16) cost 20 to 24 ps of setup at global route and left the longest series, so the series stay, listed with their
+figures, under the 1% at which a fix would pay. In the closed layouts they are 85 cells (5 series, the longest 16, 0.08%) in the
+main line and 70 cells (4 series, the longest 12, 0.04%) in the derivative, 0.02 and 0.03 mW. The scan enable's tree is counted
+apart (0.64% and 1.17% of the cell area), since a tree that reaches every flop needs most of its cells. An RTL change (a
+``write_ones`` copy per macro, the select registers copied per half of ``rotate_vector``) would remove the series, and is not
+made.
+
+SWEEP rule
+~~~~~~~~~~
+
+The rule of section Release 2.1 (SWEEP of about 380 cycles or more) was worked out for about 50 mW on the workload. With the
+arithmetic of the derivative's section Spare cells, hold and power, the main line's 50.88 mW leaves 60 - (50.88 - 0.9) = 10.02
+mW for sweep passes, and 43.04 x 128 / (128 + I) stays within it while I is about 420 cycles or more. The main line's rule is
+therefore 420 cycles from release 3.0; it had moved up with the power since release 2.2 (50.9 mW). The derivative's 53.12 mW
+keeps its rule at 580 cycles.
+
+Size checks
+~~~~~~~~~~~
+
+The top ``mdp`` stops elaboration with ``$fatal`` on a size outside 48 to 80 and on a top parameter ``LQ_ENTRIES`` that differs
+from the package. No logic changes: synthesis gives the same netlist at 62 and 80 entries as before, byte for byte.
+``make size-checks`` has every reader of the RTL (the simulator, Verilator, Yosys, synthesis and the equivalence reference) take
+62 and 80 and refuse 47, 81 and a top parameter of 64, each on its own message.
+
+Predict pipelines
+~~~~~~~~~~~~~~~~~
+
+The placement of the predict pipelines is described in section Floorplan: the front of each pipeline stays under its copy, the
+back between the LQ state and the matrix, and a region under each copy is not used. The same reading found that the matrix's row
+registers are not placed in LQ order from north to south, and that the ready registers sit a median of 64 um from their
+``rdy_vec`` pins at 80 entries (60.5 um at 62, largest 140 um), not at the east end of each row as section Floorplan plans.
+Both are left to the placer. The ``rdy_vec`` outputs keep +146.8 ps of setup at SS in the derivative and +182.2 ps in the main
+line against their 555 ps budget (sign-off).
