@@ -2,14 +2,16 @@ Portage-MDP integration
 =======================
 
 Portage-MDP is placed once in each core tile, twelve times on the chip. It is a flat hard block of 213.84 by 106.92 um in ASAP7,
-closed at 1,000 ps in releases 2.0 to 2.3.1 (1,111 ps in releases 1.0 and 1.1), with sixteen ``fakeregfile_128x64`` SRAMs in a band along its north edge. The ports and their cycle behaviour
-are in the interface note (Portage-MDP interface), and the structure of the block is in the specification (Portage-MDP
-specification).
+closed at 1,000 ps in releases 2.0 to 3.0 (1,111 ps in releases 1.0 and 1.1), with sixteen ``fakeregfile_128x64`` SRAMs in a band
+along its north edge. Release 3.0 also comes as an 80-entry derivative of the same RTL, a block of 235.44 by 117.72 um for a core
+with a larger load queue, which needs a tile of its own. The ports and their cycle behaviour are in the interface note
+(Portage-MDP interface), and the structure of the block is in the specification (Portage-MDP specification).
 
-The section Release 2.0 below says what the 1.0 GHz grade changes for the tile, the section Release 2.1 what its power
-release changes, the section Release 2.2 what the input capture and the gate checks change, and the section Releases 2.3 and
-2.3.1 what the spare cells and the metal-only ECO change. The sections between here and them describe the release 1.0 layout, and hold for the later releases where
-those sections do not say otherwise.
+The section Release 2.0 below says what the 1.0 GHz grade changes for the tile, the section Release 2.1 what its power release
+changes, the section Release 2.2 what the input capture and the gate checks change, and the section Releases 2.3 and 2.3.1 what
+the spare cells and the metal-only ECO change. The section Release 3.0 gives the main line of release 3.0, and the section The
+80-entry tile what a tile needs that takes the derivative. The sections between here and them describe the release 1.0 layout, and
+hold for the later releases of the main line where those sections do not say otherwise.
 
 The layout described here is the one rebuilt at commit 62ef56a, with one clock leaf per SRAM pair and the hold patch (run record
 Hold margin and clock skew on the frozen outline). Every figure names the run that made it, and all of them read that layout:
@@ -563,21 +565,452 @@ that adds CTRL bit 2, ``train_off`` (run record Releases 2.3 and 2.3.1). The vie
   its ``train_off`` flop is a link of chain 9. ``make check-scan`` shifts and captures through every chain of each final
   netlist, and ``make check-shift-gates`` sees every SRAM clock gate open at every edge in shift.
 
-Release 3.0 so far
-------------------
+Release 3.0
+-----------
 
-Release 3.0 is not released yet; the views in use are those of releases 2.3 and 2.3.1. What it changes for a tile, from the
-working build at commit fd8915e (run records Release 3.0, the main line with train_off, and Release 3.0, first full pass of the
-80-entry derivative):
+Release 3.0 is the release 2.3.1 function at 1,000 ps with ``train_off`` in the RTL, and comes as two products of one RTL
+(Portage-MDP specification, section Release 3.0, the 80-entry derivative). This section covers the main line at 62 entries, which
+keeps the release 1.1 tile. The 80-entry derivative needs a tile of its own (section The 80-entry tile). The main line's views
+come from ``make handoff`` in ``build/mdp/handoff/``, as before. All figures read the working build at commit 87c92ba, with the
+flow at d5cd3db, which carries the hold and clock tree changes described in Portage-MDP specification, section Closure of release
+3.0. They come from three runs:
 
-- Main line: the release 2.3.1 function, with ``train_off`` now in the RTL, rebuilt in the same outline with the same pins and
-  grid. ``make handoff`` wrote and checked its views, and ``make check-dropin`` passes against the release 1.1 reference, so
-  the tile sees the same abstract. The timing models keep 2,710 arcs and pass ``make check-models`` (largest 0.70 ps). The
-  layout is new: 9,103 flops on 16 chains of 568 to 570, skew and insertion 67.1 / 256.5 ps at SS (estimates), 50.86 mW on
-  the workload.
-- Derivative at 80 entries: a tile of its own, 235.44 by 117.72 um, with 708 pins on the same sides in the same order
-  (``rdy_vec`` 80 bits, every LQ position 8 bits). It is not a drop-in for the 62-entry tile. ``make lq80-handoff`` builds
-  and checks its views (2,818 model arcs, ``make lq80-check-models`` within 0.77 ps), which are not released yet. A core that takes it keeps SWEEP at 580 cycles or more to stay within 60 mW (specification, section Release 3.0, the
-  80-entry derivative).
-- Both: a flush position must lie at or after the head as it stands after the same cycle's retire (interface, Rules for the
-  core).
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it is
+   * - sign-off, commit 87c92ba
+     - ``signoff run signoff/mdp.toml``, sign-off command 1.6d, verdict PASS with 28 checks passed
+   * - make handoff, commit 87c92ba
+     - the views in ``build/mdp/handoff/`` and their checks, ``make check-models`` and ``make check-dropin`` included
+   * - own checks, commit 87c92ba
+     - ``make own-checks`` on the same layout: scan, shift gates, clock, shares, input hold (``make port-hold``) and the
+       drop-in check of ``final.def``
+
+The release run rebuilt this layout from a clean checkout of commit 87c92ba with an empty build folder, byte for byte (DEF,
+netlist and parasitics), and its views passed the same checks with the same figures (README, section Release 3.0). For the core
+tile:
+
+- Function: that of release 2.3.1. ``train_off`` (CTRL bit 2, reset 0) is now part of the RTL (commit 5d6bbc0) and no longer a
+  metal-only ECO, so the rule of release 2.3.1 holds: CTRL writes must keep bit 2 at 0 unless training is to stop. The squash
+  counter now sums ahead of the squash register (commit cc9d9b1), which shortens a path of the derivative. The ports are
+  unchanged, and the bench passes on the RTL and on the synthesized and final netlists in sign-off, commit 87c92ba. The interface
+  now also states that a flush position must lie at or after the head as it stands after the same cycle's retire (Portage-MDP
+  interface, section Rules for the core).
+- Outline, pins, abstract and power grid: unchanged. ``make check-dropin`` compares the new ``mdp.lef`` with the release 1.1
+  reference (size, 681 signal pins in order, every supply shape) and passes, and refuses a copy with ``clk`` one track east (make
+  handoff, commit 87c92ba). The own checks hold ``final.def`` to the same reference. No route of the tile changes.
+- Timing models: the same 2,710 arcs of the same form, no arc added or removed. ``make check-models`` passes at SS, TT and FF,
+  every arc of each model within 1 ps of flat timing of the routed block (largest 0.86, 0.72 and 0.65 ps over 5,404 values). Each
+  model's ``minimum_period`` is 933.0 ps at SS, 669.0 ps at TT and 540.3 ps at FF (estimates, as before). The worst setup and hold
+  in the sessions that wrote them are +67.0 and +29.6 ps at SS, +215.1 and +19.9 ps at TT, and +257.7 and +11.9 ps at FF, where
+  sign-off reads +72.6 ps of setup at SS, on a path into an SRAM's write data, and +11.2 ps of hold at FF (make handoff and
+  sign-off, commit 87c92ba).
+- Input hold: the models are written for inputs with an ideal edge, without the constraints' port driver, and the stages that
+  repair hold now repair for that case. The least input hold at FF is +20.6 ps without the driver and +24.2 ps with it (table
+  below). The tile therefore needs no hold time at any input beyond the interface's minimum input delay of 0 ps, whether it drives
+  a port from a strong cell at the edge or through a driver like ``BUFx2_ASAP7_75t_R``.
+- Power: 50.88 mW on the workload at TT (51.1 mW in release 2.3), of which 38.05 mW is in the SRAMs, 2.61 mW in the clock tree,
+  5.26 mW in the registers and 4.95 mW in the logic. The worst IR drop is 0.64% of the rail on VSS and 0.59% on VDD (sign-off,
+  commit 87c92ba). These figures are estimates, since the SRAM view is typical only.
+- Power and the sweep: the rule of the section Release 2.1 tightens to SWEEP of 420 cycles or more. The 380 cycles given
+  there were worked out for about 50 mW on the workload, and at 50.88 mW sweep passes have 60 - (50.88 - 0.9) = 10.0 mW left
+  (Portage-MDP specification, section Closure of release 3.0). A tile budget should require SWEEP of 420 cycles or more, or use
+  the bound of about 92 mW. The ``train_sweep`` power run was not repeated on this layout.
+- Clock: ``clk`` at 1,000 ps. Skew and insertion over flops and SRAM clock pins are 56.8 / 240.1 ps at SS, 46.2 / 181.5 ps at TT
+  and 41.6 / 149.9 ps at FF (``mdp_clock.rpt``, make handoff, commit 87c92ba, estimates as before), against 62.1 / 229.1 ps at SS
+  in release 2.3. At every corner the earliest pin is the read clock of ``g_copy[1].u_table.g_macro[3]`` and the latest the matrix
+  row flop ``u_matrix.g_row[36].row[1]``. The mean register arrival that the port budgets count from is 211.9 ps at SS, 158.7 ps
+  at TT and 129.5 ps at FF, and all 672 port registers lie within 8.3 ps of it, against a limit of 50 ps (sign-off, commit
+  87c92ba).
+- Port budgets: unchanged in picoseconds. Sign-off meets every budget in both modes at SS, TT and FF, with least output margins of
+  +182.3 ps of setup at SS (``rdy_vec[4]``) and +43.8 ps of hold at FF (``scan_out[3]``). The six hand-off constraint files keep
+  their form, with new reference pins (``u_matrix.g_row[23].row[7]`` in ``mdp_func_ss.sdc``), and ``make check-handoff-sdc``
+  passes all six with a largest difference of 0.000 ps over 2,728 values.
+- Scan: 9,103 flops on 16 chains, the 96 spare flops among them. Chains 0 and 2 hold 568 flops and chain 1 holds 570, and these
+  three present the shifted data at ``scan_out``. The other thirteen hold 569 and present its complement (in release 2.3 chains 0,
+  1, 4 and 14 presented the data). ``make check-scan`` shifts and captures through every chain of the final netlist, and
+  ``make check-shift-gates`` sees every SRAM clock gate open at every edge in shift (own checks, commit 87c92ba).
+
+.. list-table:: Least input hold at FF, main line (ps, ``make port-hold``, own checks, commit 87c92ba)
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - without port driver (views)
+     - with ``BUFx2_ASAP7_75t_R`` (sign-off)
+   * - dispatch
+     - ``disp_*``
+     - +20.6 (``disp_st_sq``)
+     - +28.5 (``disp_st_sq``)
+   * - register port
+     - ``csr_req``, ``csr_write``, ``csr_addr``, ``csr_wdata``
+     - +23.9 (``csr_write``)
+     - +33.2 (``csr_write``)
+   * - load pipes
+     - ``ldp_*``
+     - +26.5 (``ldp_mask``)
+     - +26.1 (``ldp_mask``)
+   * - store pipes
+     - ``stp_*``
+     - +23.7 (``stp_sq``)
+     - +26.9 (``stp_addr``)
+   * - retire and flush
+     - ``ret_*``
+     - +24.4 (``ret_flush_sq``)
+     - +24.2 (``ret_flush_sq``)
+
+Each figure is the worst hold path from the ports of the interface, with the port that sets it in brackets. The check leaves out
+``clk``, ``rst_n``, which has no hold check, and ``scan_en`` and ``scan_in``, whose hold arcs are in the models and in sign-off's
+timing.
+
+The 80-entry tile
+-----------------
+
+The derivative is the release 3.0 function at ``LQ_ENTRIES`` = 80, for a core with a larger load queue. It is built from the same
+RTL with ``make LEVEL=mdp_lq80`` (Portage-MDP specification, section Release 3.0, the 80-entry derivative), and its ports behave
+as the interface describes them at 80 entries.
+
+It is not a drop-in for the 62-entry tile. The outline is 235.44 by 117.72 um in place of 213.84 by 106.92 um, there are 708
+signal pins in place of 681, and all but ten ``scan_in`` pins stand at other places. ``rdy_vec`` is 80 bits wide, and every LQ
+position field (``disp_ld_lq``, ``ldp_lq``, ``ret_flush_lq``, ``squash_lq``) is 8 bits wide in place of 7. A core that takes the
+derivative needs a tile planned for it. The drop-in checks hold only the main line to the release 1.1 tile, so they are not run on
+the derivative.
+
+Its views come from ``make lq80-handoff`` in ``build/mdp_lq80/handoff/``, the same set of files as the main line's. The abstract
+is named ``mdp`` like the main line's, so a chip that holds both products must rename one of them. All figures read the working
+build at commit 87c92ba, with the flow at d5cd3db, and come from three runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it is
+   * - sign-off, commit 87c92ba
+     - ``signoff run signoff/mdp_lq80.toml``, sign-off command 1.6d, verdict PASS with 28 checks passed, the locked die-area
+       goal of 27,716 um2 included
+   * - make lq80-handoff, commit 87c92ba
+     - the views in ``build/mdp_lq80/handoff/`` and their checks, ``make lq80-check-models`` included
+   * - own checks, commit 87c92ba
+     - ``make lq80-own-checks`` on the same layout: scan, shift gates, clock, shares and input hold (``make port-hold``)
+
+The release run rebuilt this layout from a clean checkout of commit 87c92ba byte for byte, and its views passed the same checks
+with the same figures. The SRAM has a typical view only, so the
+figures that rest on it are estimates, as for the main line (section Views).
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The abstract is a ``CLASS BLOCK`` macro of 235.44 by 117.72 um with its origin at the south-west corner. Each signal pin is one
+shape on the edge of the outline, 0.024 by 0.084 um on M5 along the north and south edges and 0.084 by 0.024 um on M4 along the
+east and west edges, as in the main line. Positions are pin centres in um, x from the west edge and y from the south edge (make
+lq80-handoff, commit 87c92ba).
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - side
+     - position (um)
+     - pins
+   * - dispatch, slot s
+     - slot s bits of ``disp_ld_valid``, ``disp_ld_pc``, ``disp_ld_lq``, ``disp_ld_sq``, ``disp_st_valid``, ``disp_st_sq``
+     - north
+     - slot 0 at x 8.940 to 40.524, slot 1 at 58.380 to 89.964, slot 2 at 107.820 to 139.404, slot 3 at 157.260 to 188.844
+     - 4 x 56
+   * - dispatch ready
+     - ``disp_ready``
+     - north
+     - x 114.156
+     - 1
+   * - register port
+     - ``csr_*``
+     - north
+     - x 199.596 to 217.260
+     - 69
+   * - load pipes
+     - ``ldp_*``
+     - west
+     - y 9.228 to 35.916
+     - 162
+   * - store pipes
+     - ``stp_*``
+     - west
+     - y 19.500 to 67.308
+     - 106
+   * - ready vector
+     - ``rdy_vec[79:0]``
+     - east
+     - y 82.140 (bit 0) down to 1.980 (bit 79), in bit order, 1.008 or 1.056 apart
+     - 80
+   * - clock, reset
+     - ``clk``, ``rst_n``
+     - south
+     - x 117.708, 117.900
+     - 2
+   * - retire and flush
+     - ``ret_*``
+     - south
+     - x 118.764 to 156.012
+     - 22
+   * - squash
+     - ``squash_valid``, ``squash_lq``
+     - south
+     - x 107.628 to 120.780
+     - 9
+   * - scan
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - south
+     - ``scan_en`` at x 116.076, ``scan_in`` in both corners, ``scan_out`` at x 125.580 to 127.020 (section Scan below)
+     - 33
+
+That is 294 pins on the north edge, 268 on the west, 80 on the east and 66 on the south. The macro band keeps the main line's
+place at the west end of the north edge, so the dispatch pins of slot s again sit above table copy s, and the register port now
+stands east of the band. The load and store pipe pins share y 19.5 to 35.9 um. Apart from ``rdy_vec``, the pin placer chose the
+order of the bits, so the tile must take each position from the abstract.
+
+The abstract obstructs the whole outline on M1 to M9 and on the six Vt implant layers, as the main line's does. The block's
+signals and clock use M2 to M7, and M8 and M9 carry only the power mesh (sign-off, commit 87c92ba, no wire on M8 or M9).
+
+Power pins and grid
+~~~~~~~~~~~~~~~~~~~
+
+VDD and VSS enter on M9. The abstract gives each supply as pins on its full-height M9 straps, 1.6 um wide, on the main line's
+pitch and phase (make lq80-handoff, commit 87c92ba):
+
+====  ======  ============================
+net   straps  centres (um)
+====  ======  ============================
+VSS   30      x = 2 + 8k, 2 to 234
+VDD   29      x = 6 + 8k, 6 to 230
+====  ======  ============================
+
+The short pieces of M8, M7, M2 and M1 that the abstract lists where those layers meet the outline take no connection from the
+tile, as in the main line. The tile's M9 straps must continue the block's across its north and south edges with the same width,
+pitch and phase, so the block's origin must lie on the tile's M9 grid. A tile grid laid out for the main line fits the derivative
+too.
+
+Port budgets and input hold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets are the main line's in picoseconds (section Port timing), counted from this block's own mean register arrival
+(section Clock below), with the same 5 fF loads, ``BUFx2_ASAP7_75t_R`` input driver and 0 ps minimum delay. Sign-off, commit
+87c92ba, meets every budget in both modes at SS, TT and FF. The least output margins are +146.9 ps of setup at SS (``rdy_vec[4]``)
+and +39.3 ps of hold at FF (``csr_rdata[11]``).
+
+Inputs are held as in the main line. The models are written for inputs with an ideal edge, and the hold stages repair for that
+case, so the tile needs no hold time at any input beyond the interface's minimum input delay of 0 ps, with or without a driver at
+the port.
+
+.. list-table:: Least input hold at FF, derivative (ps, ``make port-hold``, own checks, commit 87c92ba)
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - without port driver (views)
+     - with ``BUFx2_ASAP7_75t_R`` (sign-off)
+   * - dispatch
+     - ``disp_*``
+     - +23.1 (``disp_st_sq``)
+     - +30.3 (``disp_st_sq``)
+   * - register port
+     - ``csr_req``, ``csr_write``, ``csr_addr``, ``csr_wdata``
+     - +29.5 (``csr_wdata``)
+     - +29.5 (``csr_wdata``)
+   * - load pipes
+     - ``ldp_*``
+     - +20.8 (``ldp_lq``)
+     - +20.4 (``ldp_lq``)
+   * - store pipes
+     - ``stp_*``
+     - +23.5 (``stp_addr``)
+     - +23.1 (``stp_addr``)
+   * - retire and flush
+     - ``ret_*``
+     - +27.2 (``ret_st_count``)
+     - +27.1 (``ret_st_count``)
+
+The least is on ``ldp_lq`` in both cases, and there the driven case reads 0.4 ps less than the ideal one. The specification
+explains that effect (section Input hold under the views' conditions). The check leaves out ``clk``, ``rst_n``, ``scan_en`` and
+``scan_in``, as in the main line.
+
+Clock
+~~~~~
+
+``clk`` enters on M5 at x = 117.708 um on the south edge, with ``rst_n`` next to it, and the reset behaves as in the main line
+(section Reset). The clock check times all 11,267 flop clock pins and the 32 SRAM clock pins under the functional constraints. The
+SRAM view states no internal clock latency, so the skew figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - skew, insertion (limits 80, 350)
+     - earliest pin
+     - latest pin
+     - mean register arrival
+   * - SS
+     - 53.7, 244.9
+     - flop ``u_csr.sweep_interval[7]``, 191.2
+     - flop ``u_cam.g_row[49].addr[30]``, 244.9
+     - 218.4
+   * - TT
+     - 40.5, 184.3
+     - flop ``u_csr.sweep_interval[7]``, 143.8
+     - flop ``u_cam.g_row[10].addr[7]``, 184.3
+     - 164.8
+   * - FF
+     - 35.4, 152.0
+     - ``g_copy[3].u_table.g_macro[0]`` wclk, 116.7
+     - flop ``u_cam.g_row[75].addr[34]``, 152.0
+     - 135.4
+
+All figures are in ps. Skew, insertion and pins are from ``mdp_clock.rpt`` (make lq80-handoff, commit 87c92ba), which also lists
+the arrival at every SRAM clock pin and over each flop group. The mean register arrival is ``clock_arrival_clk_func_*`` of
+sign-off, commit 87c92ba, which also holds all 700 port registers to within 7.6 ps of it (limit 50 ps) and reads 30.9 ps of clock
+slew at TT (limit 60 ps).
+
+Timing models
+~~~~~~~~~~~~~
+
+The models are written as the main line's (section Timing models), one session a corner without the port driver, and each holds
+2,818 arcs, 108 more than the main line's for the 27 added pins. ``make lq80-check-models`` passes at SS, TT and FF: every arc
+agrees with flat timing of the routed block within 1 ps (largest 0.73, 0.92 and 0.79 ps over 5,620 values, all on
+``squash_lq[5]``). ``make check-models-bad``, within ``make lq80-handoff``, refuses a model with a moved ``squash_valid`` arc.
+
+=======  ==================  =============  ============
+corner   ``minimum_period``  session setup  session hold
+=======  ==================  =============  ============
+SS       915.5 ps            +84.5 ps       +28.7 ps
+TT       648.2 ps            +194.2 ps      +18.6 ps
+FF       512.5 ps            +241.7 ps      +11.1 ps
+=======  ==================  =============  ============
+
+The session figures are the worst setup and hold in the session that wrote each model (make lq80-handoff, commit 87c92ba).
+Sign-off reads +87.2 ps of setup at SS and +10.6 ps of hold at FF on the same layout. Its worst setup path ends at an SRAM's write
+data, and the arcs that start or end at an SRAM and each ``minimum_period`` rest on the SRAM view, so these are estimates.
+``make check-handoff`` finds all 708 ports and ``clk`` in each model, and 710 of 710 ports in the abstract. The copies of
+``final.v``, ``final.spef`` and ``final.gds`` are byte for byte their sources.
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+There are six files, ``mdp_func_ss.sdc`` to ``mdp_shift_ff.sdc``, written as the main line's (section Hand-off constraints) with
+the derivative's own reference pins:
+
+=====  ======  ==========================================
+mode   corner  ``-reference_pin`` (a register's clock pin)
+=====  ======  ==========================================
+func   SS      ``u_lq_state.entry_sq[62]``
+func   TT      ``u_matrix.g_row[78].row[39]``
+func   FF      ``u_cam.g_row[76].addr[32]``
+shift  SS      ``u_lq_state.entry_hash[514]``
+shift  TT      ``u_lq_state.entry_sq[120]``
+shift  FF      ``g_copy[1].u_table.write_enable[2]``
+=====  ======  ==========================================
+
+``make check-handoff-sdc`` times each file against the project's constraints on the same netlist, parasitics and libraries. All
+six pass, with a largest difference of 0.000 ps over 2,836 values (tolerance 0.1 ps), and ``make check-handoff-sdc-bad`` refuses a
+file whose ``stp_*`` hold budget was raised by 5 ps (make lq80-handoff, commit 87c92ba).
+
+Power
+~~~~~
+
+Power on the workload at TT is 53.12 mW against the 60 mW limit, of which 38.05 mW is in the SRAMs, 3.18 mW in the clock tree,
+5.89 mW in the registers and 6.00 mW in the logic. The analysis holds the M9 straps at the ideal supply.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - worst drop (limit 3%)
+     - where
+   * - VDD
+     - 5.23 mV, 0.75%
+     - clock leaf buffer ``clkbuf_leaf_108_clk``, (199.48, 91.53) um
+   * - VSS
+     - 3.11 mV, 0.44%
+     - clock leaf buffer ``clkbuf_leaf_1_clk``, (22.03, 31.32) um
+
+Power and drop are from sign-off, commit 87c92ba, and are estimates, since the SRAM view is typical only.
+
+A core that takes the derivative must keep SWEEP at 580 cycles or more to stay within 60 mW (Portage-MDP specification, section
+Spare cells, hold and power). A sweep pass takes 43.04 mW while it runs, and the workload leaves about 7.8 mW for it, against
+about 10 mW in the main line. The ``train_sweep`` run, which holds SWEEP at 6 and then 20 cycles for part of its time, read 71.1
+mW (``make lq80-power-sweep``). That run read the first-pass layout of the derivative and was not repeated on this one. At a SWEEP
+of 1 cycle the block would reach about 95 mW, so a tile budget for twelve blocks should either use that bound or require SWEEP of
+580 cycles or more.
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative holds 57 clusters of the release 2.3 mix, 17 cells each and 969 cells in all (123.0 um2), with 114 spare flops
+among them:
+
+=====================================================  ========
+unit                                                   clusters
+=====================================================  ========
+matrix                                                 18
+CAM with the load and store pipe registers             18
+LQ state with the flush and retire registers           7
+predict pipeline and table write path, each copy       2 (8 in all)
+register port and counters                             3
+SQ state                                               1
+squash                                                 1
+sweep                                                  1
+=====================================================  ========
+
+The counts are those of the specification (section Spare cells, hold and power) and of the cell names in ``final.def``, which
+follow ``spare_<unit>_<cluster>_<cell>_<k>`` with units ``matrix``, ``cam``, ``lq``, ``copy0`` to ``copy3``, ``csr``, ``sq``,
+``squash`` and ``sweep`` (``final.def`` of the layout signed off at commit 87c92ba). Each cluster's tie cell,
+``spare_<unit>_<cluster>_tielo``, is placed among its cells, so the placements of the 57 tie cells in ``final.def`` locate the
+clusters.
+
+Scan
+~~~~
+
+Every flop is a scan flop, 11,267 in all, the spare flops included, on 16 chains. The chains are stitched as in the main line
+(section Scan), but ten ``scan_in`` pins stand in the south-west corner and six in the south-east. Chain 9 holds an odd number of
+flops and presents the complement of the shifted data at ``scan_out``. The other fifteen present the data itself.
+
+=====  ===============  ================  =====
+chain  ``scan_in`` x    ``scan_out`` x    flops
+=====  ===============  ================  =====
+0      0.780            126.924           704
+10     0.876            127.020           704
+11     0.972            125.580           704
+12     1.068            126.732           704
+13     1.164            126.156           704
+14     1.260            126.636           704
+15     1.356            125.964           704
+1      1.452            126.060           706
+2      1.548            126.252           704
+3      1.644            125.868           704
+4      234.156          125.772           704
+5      234.252          125.676           704
+6      234.348          126.828           704
+7      234.444          126.348           704
+8      234.540          126.540           704
+9      234.636          126.444           705
+=====  ===============  ================  =====
+
+Positions are in um, from ``mdp.lef`` (make lq80-handoff, commit 87c92ba). Chain lengths are from ``make check-scan``, which
+shifts and captures each chain on ``final.v``, and ``make check-shift-gates`` sees every SRAM clock gate open at every edge in
+shift (own checks, commit 87c92ba).
+
+What differs from the 62-entry tile
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Outline 235.44 by 117.72 um (27,716 um2) against 213.84 by 106.92 um (22,864 um2).
+- 708 signal pins against 681: ``rdy_vec`` has 80 bits and every LQ position field 8. Only ten ``scan_in`` pins in the south-west
+  corner keep their place, and the register port stands east of the macro band.
+- 29 VDD and 30 VSS straps on M9 against 26 and 27, on the same pitch and phase.
+- Mean register arrival 218.4, 164.8 and 135.4 ps at SS, TT and FF, against 211.9, 158.7 and 129.5 ps. The port budgets count from
+  it and are the same in picoseconds.
+- Timing models of 2,818 arcs against 2,710, with ``minimum_period`` 915.5, 648.2 and 512.5 ps against 933.0, 669.0 and 540.3 ps.
+- Power 53.12 mW on the workload against 50.88 mW, and SWEEP of 580 cycles or more.
+- 57 spare clusters (969 cells) against 48 (816 cells).
+- Chains of 704 to 706 flops against 568 to 570, with only chain 9 presenting the complement at ``scan_out``.
+- The abstract has the same macro name, ``mdp``, as the main line's.

@@ -342,3 +342,24 @@ hold at the stage's own corner. Area is the placed cell area plus macros. A dash
      - -
      - 15,310; 15,321; 15,355 (global route)
      - repair_chains.rst
+   * - release 3.0, both products after the hold and clock tree changes
+     - 87c92ba
+     - GDS, full sign-off of both configurations: SIGNOFF PASS (28 passed each, record written); own checks and views pass
+     - 0 (slack +72.6; +87.2)
+     - 0
+     - +11.2; +10.6 at FF
+     - 0
+     - 0
+     - 13,224.7 (57.8%); 15,463.4 (55.8%)
+     - release_3_0.rst
+   * - release 3.0, clean checkout of both products
+     - 87c92ba
+     - ``make signoff`` (both products): SIGNOFF PASS (29 passed each, record included), own checks pass; both views built
+       and checked; ``signoff run --release`` SIGNOFF PASS for both; layouts byte-identical to the working build
+     - 0 (slack +72.6; +87.2)
+     - 0
+     - +11.2; +10.6 at FF
+     - 0
+     - 0
+     - 13,224.7 (57.8%); 15,463.4 (55.8%)
+     - release_3_0.rst
