@@ -38,7 +38,7 @@ include model/Makefile
 include scripts/checks.mk
 include tools/sim.mk
 
-.PHONY: ci ci-level function picture signoff signoff-level own-checks dropin-place classes power-groups power-sweep
+.PHONY: ci ci-level function picture signoff signoff-level own-checks dropin-place classes power-groups power-sweep power-sweep-rule
 
 # CONTINUOUS INTEGRATION
 # The size checks of the RTL once, then for each level: the bench, coverage and mutants on the RTL, the flow through placement with its own
@@ -130,6 +130,20 @@ power-sweep: $(BUILD_DIR)/final.def
 		> build/scratch/$(LEVEL)_sweep_power.toml
 	signoff run build/scratch/$(LEVEL)_sweep_power.toml --only power,ir -j 4 --out $(SIGNOFF_OUT)/sweep_power
 	python3 scripts/power_groups.py $(SIGNOFF_OUT)/sweep_power
+
+# POWER AT THE SWEEP RULE
+# Sign-off's power and drop checks on the workload run with SWEEP written to the specification's
+# least interval for the level before the traffic starts (specification, section Closure of release 3.0).
+SWEEP_RULE_mdp := 420
+SWEEP_RULE_mdp_lq80 := 580
+SWEEP_RULE ?= $(SWEEP_RULE_$(LEVEL))
+
+power-sweep-rule: $(BUILD_DIR)/final.def
+	@mkdir -p build/scratch
+	printf 'include = "$(SIGNOFF_CONFIG)"\nname = "$(LEVEL)"\n\n[power]\nworkload = "test=workload +seed=1 +sweep=$(SWEEP_RULE)"\n' \
+		> build/scratch/$(LEVEL)_sweep_rule_$(SWEEP_RULE).toml
+	signoff run build/scratch/$(LEVEL)_sweep_rule_$(SWEEP_RULE).toml --only power,ir -j 4 --out $(SIGNOFF_OUT)/sweep_rule_$(SWEEP_RULE)
+	python3 scripts/power_groups.py $(SIGNOFF_OUT)/sweep_rule_$(SWEEP_RULE)
 
 # HOLD OF THE INPUT PORTS
 # Flat timing of the final layout under the functional constraints, the worst hold path of each input

@@ -765,6 +765,7 @@ module mdp_tb;
   // TESTS
   task automatic test_workload();
     longint rows;
+    int sweep_interval = 0;
     bit [31:0] squash_count;
     bit [31:0] wait_count;
     traffic.period = 16;
@@ -773,6 +774,12 @@ module mdp_tb;
     core.random_pipes = 1'b1;
     max_cycles = 8000;
     wait_ready();
+
+    // A measurement of power at a given SWEEP sets it before the traffic starts.
+    if ($value$plusargs("sweep=%d", sweep_interval)) begin
+      csr(1'b1, 2'd1, 32'(sweep_interval));
+      $display("WORKLOAD sweep interval %0d from cycle %0d", sweep_interval, cycle);
+    end
     traffic.fill(48);
     fork
       begin
@@ -797,7 +804,8 @@ module mdp_tb;
     $display("FIGURE squashes %0d", squash_count);
     $display("FIGURE waits %0d", wait_count);
     expect_true("workload squashes counted", squash_count > 10);
-    expect_true("workload rows with a set bit counted", wait_count > 1000);
+    // Sweep passes clear the trained entries, so a short SWEEP leaves far fewer waiting rows.
+    expect_true("workload rows with a set bit counted", wait_count > (sweep_interval > 0 ? 100 : 1000));
     test_done = 1'b1;
   endtask
 
