@@ -41,7 +41,7 @@ include tools/sim.mk
 .PHONY: ci ci-level function picture signoff signoff-level own-checks dropin-place classes power-groups power-sweep power-sweep-rule
 
 # CONTINUOUS INTEGRATION
-# The size checks of the RTL once, then for each level: the bench, coverage and mutants on the RTL, the flow through placement with its own
+# The size checks of the RTL and the training write proof with its refusal once, then for each level: the bench, coverage and mutants on the RTL, the flow through placement with its own
 # checks, equivalence of the synthesized and placed netlists with the RTL, the early sign-off on the
 # placed design, and the floorplan check together with its refusal of a bad floorplan. The main line
 # adds the drop-in check of the placed pins and outline against release 1.1 and its refusal of a
@@ -51,10 +51,11 @@ CI_STEPS_mdp := dropin-place
 
 ci:
 	$(MAKE) size-checks
+	$(MAKE) proof-distance proof-distance-bad
 	$(MAKE) ci-level LEVEL=mdp BUILD_DIR=build/mdp
 	$(MAKE) ci-level LEVEL=mdp_lq80 BUILD_DIR=build/mdp_lq80
 	@echo "ci: every step passed"
-	@echo "$(words size-checks $(CI_STEPS) $(CI_STEPS) $(CI_STEPS_mdp)) passed, 0 failed"
+	@echo "$(words size-checks proof-distance proof-distance-bad $(CI_STEPS) $(CI_STEPS) $(CI_STEPS_mdp)) passed, 0 failed"
 
 ci-level: $(CI_STEPS) $(CI_STEPS_$(LEVEL))
 	@echo "ci-level: every step of $(LEVEL) passed"
@@ -82,7 +83,7 @@ signoff-level: gds $(DESIGN_JSON)
 
 # The drop-in checks hold the main line to the release 1.1 tile; the derivative has a tile of its own.
 OWN_CHECKS := check-scan check-shift-gates check-xprop check-gates check-shares check-clock check-faults check-floorplan-final \
-	port-hold port-hold-bad
+	port-hold port-hold-bad proof-distance proof-distance-bad
 OWN_CHECKS_mdp := check-dropin-def check-dropin-def-bad
 
 own-checks:
@@ -140,7 +141,7 @@ SWEEP_RULE ?= $(SWEEP_RULE_$(LEVEL))
 
 power-sweep-rule: $(BUILD_DIR)/final.def
 	@mkdir -p build/scratch
-	printf 'include = "$(SIGNOFF_CONFIG)"\nname = "$(LEVEL)"\n\n[power]\nworkload = "test=workload +seed=1 +sweep=$(SWEEP_RULE)"\n' \
+	printf 'include = "$(SIGNOFF_CONFIG)"\nname = "$(LEVEL)"\n\n[power]\nworkload = "+test=workload +seed=1 +sweep=$(SWEEP_RULE)"\n' \
 		> build/scratch/$(LEVEL)_sweep_rule_$(SWEEP_RULE).toml
 	signoff run build/scratch/$(LEVEL)_sweep_rule_$(SWEEP_RULE).toml --only power,ir -j 4 --out $(SIGNOFF_OUT)/sweep_rule_$(SWEEP_RULE)
 	python3 scripts/power_groups.py $(SIGNOFF_OUT)/sweep_rule_$(SWEEP_RULE)

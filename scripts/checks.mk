@@ -314,3 +314,35 @@ size-checks:
 		$(call size_case,$(reader),top64,62,LQ_ENTRIES=64,$(call SIZE_MIRROR,64,62))) \
 	if [ $$status -ne 0 ]; then echo "size-checks: FAIL"; exit 1; fi; \
 	echo "size-checks: every reader took 62 and 80 entries and refused 47, 81 and a top at 64 on their messages"
+
+# TRAINING WRITE UNDER A CHANGED STORE DISTANCE
+# SBY proves that a variant of the package's sq_distance gives the same training write as the RTL for
+# every value of the squash registers, and covers a value at which the two distances differ. The
+# variant is sign-off's surviving mutant 2, made by hand. The bad case drops the fold of negative
+# differences, which moves distances 1 to 32 across the SQ wrap, and must end in a counterexample.
+PROOF_DIR := build/proof
+PROOF_EQUAL := distance_mutant_2
+PROOF_DIFFERENT := distance_fold_dropped
+
+.PHONY: proof-distance proof-distance-bad
+
+$(PROOF_DIR)/%/status: tests/cases/%.sed tb/proof/train_distance.sby tb/proof/train_distance.sv rtl/mdp_pkg.sv rtl/mdp_train.sv
+	@rm -rf $(dir $@) && mkdir -p $(dir $@)variant
+	@sed -f $< rtl/mdp_pkg.sv > $(dir $@)variant/changed.sv
+	@if cmp -s rtl/mdp_pkg.sv $(dir $@)variant/changed.sv; then echo "proof: $< changes nothing in the package"; exit 1; fi
+	@sed 's/^package mdp_pkg;/package mdp_pkg_variant;/' $(dir $@)variant/changed.sv > $(dir $@)variant/mdp_pkg_variant.sv
+	@sed 's/^module mdp_train$$/module mdp_train_variant/; s/import mdp_pkg::\*;/import mdp_pkg_variant::*;/' \
+		rtl/mdp_train.sv > $(dir $@)variant/mdp_train_variant.sv
+	@sed 's#@ROOT@#$(CURDIR)#; s#@VARIANT@#$(abspath $(dir $@))/variant#' tb/proof/train_distance.sby > $(dir $@)train_distance.sby
+	@cd $(dir $@) && timeout 600 sby -f train_distance.sby prove differ > sby.log 2>&1; \
+		echo "prove $$(cat train_distance_prove/status 2>/dev/null | cut -d' ' -f1) differ $$(cat train_distance_differ/status 2>/dev/null | cut -d' ' -f1)" > status
+
+proof-distance: $(PROOF_DIR)/$(PROOF_EQUAL)/status
+	@if [ "$$(cat $<)" = "prove PASS differ PASS" ]; then \
+		echo "proof-distance: PASS, $(PROOF_EQUAL) moves a distance and leaves every training write as the RTL's"; \
+	else echo "proof-distance: FAIL ($$(cat $<)), see $(dir $<)sby.log"; exit 1; fi
+
+proof-distance-bad: $(PROOF_DIR)/$(PROOF_DIFFERENT)/status
+	@if [ "$$(cat $<)" = "prove FAIL differ PASS" ] && grep -q 'Assert failed' $(dir $<)train_distance_prove/logfile.txt; then \
+		echo "proof-distance-bad: refused as expected, $(PROOF_DIFFERENT) changes a training write: $$(grep -m1 'Assert failed' $(dir $<)train_distance_prove/logfile.txt | sed 's/.*Assert failed/Assert failed/')"; \
+	else echo "proof-distance-bad: not refused on a counterexample ($$(cat $<)), see $(dir $<)sby.log"; exit 1; fi

@@ -1,0 +1,1 @@
+/function automatic logic \[DISTANCE_BITS-1:0\] sq_distance/,/endfunction/ s/(difference == '0 \&\& load_sq\[SQ_INDEX\] != store_sq\[SQ_INDEX\])/(difference == '0 \&\& !(load_sq[SQ_INDEX] != store_sq[SQ_INDEX]))/
