@@ -134,14 +134,15 @@ power-sweep: $(BUILD_DIR)/final.def
 
 # POWER AT THE SWEEP RULE
 # Sign-off's power and drop checks on the workload run with SWEEP written to the specification's
-# least interval for the level before the traffic starts (specification, section Closure of release 3.0).
+# least interval for the level before the traffic starts (specification, section Release 3.0.1). The
+# window runs over whole sweep periods of the steady traffic, between two figures that the run prints.
 SWEEP_RULE_mdp := 420
 SWEEP_RULE_mdp_lq80 := 580
 SWEEP_RULE ?= $(SWEEP_RULE_$(LEVEL))
 
 power-sweep-rule: $(BUILD_DIR)/final.def
 	@mkdir -p build/scratch
-	printf 'include = "$(SIGNOFF_CONFIG)"\nname = "$(LEVEL)"\n\n[power]\nworkload = "+test=workload +seed=1 +sweep=$(SWEEP_RULE)"\n' \
+	printf 'include = "$(SIGNOFF_CONFIG)"\nname = "$(LEVEL)"\n\n[power]\nworkload = "+test=workload +seed=1 +sweep=$(SWEEP_RULE)"\nfrom_ns = "sweep_start_ns"\nto_ns = "sweep_end_ns"\n' \
 		> build/scratch/$(LEVEL)_sweep_rule_$(SWEEP_RULE).toml
 	signoff run build/scratch/$(LEVEL)_sweep_rule_$(SWEEP_RULE).toml --only power,ir -j 4 --out $(SIGNOFF_OUT)/sweep_rule_$(SWEEP_RULE)
 	python3 scripts/power_groups.py $(SIGNOFF_OUT)/sweep_rule_$(SWEEP_RULE)

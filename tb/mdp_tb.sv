@@ -766,6 +766,7 @@ module mdp_tb;
   task automatic test_workload();
     longint rows;
     int sweep_interval = 0;
+    realtime pass_starts[$];
     bit [31:0] squash_count;
     bit [31:0] wait_count;
     traffic.period = 16;
@@ -789,10 +790,31 @@ module mdp_tb;
         end
       end
     join_none
+    // Whole sweep periods from the first pass start after cycle 1,000 to the last one, so that a power
+    // window between the two figures reads the steady rate at this SWEEP and no part of a pass.
+    if (sweep_interval > 0) begin
+      fork
+        begin
+          bit was_active = 1'b0;
+          while (!test_done) begin
+            @(posedge clk);
+            if (model.sweep_active && !was_active && cycle >= 1000) pass_starts.push_back($realtime);
+            was_active = model.sweep_active;
+          end
+        end
+      join_none
+    end
     wait_until(1000);
     window_start_cycle = cycle;
     window_start_rows = model.row_writes;
     wait_until(6000);
+    if (sweep_interval > 0) begin
+      expect_true("three sweep periods in the window", pass_starts.size() >= 4);
+      $display("FIGURE sweep_start_ns %0.3f", pass_starts[0]);
+      $display("FIGURE sweep_end_ns %0.3f", pass_starts[$]);
+      $display("WORKLOAD %0d sweep periods of %0d cycles from %0.3f to %0.3f ns", pass_starts.size() - 1,
+               sweep_interval + SWEEP_WORDS, pass_starts[0], pass_starts[$]);
+    end
     rows = model.row_writes - window_start_rows;
     $display("FIGURE loads_per_cycle %0.3f", real'(rows) / real'(cycle - window_start_cycle));
     expect_true("four loads per cycle", rows >= 4 * (cycle - window_start_cycle));
