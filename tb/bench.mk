@@ -28,6 +28,9 @@ BENCH_INJECT_RUNS := none:unknown model:workload expect:latency expect_true:work
                      gate_read_missed:workload gate_write_extra:workload gate_write_missed:workload \
                      gate_twice:workload macro_ren:workload macro_wen:workload macro_rclk_extra:workload \
                      macro_wclk_missed:workload
+# Faults of the reach check: no alias case across the SQ wrap, none at distance 17 in one pass, and a
+# workload stopped before its first retire.
+BENCH_INJECT_RUNS += reach_across:alias reach_distance:alias reach_short:workload
 # A patched bench in TB_DIR may bring faults of its own checks.
 -include $(TB_DIR)/bench_inject.mk
 
@@ -60,11 +63,14 @@ define bench_runs
 	  $(BENCH_DIR)/lq$(1)/mdp_tb +test=$$test +seed=$$seed +verilator+seed+$$seed +verilator+rand+reset+2 \
 	    +verilator+error+limit+100 +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	  end=$$(date +%s%N); \
-	  if [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' $$log; \
+	  reached=$$(awk '/^REACHED / { printf "%s%s %s", sep, $$2, $$3; sep = ", " }' $$log); \
+	  if [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' $$log && \
+	     [ -n "$$reached" ]; \
 	  then result=PASS; else result=FAIL; status=1; fi; \
 	  total=$$((total + end - start)); \
 	  printf 'run %-12s seed %-2s LQ %-3s %s %6.2f s %s\n' $$test $$seed $(1) $$result \
 	    $$(awk "BEGIN { print ($$end - $$start) / 1e9 }") "$$(grep '^FIGURE' $$log)"; \
+	  printf '  reached %s\n' "$${reached:-nothing, no REACHED line in the log}"; \
 	done; \
 	printf 'LQ %s: all runs %.2f s\n' $(1) $$(awk "BEGIN { print $$total / 1e9 }"); \
 	exit $$status

@@ -43,6 +43,15 @@ package mdp_bench_pkg;
     return sq_lin_wrap(lin - ref_lin);
   endfunction
 
+  // wrap bit of a linear position
+  function automatic bit lq_pass(int lin);
+    return lin >= LQ_ENTRIES;
+  endfunction
+
+  function automatic bit sq_pass(int lin);
+    return lin >= SQ_ENTRIES;
+  endfunction
+
   // ONE LOAD OR STORE OF THE PROGRAM
   class mdp_op;
     static int next_id = 0;
@@ -899,6 +908,12 @@ package mdp_bench_pkg;
     longint    rule_checks;
     longint    csr_checked_count;
 
+    // reach of the wrap cases, kept through resets
+    string     reach_cases [$];
+    longint    reached [string];
+    longint    alias_same [SQ_ENTRIES+1];    // squashes by store distance, store and load in one pass
+    longint    alias_across [SQ_ENTRIES+1];  // the same across the SQ wrap
+
     function new();
       now = 0;
       loads_may_wait = 0;
@@ -917,6 +932,13 @@ package mdp_bench_pkg;
       rdy_rises = 0;
       rule_checks = 0;
       csr_checked_count = 0;
+      reach_cases = '{"lq_wrap", "sq_wrap", "lq_flush_wrap", "sq_flush_wrap", "search_wrap", "squash_wrap",
+                      "alias_distances_same", "alias_distances_across", "window_wrap", "full_window"};
+      foreach (reach_cases[i]) reached[reach_cases[i]] = 0;
+      for (int d = 0; d <= SQ_ENTRIES; d++) begin
+        alias_same[d] = 0;
+        alias_across[d] = 0;
+      end
     endfunction
 
     function void restart();
@@ -970,6 +992,50 @@ package mdp_bench_pkg;
       return sq_span(lin, sq_head) < sq_span(sq_tail, sq_head);
     endfunction
 
+    // REACH
+    function void reach(string name);
+      reached[name]++;
+    endfunction
+
+    // Distances 1 to 47 can lie in one pass, 1 to 48 across the wrap.
+    function int distances_covered(bit across);
+      int covered = 0;
+      for (int d = 1; d <= SQ_ENTRIES; d++)
+        if (across ? alias_across[d] > 0 : (d < SQ_ENTRIES && alias_same[d] > 0)) covered++;
+      return covered;
+    endfunction
+
+    function string distances_missing(bit across);
+      string text = "";
+      for (int d = 1; d <= SQ_ENTRIES; d++)
+        if (across ? alias_across[d] == 0 : (d < SQ_ENTRIES && alias_same[d] == 0)) text = {text, $sformatf(" %0d", d)};
+      return text;
+    endfunction
+
+    function longint reach_count(string name);
+      if (name == "alias_distances_same") return distances_covered(1'b0);
+      if (name == "alias_distances_across") return distances_covered(1'b1);
+      return reached[name];
+    endfunction
+
+    // A store resolved in this cycle that finds a load in the other SQ pass, among the loads still live after
+    // this cycle's retire and flush.
+    function void reach_search(mdp_inputs_t in);
+      for (int p = 0; p < 2; p++)
+        if (in.stp_valid[p]) begin
+          int store_lin = sq_lin(in.stp_sq[p]);
+          for (int k = 0; k < lq_count(); k++) begin
+            int r = (lq_head + k) % LQ_ENTRIES;
+            if (load_exec[r] >= 0 && load_addr[r] == in.stp_addr[p] && (load_mask[r] & in.stp_mask[p]) != 0 &&
+                sq_span(load_sq[r], sq_head) > sq_span(store_lin, sq_head) &&
+                sq_pass(load_sq[r]) != sq_pass(store_lin)) begin
+              reach("search_wrap");
+              break;
+            end
+          end
+        end
+    endfunction
+
     // OUTPUTS OF THIS CYCLE
     function void check_outputs(mdp_outputs_t seen, bit ready);
       csr_ack_now = ready && seen.csr_ack;
@@ -1005,13 +1071,23 @@ package mdp_bench_pkg;
           // The address searched: a replay in the store's cycle counts with its new address, a later one not at all.
           bit [36:0] addr = (load_exec[r] <= now - 3) ? load_addr[r] : load_first_addr[r];
           bit [7:0] mask = (load_exec[r] <= now - 3) ? load_mask[r] : load_first_mask[r];
+          bit across = 1'b0;
           for (int p = 0; p < 2; p++)
             if (resolve_valid[slot][p] && (resolve_addr[slot][p] == addr) &&
                 ((resolve_mask[slot][p] & mask) != 0) &&
-                (sq_span(load_sq[r], sq_head) > sq_span(resolve_sq[slot][p], sq_head)))
+                (sq_span(load_sq[r], sq_head) > sq_span(resolve_sq[slot][p], sq_head))) begin
+              int distance = sq_span(load_sq[r], resolve_sq[slot][p]);
               cause = 1'b1;
+              if (sq_pass(load_sq[r]) != sq_pass(resolve_sq[slot][p])) begin
+                across = 1'b1;
+                alias_across[distance]++;
+              end else begin
+                alias_same[distance]++;
+              end
+            end
           if (!cause)
             bench_log::fail($sformatf("squash names LQ %0d, but no older overlapping store resolved in cycle %0d", lin, now - 3));
+          if (across) reach("squash_wrap");
         end
       end
 
@@ -1087,6 +1163,7 @@ package mdp_bench_pkg;
           bench_log::fail($sformatf("store SQ %0d resolved in cycle %0d is retired in cycle %0d, before N+4",
                                     sq_lin_wrap(sq_head + k), store_resolve[c], now));
       end
+      if (sq_pass(sq_lin_wrap(sq_head + int'(in.ret_st_count))) != sq_pass(sq_head)) reach("sq_wrap");
       sq_head = sq_lin_wrap(sq_head + int'(in.ret_st_count));
       for (int k = 0; k < int'(in.ret_ld_count); k++) begin
         int r = (lq_head + k) % LQ_ENTRIES;
@@ -1096,6 +1173,7 @@ package mdp_bench_pkg;
           bench_log::fail($sformatf("load LQ %0d retired ahead of an older store", lq_lin_wrap(lq_head + k)));
         load_freed[r] = now;
       end
+      if (lq_pass(lq_lin_wrap(lq_head + int'(in.ret_ld_count))) != lq_pass(lq_head)) reach("lq_wrap");
       lq_head = lq_lin_wrap(lq_head + int'(in.ret_ld_count));
       if (in.ret_st_count > 0 && lq_count() > 0 &&
           sq_span(load_sq[lq_head % LQ_ENTRIES], sq_head_start) < sq_span(sq_head, sq_head_start))
@@ -1109,6 +1187,12 @@ package mdp_bench_pkg;
           bench_log::fail($sformatf("ret_flush_lq %0d outside head %0d to tail %0d", flush_lq, lq_head, lq_tail));
         if (sq_span(flush_sq, sq_head) > sq_span(sq_tail, sq_head))
           bench_log::fail($sformatf("ret_flush_sq %0d outside head %0d to tail %0d", flush_sq, sq_head, sq_tail));
+        if (lq_pass(flush_lq) != lq_pass(lq_head) ||
+            (flush_lq != lq_tail && lq_pass(flush_lq) != lq_pass(lq_lin_wrap(lq_tail - 1))))
+          reach("lq_flush_wrap");
+        if (sq_pass(flush_sq) != sq_pass(sq_head) ||
+            (flush_sq != sq_tail && sq_pass(flush_sq) != sq_pass(sq_lin_wrap(sq_tail - 1))))
+          reach("sq_flush_wrap");
       end
 
       // load pipes: live loads dispatched in an earlier cycle and not retired
@@ -1184,6 +1268,8 @@ package mdp_bench_pkg;
           if (in.disp_ld_valid[s]) begin
             int r = lq_index(in.disp_ld_lq[s]);
             if (shadow_ctrl[1:0] != 2'b00) loads_may_wait++;
+            if (sq_pass(sq_lin(in.disp_ld_sq[s])) != sq_pass(sq_head)) reach("window_wrap");
+            if (sq_span(sq_lin(in.disp_ld_sq[s]), sq_head) == SQ_ENTRIES) reach("full_window");
             load_disp[r] = now;
             load_exec[r] = -1;
             load_first_exec[r] = -1;
@@ -1198,6 +1284,7 @@ package mdp_bench_pkg;
         lq_tail = expect_lq;
         sq_tail = expect_sq;
       end
+      reach_search(in);
       may_wait_at[now % 8] = loads_may_wait;
     endfunction
 

@@ -677,6 +677,19 @@ module mdp_tb;
     repeat (pads) core.push(filler_store());
   endfunction
 
+  function automatic void pad_loads_to(int target);
+    int pads = (target - (core.lq_tail % LQ_ENTRIES) + LQ_ENTRIES) % LQ_ENTRIES;
+    repeat (pads) core.push(new_load(pc_for_entry(9), traffic.fresh_addr(), 8'hff));
+  endfunction
+
+  // Drain, then pad both queues so that the next store takes the last SQ index and the next load the last LQ index.
+  task automatic queues_to_wrap(bit loads_too = 1'b1);
+    wait_idle();
+    pad_stores_to(SQ_ENTRIES - 1);
+    if (loads_too) pad_loads_to(LQ_ENTRIES - 1);
+    wait_idle();
+  endtask
+
   // A store held unresolved, distance-1 stores after it, then a load of pc. Returns after the load dispatched.
   task automatic store_then_load(int distance, bit cross_wrap, bit [36:0] store_addr, bit [7:0] store_mask,
                                  bit [36:0] load_addr, bit [7:0] load_mask, bit [31:0] pc,
@@ -790,6 +803,13 @@ module mdp_tb;
         end
       end
     join_none
+    // The reach fault stops the retire, and the run, before the first load leaves the LQ.
+    if (inject == "reach_short") begin
+      core.retire_hold = 1'b1;
+      test_done = 1'b1;
+      return;
+    end
+
     // Whole sweep periods from the first pass start after cycle 1,000 to the last one, so that a power
     // window between the two figures reads the steady rate at this SWEEP and no part of a pass.
     if (sweep_interval > 0) begin
@@ -838,12 +858,15 @@ module mdp_tb;
     bit [7:0] negative_load [3]  = '{8'hf0, 8'hcc, 8'h02};
     max_cycles = 60000;
     wait_initial_pass();
+    // The faults of the reach check drop the cases across the wrap, or the one at distance 17 in one pass.
     for (int distance = 1; distance <= SQ_ENTRIES; distance++) begin
       int variant = distance % 6;
-      alias_case(distance, 1'b1, store_masks[variant], load_masks[variant], distance % 4);
-      if (distance < SQ_ENTRIES)
+      bit crossing = (inject != "reach_across");
+      if (crossing)
+        alias_case(distance, 1'b1, store_masks[variant], load_masks[variant], distance % 4);
+      if (distance < SQ_ENTRIES && !(inject == "reach_distance" && distance == 17))
         alias_case(distance, 1'b0, store_masks[(variant + 3) % 6], load_masks[(variant + 3) % 6], (distance + 2) % 4);
-      if (distance % 3 == 0)
+      if (distance % 3 == 0 && (crossing || (!distance[0] && distance < SQ_ENTRIES)))
         alias_case(distance, distance[0], negative_store[distance % 3], negative_load[distance % 3], 1);
     end
     alias_two_pipes();
@@ -1004,6 +1027,7 @@ module mdp_tb;
     max_cycles = 6000;
     wait_initial_pass();
     csr(1'b1, 2'd0, 32'h3);
+    // slots 2 and 3 and the group cases start at the wrap of both queues
     for (int offset = -1; offset <= 1; offset++)
       for (int slot = 0; slot < 4; slot++) latency_resolve(offset, slot, slot[0]);
     for (int slot = 0; slot < 4; slot++) latency_retire(slot);
@@ -1024,6 +1048,7 @@ module mdp_tb;
     mdp_op store;
     mdp_op load;
     mdp_op other;
+    if (slot >= 2) queues_to_wrap();
     wait_idle();
     waits_mark();
     if (pipe_first) begin
@@ -1052,6 +1077,7 @@ module mdp_tb;
   task automatic latency_retire(int slot);
     mdp_op store;
     mdp_op load;
+    if (slot >= 2) queues_to_wrap();
     wait_idle();
     waits_mark();
     store = new_store(traffic.fresh_addr(), 8'hff, -1);
@@ -1075,7 +1101,7 @@ module mdp_tb;
   task automatic latency_two_pipes();
     mdp_op stores [3];
     mdp_op load;
-    wait_idle();
+    queues_to_wrap();
     waits_mark();
     for (int i = 0; i < 3; i++) begin
       stores[i] = new_store(traffic.fresh_addr(), 8'hff, -2);
@@ -1098,7 +1124,7 @@ module mdp_tb;
   task automatic latency_full_group();
     mdp_op stores [4];
     mdp_op loads [4];
-    wait_idle();
+    queues_to_wrap();
     waits_mark();
     for (int i = 0; i < 4; i++) begin
       stores[i] = new_store(traffic.fresh_addr(), 8'hff, -2);
@@ -1122,6 +1148,7 @@ module mdp_tb;
   task automatic latency_dispatch(int slot);
     mdp_op load;
     mdp_op store;
+    if (slot >= 2) queues_to_wrap();
     wait_idle();
     waits_mark();
     store = filler_store();
@@ -2306,6 +2333,14 @@ module mdp_tb;
     retire_head_violation(1'b1);
     retire_head_unflushed();
 
+    // the same with the head store on the last SQ index, so that its load lies in the next pass
+    queues_to_wrap(1'b0);
+    retire_head_violation(1'b0);
+    queues_to_wrap(1'b0);
+    retire_head_violation(1'b1);
+    queues_to_wrap(1'b0);
+    retire_head_unflushed();
+
     // full SQ churn with force_wait: rows hold every older store, slots reused one cycle after retire
     csr(1'b1, 2'd0, 32'h3);
     traffic.loads_min = 0;
@@ -2723,6 +2758,47 @@ module mdp_tb;
     wait_cycles(10);
   endtask
 
+  // WRAP CASES THAT A RUN MUST REACH
+  // ordering starts every case from an empty block at position {0, 0} after a reset, so it reaches none.
+  function automatic void required_reach(string test, ref string cases [$]);
+    case (test)
+      "workload":    cases = '{"lq_wrap", "sq_wrap", "search_wrap", "squash_wrap", "window_wrap"};
+      "alias":       cases = '{"alias_distances_same", "alias_distances_across", "squash_wrap", "search_wrap",
+                               "full_window", "window_wrap", "lq_wrap", "sq_wrap"};
+      "latency":     cases = '{"lq_wrap", "sq_wrap", "window_wrap"};
+      "reset":       cases = '{"lq_wrap", "sq_wrap", "search_wrap", "squash_wrap", "window_wrap"};
+      "flush":       cases = '{"lq_flush_wrap", "sq_flush_wrap", "lq_wrap", "sq_wrap", "search_wrap", "squash_wrap",
+                               "window_wrap", "full_window"};
+      "csr":         cases = '{"lq_wrap", "sq_wrap", "lq_flush_wrap", "sq_flush_wrap", "search_wrap", "squash_wrap",
+                               "window_wrap"};
+      "train_sweep": cases = '{"lq_wrap", "sq_wrap", "search_wrap", "squash_wrap", "window_wrap"};
+      "retire":      cases = '{"lq_wrap", "sq_wrap", "search_wrap", "squash_wrap", "window_wrap", "full_window"};
+      "arrays":      cases = '{"lq_wrap", "sq_wrap", "search_wrap", "squash_wrap", "window_wrap", "full_window"};
+      "random":      cases = '{"lq_wrap", "sq_wrap", "lq_flush_wrap", "sq_flush_wrap", "search_wrap", "squash_wrap",
+                               "window_wrap", "full_window"};
+      default:       cases = {};
+    endcase
+  endfunction
+
+  function automatic void check_reach();
+    string cases [$];
+    required_reach(test_name, cases);
+    foreach (cases[i]) begin
+      string name = cases[i];
+      if (name == "alias_distances_same" || name == "alias_distances_across") begin
+        bit across = (name == "alias_distances_across");
+        int want = across ? SQ_ENTRIES : SQ_ENTRIES - 1;
+        if (rules.reach_count(name) != want)
+          bench_log::fail($sformatf("reach: %s %0d of %0d, missing%s", name, rules.reach_count(name), want,
+                                    rules.distances_missing(across)));
+      end else if (!rules.reached.exists(name)) begin
+        bench_log::fail($sformatf("reach: no case named %s", name));
+      end else if (rules.reached[name] == 0) begin
+        bench_log::fail($sformatf("reach: %s not reached", name));
+      end
+    end
+  endfunction
+
   task automatic report();
     $display("run %s seed %0d: %0d cycles, %0d output compares, %0d gate compares, %0d directed checks, %0d rule checks",
              test_name, seed, cycle, checks, gate_compares, directed_checks, rules.rule_checks);
@@ -2754,6 +2830,11 @@ module mdp_tb;
                model.macro_reads[copy][0], model.macro_reads[copy][1], model.macro_reads[copy][2], model.macro_reads[copy][3],
                model.macro_writes[copy][0], model.macro_writes[copy][1], model.macro_writes[copy][2],
                model.macro_writes[copy][3]);
+    foreach (rules.reach_cases[i])
+      $display("REACHED %s %0d", rules.reach_cases[i], rules.reach_count(rules.reach_cases[i]));
+    if (rules.distances_missing(1'b0) != "") $display("alias distances not reached in one pass:%s", rules.distances_missing(1'b0));
+    if (rules.distances_missing(1'b1) != "") $display("alias distances not reached across the wrap:%s", rules.distances_missing(1'b1));
+    check_reach();
     if (bench_log::errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
   endtask

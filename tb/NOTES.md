@@ -275,3 +275,41 @@ Limits of the train_off checks:
 - No directed case stops a squash whose stores matched on both store pipes.
 - The `csr` cases of train_off stop the periodic sweep first, so that no pass clears an entry between a squash and the loads
   that read it.
+
+## Wrap reach
+
+The reach counts (Testbench, Wrap reach) are taken by `mdp_port_rules` from the ports, with the port rules' own heads and
+tails, and not from the reference model or the RTL. We read the interface as follows where it leaves room.
+
+- The SQ head of a dispatch, a flush and a search is the head after the same cycle's retire, the head from which the block
+  judges a flush range (Portage-MDP interface, Retire and flush).
+- A flush counts for `lq_flush_wrap` when its LQ position lies in the other pass from the LQ head, also when it frees no load,
+  since the block then still compares every live position with it. The SQ case is counted the same way.
+- `search_wrap` repeats the search that the interface gives for a store resolved in N: loads whose address arrived in N or
+  earlier, with a replay in N compared by its new address, younger than the store, overlapping it and still live after the
+  retire and flush of N. A split store searches once on each pipe and counts once for each.
+- The distance of a squash is taken from every store resolved three cycles earlier that explains it at the port. When both
+  pipes match the squashed load, both distances count.
+- `full_window` follows the interface's statement that a load's distance to an older store reaches 48 only with a full SQ. A
+  load dispatched in a cycle that also retires a store is not counted, because the head after that retire lies less than 48
+  positions behind the load's SQ position.
+
+Limits of the reach check:
+
+- A case counts as reached after one event. The check does not say that the outcome at the wrap was right. That rests on the
+  model compare in every cycle, and on the directed cases that run at the wrap: every distance of `alias`, the cases of
+  slots 2 and 3 and the group cases of `latency`, the second round of `retire` and the full-SQ flushes of `flush`.
+- The counts follow the bench's reading of the interface, as the port rules and the model do. They show which position pairs
+  the traffic presents at the ports, and not which lines of the RTL run. No probe into the RTL backs them, since the bench
+  names nothing inside the design.
+- The directed cases of `flush` ahead of the full-SQ flushes reach `lq_flush_wrap` three times at 62 entries and twice at
+  80. The full-SQ flushes add none at 62 and 288 at 80, where they sit across the LQ wrap, and the random traffic adds the
+  rest (53 and 51).
+- The lists of runs with random traffic rest on the draws of their seeds. The thinnest margins in `make bench` are 5
+  (`workload`, `search_wrap` and `squash_wrap`; `retire`, of which 3 come from its directed round), and 7 and 8 for `random`
+  seed 1 at 80 entries. In the in-house simulator the draws differ, and every run still reaches its list at both sizes
+  (`workload` 7, `retire` 3).
+- Only `alias` reaches every distance, and only `alias` lists them. The `workload` run never fills the SQ, so its
+  `full_window` is 0, and it has no flush.
+- `bench-gates-bad` and the runs in the in-house simulator judge a run by its last line and do not require `REACHED` lines.
+  The check itself runs in every run, so a missed case still fails there.
