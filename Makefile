@@ -41,12 +41,13 @@ include tools/sim.mk
 .PHONY: ci ci-level function picture signoff signoff-level own-checks dropin-place classes power-groups power-sweep power-sweep-rule
 
 # CONTINUOUS INTEGRATION
-# The size checks of the RTL and the training write proof with its refusal once, then for each level: the bench, coverage and mutants on the RTL, the flow through placement with its own
-# checks, equivalence of the synthesized and placed netlists with the RTL, the early sign-off on the
+# The size checks of the RTL and the training write proof with its refusal once, then for each level:
+# the bench, coverage and mutants on the RTL, the bench's refusal of every injected fault, the flow
+# through placement with its own checks, equivalence of the synthesized and placed netlists with the RTL, the early sign-off on the
 # placed design, and the floorplan check together with its refusal of a bad floorplan. The main line
 # adds the drop-in check of the placed pins and outline against release 1.1 and its refusal of a
 # moved pin.
-CI_STEPS := function place equiv equiv-place early check-floorplan check-floorplan-bad
+CI_STEPS := function bench-inject place equiv equiv-place early check-floorplan check-floorplan-bad
 CI_STEPS_mdp := dropin-place
 
 ci:
