@@ -22,7 +22,8 @@ interface at both sizes, after its first full pass and before its closure (L1 to
 rows 0 and 79, the five-cycle row into row 79, the oldest match across the wrap, a flush across the wrap with every in-flight
 stage, the widths at 80 entries, the tree's extremes with room for 32 ps of macro latency, the drop at the far corner, hold on
 the matrix self-loops, power against 60 mW, train_off against a squash at either size, the pin counts and the outline sound,
-and no serious fault. Each finding below was shown with a concrete case, and the plan was fixed. The last column names the bench run
+and no serious fault. Release 3.0.1 adds V1 to V4, which the sign-off reports of a rebuild of release 3.0 from a clean
+checkout showed against the README and the specification. Each finding below was shown with a concrete case, and the plan was fixed. The last column names the bench run
 (``+test=NAME`` of ``mdp_tb``), model or layout run that covers it, and its state.
 
 .. list-table::
@@ -377,3 +378,29 @@ and no serious fault. Each finding below was shown with a concrete case, and the
      - The derivative's outline was called frozen, but nothing held it: a rebuild at 444 rows would still pass sign-off.
      - The locked limits carry the goal ``die_area_um2`` at most 27,716 (its configuration held it until they did).
      - sign-off ``goals`` of ``signoff/mdp_lq80.toml``
+   * - V1
+     - minor
+     - Sign-off's coverage at 80 entries read 97.5% of lines and 95.5% of branches, every wrap-bit arm of the package's queue
+       position functions unreached, where the README gave 100% for both sizes.
+     - The simulator never counts an ``if`` arm that ends in ``return`` (no increment in its generated code), and the runs'
+       own counts show each arm taken; the bench counts the wrap cases itself and fails a run that misses a listed one.
+     - bench ``REACHED`` counts of every run at both sizes; ``make bench-inject`` faults ``reach_across``,
+       ``reach_distance`` and ``reach_short``
+   * - V2
+     - minor
+     - Mutant 2 (the equal-index term of ``sq_distance`` inverted) survived one sign-off draw at both sizes (29 of 30), its
+       proof undecided, where the README gave 30 of 30.
+     - Proved to leave every training write unchanged; the README states the figure of each run.
+     - ``make proof-distance``, refusing ``distance_fold_dropped`` in ``make proof-distance-bad``
+   * - V3
+     - minor
+     - The SWEEP rules of release 3.0 (420 and 580 cycles) rested on arithmetic, and the release 2.1 rule of 380 cycles was
+       still quoted: measured, the main line reads 60.38 mW at 380.
+     - Both rules measured over whole sweep periods: 59.58 mW at 420 and 59.53 mW at 580.
+     - ``make power-sweep-rule``, ``make lq80-power-sweep-rule``
+   * - V4
+     - minor
+     - Figures in the README's release table named no run, and two of them (coverage and mutants at 80 entries) were not
+       those of the sign-off reports.
+     - Every figure of the release 3.0.1 table names its run and commit.
+     - run record Release 3.0.1

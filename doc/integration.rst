@@ -1014,3 +1014,27 @@ What differs from the 62-entry tile
 - 57 spare clusters (969 cells) against 48 (816 cells).
 - Chains of 704 to 706 flops against 568 to 570, with only chain 9 presenting the complement at ``scan_out``.
 - The abstract has the same macro name, ``mdp``, as the main line's.
+
+Release 3.0.1
+-------------
+
+Release 3.0.1 changes the bench, its notes and the records. The RTL, both layouts and every view are those of release 3.0
+(commit 87c92ba), so the abstracts, timing models, constraints and clock reports above stand.
+
+The SWEEP rules of both products are now measured on the released layouts with sign-off's power check, on the workload with
+SWEEP written before its traffic and a window over whole sweep periods (Portage-MDP specification, section Release 3.0.1,
+bench evidence and the measured SWEEP rules; ``make power-sweep-rule``):
+
+=========================  ======  =========  =====
+product                    SWEEP   power, TT  drop
+=========================  ======  =========  =====
+main line, 62 entries      380     60.38 mW   0.64%
+main line, 62 entries      420     59.58 mW   0.64%
+derivative, 80 entries     580     59.53 mW   0.75%
+derivative, 80 entries     640     58.92 mW   0.75%
+=========================  ======  =========  =====
+
+A tile budget of 60 mW for one block should therefore require SWEEP of 420 cycles or more for the main line and 580 or more for
+the derivative. The measured crossings lie at about 398 and 540 cycles, and the rules keep 0.4 to 0.5 mW of margin on the
+workload's traffic. Any traffic stays within about 92 mW (main line) and 95 mW (derivative) at SWEEP of 1 cycle, as before.
+These figures are estimates, since the SRAM view is typical only.

@@ -1618,3 +1618,94 @@ registers are not placed in LQ order from north to south, and that the ready reg
 ``rdy_vec`` pins at 80 entries (60.5 um at 62, largest 140 um), not at the east end of each row as section Floorplan plans.
 Both are left to the placer. The ``rdy_vec`` outputs keep +146.8 ps of setup at SS in the derivative and +182.2 ps in the main
 line against their 555 ps budget (sign-off).
+
+Release 3.0.1, bench evidence and the measured SWEEP rules
+----------------------------------------------------------
+
+Release 3.0.1 keeps the RTL and both layouts of release 3.0: the synthesized netlists and the final DEFs of both products are
+byte for byte those of commit 87c92ba. A rebuild of release 3.0 from a clean checkout signed off both products, but its
+sign-off reports differed from the README in three places, and two of them pointed at the bench. The release changes the
+bench, its notes, a proof, the power measurement and the documents.
+
+Coverage at 80 entries
+~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's line coverage reads 100% of lines and branches at 62 entries (421 of 421, 119 of 119) and 97.5% of lines (464 of
+476) and 95.5% of branches (126 of 132) at 80. Every item left is the wrap-bit arm of a queue position function of the
+package: ``lq_at_or_after``, ``sq_advance``, ``sq_at_or_after``, ``sq_younger``, ``sq_distance`` and ``sq_window``. The bench
+reaches them. The counting is the cause:
+
+- Each of those arms is an ``if`` whose body ends in ``return``. In the simulator's coverage build the arm becomes a jump to
+  the end of the function, and its counter is registered but never incremented: the generated code of the 80-entry build has
+  no increment for any of the seven ``if`` arms of the package and 2 to 320 for each ``else`` arm.
+- The runs' own counts show the arms taken. Summed over the twelve runs at 80 entries (coverage data of sign-off's run of
+  release 3.0), ``lq_at_or_after`` is entered 9,164,393 times and leaves by its ``else`` arm 4,290,570 times, so the wrap-bit
+  arm ran 4,873,823 times. The same difference gives 1,631 SQ head wraps in ``sq_advance``, 2,212,621 in ``sq_at_or_after``,
+  13,812 in ``sq_younger``, 69,571 folded distances in ``sq_distance`` and 196,786 in ``sq_window``.
+- At 62 entries the same build gives the package's functions no coverage points at all, so the 100% there leaves those lines
+  out. The package's 27 points (13 line blocks and 14 branch arms) are the whole difference between the two sizes' coverage
+  data. They appear at 80 entries only with the simulator's unique X options that sign-off uses.
+
+The bench now shows the cases itself. Every run counts, from the ports, the LQ and SQ head wraps, flushes, searches and
+squashes across the SQ wrap, every store distance of a squash in one pass and across the wrap, and wait windows across the
+wrap or over a full SQ. It fails on a case that its list requires and does not reach (Testbench, Wrap reach). Both run lists
+reach every case at both sizes, and the ``alias`` run reaches all 47 distances in one pass and all 48 across the wrap at 62 and
+at 80 entries. ``make bench-inject`` shows the check refusing three faults, and CI runs it at both sizes.
+
+Mutant 2 of sign-off's draw
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 2 inverts ``load_sq[SQ_INDEX] != store_sq[SQ_INDEX]`` in the equal-index term of ``sq_distance``. Sign-off's own proof
+decided it as equivalent in some runs (30 of 30 caught, 1 proved equivalent, in the release 3.0 runs) and left it undecided,
+and so surviving, in others (29 of 30). The change swaps the distance between 0 and 48 when the two SQ indices are equal, and
+moves nothing else. Training writes a vector bit for distances 1 to 32 only, and ``squash_distance`` has no reader other than
+the training write (``u_train`` in ``mdp``), so no output can change. ``make proof-distance`` proves this with SBY
+(k-induction, z3): for every value of the squash registers, the training write of the RTL and of the changed function agree
+in valid, entry and bits, while a cover shows that the distance itself differs. ``make proof-distance-bad`` runs the same proof
+on a change that drops the fold of negative differences, which moves distances 1 to 32 across the wrap, and the proof ends in a
+counterexample. Both run in CI and in the own checks of ``make signoff``.
+
+Measured SWEEP rules
+~~~~~~~~~~~~~~~~~~~~
+
+The SWEEP rules of release 3.0 (420 cycles or more at 62 entries, 580 at 80) were worked out from the workload's power. They
+are now measured on the released layouts with sign-off's power and drop checks (``make power-sweep-rule``). The bench's
+``workload`` run writes SWEEP before its traffic starts (``+sweep=N``) and prints the first and the last start of a sweep pass
+after cycle 1,000. The power window runs between the two, over whole sweep periods of 128 + N cycles, so it reads the steady
+rate at that SWEEP. A window over the whole run holds a whole number of passes in 6,019 cycles and reads high or low by up to
+one pass: at SWEEP 580 it held nine passes (19.1% of the cycles against 18.1% steady) and read 60.21 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - product
+     - SWEEP, cycles
+     - window
+     - power at TT
+     - worst drop
+   * - main line, 62 entries
+     - 380
+     - 9 periods, 4,572 ns
+     - 60.38 mW
+     - 0.64%
+   * - main line, 62 entries
+     - 420
+     - 8 periods, 4,384 ns
+     - 59.58 mW
+     - 0.64%
+   * - derivative, 80 entries
+     - 580
+     - 6 periods, 4,248 ns
+     - 59.53 mW
+     - 0.75%
+   * - derivative, 80 entries
+     - 640
+     - 5 periods, 3,840 ns
+     - 58.92 mW
+     - 0.75%
+
+Both rules hold as stated: the main line reads 59.58 mW at SWEEP 420 and the derivative 59.53 mW at 580. From the two
+points of each product, the block draws 43.3 mW (main line) and 43.4 mW (derivative) more while a pass runs, as the 43.04 mW
+of section Release 2.1 gave. 60 mW is then crossed at about 398 cycles in the main line and 540 in the derivative, so each
+rule keeps 0.4 to 0.5 mW of margin. The release 2.1 rule of 380
+cycles does not hold for the main line (60.38 mW). The figures are estimates, as every figure that rests on the SRAM view.
