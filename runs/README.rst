@@ -363,3 +363,26 @@ hold at the stage's own corner. Area is the placed cell area plus macros. A dash
      - 0
      - 13,224.7 (57.8%); 15,463.4 (55.8%)
      - release_3_0.rst
+   * - release 3.0.1, SWEEP rule power on the release 3.0 layouts (380 and 420 main line, 580 and 640 derivative; whole-run
+       windows first)
+     - a9a847e (layouts of 87c92ba)
+     - sign-off ``power`` and ``ir`` on the workload with SWEEP written: 60.38, 59.58, 59.53, 58.92 mW over whole sweep periods
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release_3_0_1.rst
+   * - release 3.0.1, clean checkout of both products
+     - cea349e
+     - ``make signoff`` (both products): SIGNOFF PASS (29 passed each), own checks pass with the training write proof;
+       synthesized netlists, DEFs, SPEF and netlists byte-identical to release 3.0, GDS equal in ``strmcmp``; ``signoff run
+       --release`` SIGNOFF PASS for both
+     - 0 (slack +72.6; +87.2)
+     - 0
+     - +11.2; +10.6 at FF
+     - 0
+     - 0
+     - 13,224.7 (57.8%); 15,463.4 (55.8%)
+     - release_3_0_1.rst
