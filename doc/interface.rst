@@ -247,13 +247,15 @@ pass already under way always completes.
 
 The sweep issues a word in one cycle and the macros write it at the edge that ends the next cycle, as for training. With the last
 write of a pass at edge E, the next pass writes its first word at edge E + interval + 1. A SWEEP write performed at edge W counts
-as a last write: the next pass then writes first at edge W + interval + 1. A SWEEP write in the cycle in which a wait would end
-wins, and the wait starts again. A SWEEP write performed while a pass issues its words only sets the interval, and the wait after
-that pass counts from the pass's own last write.
+as a last write: the next pass then writes first at edge W + interval + 1. A SWEEP write captured in the last cycle of a wait,
+and so performed at the edge that ends the cycle in which word 0 would issue, wins: that pass does not start. A SWEEP write
+performed while a pass issues its words only sets the interval, and the wait after that pass counts from the pass's own last
+write.
 
 After reset one pass runs at once. The sweep issues word 0 in the first cycle after the internal reset (T+2), so word 0 is written
 at edge T+3 and, without training writes, word 127 at edge T+130. While it runs, every table read gives a zero vector: a read at
 an edge up to and including the pass's last write returns zero, and the first read that can see the table is at the next edge.
+Periodic passes do not hide the table: a read returns the word as it stands, and the old word at the edge that sweeps it.
 
 Retire and flush
 ~~~~~~~~~~~~~~~~
@@ -399,7 +401,8 @@ Rules for the core
 - A store resolved in cycle N is not retired before N+4.
 - A position freed by retire or flush in cycle R is dispatched again from R+1, never in R.
 - ``ret_flush_lq`` and ``ret_flush_sq`` lie between the head and the tail of their queues as they stand after that cycle's retire
-  and before that cycle's dispatch group, which the flush discards. A position retired in the same cycle is never a flush
+  and before that cycle's dispatch group, which the flush discards. Both mark one program point: the first load and the first
+  store after the instruction at which the flush starts. A position retired in the same cycle is never a flush
   position: the block judges a flush range from the head before the retire, so such a flush would free every live load or
   store.
 - A load is executed on a load pipe after its dispatch cycle and before it retires; a store resolves after its dispatch cycle.
@@ -408,4 +411,6 @@ Rules for the core
 - A load on a load pipe in the same cycle as an older overlapping store resolves counts as executed before the store, and is
   squashed.
 - A squash in the same cycle as a flush that frees its load may still name that load; the core ignores it.
+- On a squash the core discards the named load and every younger instruction and executes them again. The younger matches that
+  the block drops rely on this.
 - At most four loads and four stores retire per cycle.
