@@ -89,3 +89,8 @@ min = 4.0
 [[goal]]
 figure = "die_area_um2"
 max = 27716
+
+# Utilization of the frozen outline: cells, taps and macros over the die, spare cells counted
+[[goal]]
+figure = "utilisation_pct"
+max = 56.0
