@@ -43,8 +43,8 @@ verdict outline [expr {abs($ratio - 2.0) <= 0.01 && $inside}] \
     [format "%.3f x %.3f um, ratio %.4f" $die_width $die_height $ratio]
 
 # UTILIZATION
-# Cells, taps and macros over the core, within 3 points of 56%: the core is sized at the scan swap with
-# an allowance for placement repair, which the placed design must still fit.
+# Cells, taps, spare cells and macros over the core, at most the target: the outline was sized for it,
+# and the placed and the routed design must both fit.
 set cell_area 0.0
 set macros {}
 set unplaced 0
@@ -61,8 +61,8 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {100.0 * $cell_area / ($die_width * $die_height)}]
-verdict utilization [expr {abs($utilization - 100 * $target_utilization) <= 3.0 && $unplaced == 0}] \
-    [format "%.1f%% (target %.0f%% +/- 3), %d unplaced" $utilization [expr {100 * $target_utilization}] $unplaced]
+verdict utilization [expr {$utilization <= 100 * $target_utilization && $unplaced == 0}] \
+    [format "%.2f%% (limit %.1f%%), %d unplaced" $utilization [expr {100 * $target_utilization}] $unplaced]
 
 # MACROS
 # Eight mirrored pairs flush with the north edge: the west macro of a pair has its pins on its east

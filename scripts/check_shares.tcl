@@ -2,8 +2,7 @@ source flow/config.tcl
 
 set hold_share_max $::env(HOLD_SHARE_MAX)
 set slvt_share_max $::env(SLVT_SHARE_MAX)
-set utilization_target $::env(UTILIZATION_TARGET)
-set utilization_tolerance $::env(UTILIZATION_TOLERANCE)
+set utilization_max $::env(UTILIZATION_MAX)
 set aspect_target $::env(ASPECT_TARGET)
 
 # The router names the buffers of hold repair hold<N>. Every HB delay cell counts as well, whichever
@@ -123,14 +122,14 @@ verdict slvt [expr {$slvt_share <= $slvt_share_max}] \
 
 # UTILIZATION
 # The core is the die. The database's core box covers only the rows under the macro band, so the die
-# is taken instead.
+# is taken instead. Spare cells count, as they hold their room in the outline.
 set core [$block getDieArea]
 set core_area [expr {[$core dx] * [$core dy] / $dbu / $dbu}]
 set utilization [expr {100.0 * ($placed_area + $macro_area) / $core_area}]
 set without_spares [expr {100.0 * ($placed_area - $spare_area + $macro_area) / $core_area}]
-verdict utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance && $unplaced == 0}] \
-    [format "cells %.1f um2 and macros %.1f um2 over a core of %.1f um2 = %.2f%% (target %s%% +/- %s), %d unplaced; %.2f%% without the %d spare cells (%.1f um2)" \
-        $placed_area $macro_area $core_area $utilization $utilization_target $utilization_tolerance $unplaced \
+verdict utilization [expr {$utilization <= $utilization_max && $unplaced == 0}] \
+    [format "cells %.1f um2 and macros %.1f um2 over a core of %.1f um2 = %.2f%% (limit %s%%), %d unplaced; %.2f%% without the %d spare cells (%.1f um2)" \
+        $placed_area $macro_area $core_area $utilization $utilization_max $unplaced \
         $without_spares $spare_count $spare_area]
 
 # OUTLINE

@@ -21,12 +21,10 @@ CLOCK_REPORT ?= $(BUILD_DIR)/reports/clock_arrivals.rpt
 CLOCK_MACRO_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
 # LIMITS
-# The specification's targets for the hold buffers, the Vt mix, the outline and the clock tree. The
-# utilization band is the floorplan check's.
+# The specification's targets for the hold buffers, the Vt mix, the outline and the clock tree.
 HOLD_SHARE_MAX := 10
 SLVT_SHARE_MAX := 28
-UTILIZATION_TARGET := 56
-UTILIZATION_TOLERANCE := 3
+UTILIZATION_MAX := 56.0
 ASPECT_TARGET := 2
 CLOCK_SKEW_MAX := 80
 CLOCK_INSERTION_MAX := 350
@@ -175,8 +173,8 @@ check-gates: $(MODELS_DIR)/functions.json
 check-shares:
 	@mkdir -p $(CHECKS_DIR)
 	@env PLATFORM_DIR=$(PLATFORM_DIR) SHARES_DEF=$(SHARES_DEF) $(if $(SHARES_EDIT),SHARES_EDIT=$(SHARES_EDIT)) \
-		HOLD_SHARE_MAX=$(HOLD_SHARE_MAX) SLVT_SHARE_MAX=$(SLVT_SHARE_MAX) UTILIZATION_TARGET=$(UTILIZATION_TARGET) \
-		UTILIZATION_TOLERANCE=$(UTILIZATION_TOLERANCE) ASPECT_TARGET=$(ASPECT_TARGET) \
+		HOLD_SHARE_MAX=$(HOLD_SHARE_MAX) SLVT_SHARE_MAX=$(SLVT_SHARE_MAX) UTILIZATION_MAX=$(UTILIZATION_MAX) \
+		ASPECT_TARGET=$(ASPECT_TARGET) \
 		$(CHECK_TIMEOUT) $(CHECK_VIEWER) scripts/check_shares.tcl > $(CHECKS_DIR)/shares.log 2>&1; code=$$?; \
 	grep -h '^PASS\|^FAIL\|^check_shares\|ERROR' $(CHECKS_DIR)/shares.log; \
 	if [ $$code -ne 0 ] || ! grep -q '^check_shares: all figures within limits' $(CHECKS_DIR)/shares.log; then \
@@ -259,6 +257,7 @@ check-faults: $(MODELS_DIR)/functions.json
 	$(call expect_failure,xprop,XPROP_NETLIST=$(FAULTS_DIR)/xprop_ack_feedback.v,^XPROP FAIL cycle [0-9]+: csr_ack); \
 	$(call expect_failure,gates,GATES_NETLISTS=$(FAULTS_DIR)/gates_row_open.v,gate check: matrix row gate 11 opened outside its rule); \
 	$(call expect_failure,shares,SHARES_EDIT=tests/cases/shares_slvt_swapped.tcl,^FAIL slvt); \
+	$(call expect_failure,shares,SHARES_EDIT=tests/cases/shares_cells_grown.tcl,^FAIL utilization,shares_utilization); \
 	$(call expect_failure,clock,CLOCK_EDIT=tests/cases/clock_macro_late.tcl \
 		CLOCK_REPORT=$(FAULTS_DIR)/clock_arrivals.rpt,^FAIL skew); \
 	$(call planted,tests/cases/clock_macro_latency.sed,$(CLOCK_MACRO_LIB),$(FAULTS_DIR)/clock_macro_latency.lib); \
