@@ -46,7 +46,8 @@ foreach inst [$block getInsts] {
 
 # OUTLINE
 # The core is the die, a 2:1 rectangle of whole rows and sites. The row count is 4 modulo 8, so
-# that a macro flush with the north edge has its M4 pins on the M4 tracks in every orientation.
+# that a macro flush with the north edge has its M4 pins on the M4 tracks in every orientation. Rows
+# and sites are rounded up, so that the outline is never above the target utilization.
 foreach lib [$db getLibs] {
     set row_site [$lib findSite $site]
     if {$row_site ne "NULL"} break
@@ -54,9 +55,9 @@ foreach lib [$db getLibs] {
 set row_height [expr {[$row_site getHeight] / double($dbu)}]
 set site_width [expr {[$row_site getWidth] / double($dbu)}]
 set core_area [expr {($cell_area * (1 + $repair_allowance) + $macro_area) / $target_utilization}]
-set rows [expr {int(round(sqrt($core_area * $aspect_ratio) / $row_height))}]
-set rows [expr {$rows - ($rows % 8) + 4}]
-set sites [expr {int(round($rows * $row_height / $aspect_ratio / $site_width))}]
+set rows [expr {sqrt($core_area * $aspect_ratio) / $row_height}]
+set rows [expr {8 * int(ceil(($rows - 4) / 8.0)) + 4}]
+set sites [expr {int(ceil($rows * $row_height / $aspect_ratio / $site_width - 1e-6))}]
 if {[info exists frozen_rows]} {
     puts [format "FLOORPLAN: outline frozen at %d rows and %d sites; synthesis alone would give %d rows" \
         $frozen_rows $frozen_sites $rows]
