@@ -89,7 +89,7 @@ define matched
 endef
 
 $(BUILD_DIR)/1_synth.stamp: FORCE
-	$(call stamp,$(RTL_FILES) tools/synth.tcl $(FLOW_SDC) $(VIEWS_SDC),$(RTL_FILES) $(RTL_DEFINES) $(shell $(SYNTH) --version))
+	$(call stamp,$(RTL_FILES) tools/synth.tcl $(FLOW_CONFIG) $(FLOW_SDC) $(VIEWS_SDC),$(RTL_FILES) $(RTL_DEFINES) $(shell $(SYNTH) --version))
 $(BUILD_DIR)/2_floorplan.stamp: $(BUILD_DIR)/1_synth.v FORCE
 	$(call stamp,$(BUILD_DIR)/1_synth.v $(FLOW_CONFIG) flow/floorplan.tcl flow/frozen_pins.txt $(FLOW_SDC) $(VIEWS_SDC),$(shell $(firstword $(PNR)) --version))
 $(BUILD_DIR)/3_scan.stamp: $(BUILD_DIR)/2_floorplan.odb FORCE

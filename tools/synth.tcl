@@ -25,10 +25,10 @@ read_lef $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $lef_dir/fakeregfile_128x64.lef
 
 # CELL CHOICE
-# The kit's usual bars, plus every flop without a scan twin of the same pins: DFFHQx4 (Q only), the
-# negative-edge and asynchronous flops, and the latches. The HB delay cells are freed for hold repair.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL* *_ASAP7_75t_R}
-unset_dont_use {HB*_ASAP7_75t_L HB*_ASAP7_75t_SL}
+# The flow's list for the level, so that synthesis and repair use the same cells.
+source flow/config.tcl
+set_dont_use $dont_use
+unset_dont_use $free_cells
 
 # REGISTERS
 # Registers keep their names and polarity and are neither dropped nor joined when constant or equal, so
