@@ -32,8 +32,14 @@ lappend fast_libs $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.g
 # its checks. The fast corner reads a copy under another library name, made by the make flow.
 lappend fast_libs $::env(BUILD_DIR)/lib/${macro_master}_fast.lib
 
-# Repair may use what synthesis may use, and never a scan flop or clock gate of its own.
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL* *_ASAP7_75t_R}
+# CELL CHOICE
+# Synthesis and repair use the same cells. Scan flops and clock gates come only from the scan and clock
+# steps, and every flop without a scan twin of the same pins is barred: DFFHQx4 (Q only), the
+# negative-edge and asynchronous flops, and the latches. RVT is read only for the constraints' port
+# driver. The kit also bars its smallest drive strengths (xp and x1p) to ease congestion, and a level
+# that needs their area frees them. The HB delay cells are freed for hold repair.
+set small_drives {*x1p*_ASAP7* *xp*_ASAP7*}
+set dont_use [concat $small_drives {SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL* *_ASAP7_75t_R}]
 set free_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_SL}
 
 # FLOORPLAN
@@ -224,7 +230,7 @@ foreach vt {R L SL} {
 }
 
 # LEVEL
-# A level other than the main line brings its own sizes, outline, pins and spare shares.
-if {[info exists ::env(LEVEL)] && $::env(LEVEL) ne "mdp"} {
-    source flow/$::env(LEVEL).tcl
-}
+# Each level brings its own numbers: the main line its cell choice and placement density, the derivative
+# its sizes, outline, pins and spare shares.
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "mdp"}]
+source flow/$level.tcl
