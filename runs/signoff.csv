@@ -2,19 +2,19 @@ name,figure,value
 mdp,bench_loads_per_cycle,4
 mdp,bench_squashes,128
 mdp,bench_waits,2889
-mdp,cell_area_um2,8675.92
+mdp,cell_area_um2,7738.7
 mdp,core_area_um2,22863.8
 mdp,die_area_um2,22863.8
 mdp,excepted_endpoints,4
 mdp,exceptions,6
-mdp,hold_slack_ns,0.011171
+mdp,hold_slack_ns,0.004959
 mdp,max_delays_ns,0.5
 mdp,period_ns,1
-mdp,power_mw,50.8784
-mdp,setup_slack_ns,0.072604
-mdp,synth_cells,48612
+mdp,power_mw,50.1389
+mdp,setup_slack_ns,0.09257
+mdp,synth_cells,49263
 mdp,timed_endpoints,41380
-mdp,wire_length_um,517168
+mdp,wire_length_um,520210
 mdp_lq80,bench_loads_per_cycle,4
 mdp_lq80,bench_squashes,128
 mdp_lq80,bench_waits,2889
