@@ -2,15 +2,16 @@ Portage-MDP integration
 =======================
 
 Portage-MDP is placed once in each core tile, twelve times on the chip. It is a flat hard block of 213.84 by 106.92 um in ASAP7,
-closed at 1,000 ps in releases 2.0 to 3.0 (1,111 ps in releases 1.0 and 1.1), with sixteen ``fakeregfile_128x64`` SRAMs in a band
+closed at 1,000 ps in releases 2.0 to 3.0.2 (1,111 ps in releases 1.0 and 1.1), with sixteen ``fakeregfile_128x64`` SRAMs in a band
 along its north edge. Release 3.0 also comes as an 80-entry derivative of the same RTL, a block of 235.44 by 117.72 um for a core
 with a larger load queue, which needs a tile of its own. The ports and their cycle behaviour are in the interface note
 (Portage-MDP interface), and the structure of the block is in the specification (Portage-MDP specification).
 
 The section Release 2.0 below says what the 1.0 GHz grade changes for the tile, the section Release 2.1 what its power release
 changes, the section Release 2.2 what the input capture and the gate checks change, and the section Releases 2.3 and 2.3.1 what
-the spare cells and the metal-only ECO change. The section Release 3.0 gives the main line of release 3.0, and the section The
-80-entry tile what a tile needs that takes the derivative. The sections between here and them describe the release 1.0 layout, and
+the spare cells and the metal-only ECO change. The section Release 3.0 gives the main line of release 3.0, the section The
+80-entry tile what a tile needs that takes the derivative, and the section Release 3.0.2 the main line's current layout and
+views. The sections between here and them describe the release 1.0 layout, and
 hold for the later releases of the main line where those sections do not say otherwise.
 
 The layout described here is the one rebuilt at commit 62ef56a, with one clock leaf per SRAM pair and the hold patch (run record
@@ -1038,3 +1039,75 @@ A tile budget of 60 mW for one block should therefore require SWEEP of 420 cycle
 the derivative. The measured crossings lie at about 398 and 540 cycles, and the rules keep 0.4 to 0.5 mW of margin on the
 workload's traffic. Any traffic stays within about 92 mW (main line) and 95 mW (derivative) at SWEEP of 1 cycle, as before.
 These figures are estimates, since the SRAM view is typical only.
+
+Release 3.0.2
+-------------
+
+Release 3.0.2 lays the main line out again in the same tile, so that its cells, taps, spare cells and macros fill at most 56% of
+the outline (Portage-MDP specification, section Release 3.0.2, the main line within 56%). It fills 53.74%, and 53.29% without
+the spare cells. The RTL, the function and the derivative's layout and views are those of release 3.0.1. The main line's views
+are new, from ``make handoff`` on the working build at commit 35aec4f, whose layout the clean run of commit 12a438a rebuilt
+byte for byte (README, section Release 3.0.2). The figures below come from that build: sign-off (``signoff run
+signoff/mdp.toml``, PASS with 28 checks passed), ``make handoff`` with ``make check-models``, and the own checks.
+
+- Outline, pins, abstract and power grid: unchanged. ``make check-dropin`` passes on the new ``mdp.lef`` and ``make
+  check-dropin-def`` on the final DEF, each with its bad case refused. No route of the tile changes.
+- Timing models: the same 2,710 arcs. ``make check-models`` passes at SS, TT and FF, every arc within 1 ps of flat timing
+  (largest 0.61, 0.83 and 0.68 ps over 5,404 values). ``minimum_period`` is 916.7 ps at SS, 649.6 ps at TT and 521.4 ps at FF.
+  The sessions that wrote the models read setup and hold of +83.4 and +20.2 ps at SS, +202.9 and +10.1 ps at TT, and +244.1 and
+  +5.0 ps at FF. Sign-off reads +92.6 ps of setup at SS and +5.0 ps of hold at FF.
+- Input hold: the least input hold at FF is +10.0 ps without the port driver and +10.1 ps with it, both at ``ldp_lq`` (table
+  below). The tile needs no hold time at any input beyond the interface's minimum input delay of 0 ps.
+- Power: 50.14 mW on the workload at TT, of which 38.05 mW is in the SRAMs, 2.81 mW in the clock tree, 5.23 mW in the registers
+  and 4.04 mW in the logic. The worst IR drop is 0.55% of the rail on VSS and 0.53% on VDD. These are estimates, since the SRAM
+  view is typical only. The SWEEP rule stays 420 cycles or more (table below).
+- Clock: skew and insertion over flops and SRAM clock pins are 51.5 / 221.8 ps at SS, 40.8 / 168.6 ps at TT and 35.6 / 139.2 ps
+  at FF (``mdp_clock.rpt``, estimates). At every corner the earliest pin is an SRAM clock pin of copy 3 and the latest the
+  flop ``g_copy[2].u_table.write_mask[47]``. The mean register arrival that the port budgets count from is 197.1 ps at SS, 149.7 ps
+  at TT and 123.2 ps at FF, and all 673 port registers lie within 6.7 ps of it (limit 50 ps).
+- Port budgets: unchanged. The least output margins are +146.5 ps of setup at SS (``rdy_vec[52]``) and +40.5 ps of hold at FF
+  (``scan_out[3]``). The hand-off constraint files name new reference pins (``u_lq_state.entry_sq[119]`` in
+  ``mdp_func_ss.sdc``), and ``make check-handoff-sdc`` passes all six with a largest difference of 0.000 ps over 2,728 values.
+- Scan: 9,103 flops on 16 chains, as before. Chains 0 and 2 hold 568 flops and chain 1 holds 570, and these three present the
+  shifted data at ``scan_out``. The other thirteen hold 569 and present its complement.
+
+.. list-table:: Least input hold at FF, main line (ps, ``make port-hold``, working build, commit 35aec4f)
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - without port driver (views)
+     - with ``BUFx2_ASAP7_75t_R`` (sign-off)
+   * - dispatch
+     - ``disp_*``
+     - +11.6 (``disp_ld_pc``)
+     - +20.1 (``disp_ld_sq``)
+   * - register port
+     - ``csr_req``, ``csr_write``, ``csr_addr``, ``csr_wdata``
+     - +10.8 (``csr_wdata``)
+     - +17.4 (``csr_wdata``)
+   * - load pipes
+     - ``ldp_*``
+     - +10.0 (``ldp_lq``)
+     - +10.1 (``ldp_lq``)
+   * - store pipes
+     - ``stp_*``
+     - +16.9 (``stp_addr``)
+     - +17.3 (``stp_addr``)
+   * - retire and flush
+     - ``ret_*``
+     - +14.7 (``ret_ld_count``)
+     - +15.1 (``ret_ld_count``)
+
+The SWEEP rule of the main line, measured on this layout as in release 3.0.1 (``make power-sweep-rule``, working build, commit
+35aec4f; estimates):
+
+=========================  ======  =========  =====
+product                    SWEEP   power, TT  drop
+=========================  ======  =========  =====
+main line, 62 entries      380     59.64 mW   0.55%
+main line, 62 entries      420     58.85 mW   0.55%
+=========================  ======  =========  =====
+
+The rule of 420 cycles or more stays, now with 1.15 mW of margin on the workload's traffic. From the two points the 60 mW crossing
+lies at about 364 cycles.

@@ -252,9 +252,12 @@ RTL is frozen with its outline at these commits.
 Floorplan
 ---------
 
-The outline is a 2:1 rectangle at 56% utilisation, frozen with the RTL. The first routed design (run record First routed run) holds
-12,888 um2 of cells, taps and macros, which at 56% needs 23,014 um2, or 214.5 by 107.3 um. Rounded to whole rows, with a row count
-of 4 modulo 8 so that a macro flush with the north edge keeps its M4 pins on track, the core is 396 rows by 3,960 sites:
+The outline is a 2:1 rectangle at 56% utilisation, frozen with the RTL at 396 rows by 3,960 sites. The first routed design (run
+record First routed run) held 12,888 um2 of cells, taps and macros, which at 56% needs 23,014 um2, or 397.3 rows at 2:1. The
+row rule of ``flow/floorplan.tcl`` takes the next row count of 4 modulo 8 at or above that, so that a macro flush with the north
+edge keeps its M4 pins on track, and the next whole site at or above twice the height, so a derived outline is never above
+56%. It gives 404 rows. The frozen outline is the smaller one, and it is kept, since the main line is a drop-in for the release
+1.1 tile. The main line fits it with the cell choice of section Release 3.0.2.
 
 .. list-table::
    :header-rows: 1
@@ -263,15 +266,16 @@ of 4 modulo 8 so that a macro flush with the north edge keeps its M4 pins on tra
      - width
      - height
      - area
-     - utilisation of the first routed design
+     - utilisation of the signed-off layout
    * - frozen outline
      - 213.84 um
      - 106.92 um
      - 22,864 um2
-     - 56.4%
+     - 53.74% (53.29% without the spare cells)
 
-The core is the whole die. Utilisation counts standard cells, taps and macros over the die, as the sign-off command's
-``utilisation_pct`` does (56.3% on the frozen outline). The macro band needs 197.76 um; the 16.08 um left at its east end is wide
+The core is the whole die. Utilisation counts standard cells, taps, spare cells and macros over the die, as the sign-off
+command's ``utilisation_pct`` does, and must be at most 56.0%. The floorplan check holds the placed and the routed layout to
+that, and ``make check-shares`` the routed one. The macro band needs 197.76 um; the 16.08 um left at its east end is wide
 enough for rows with taps, so the rows reach the north edge there.
 
 - North band: the sixteen macros flush with the north edge, as eight mirrored pairs. A macro's pins are all on its left edge, so in
@@ -1291,10 +1295,10 @@ Outline
 ~~~~~~~
 
 The outline follows the main line's rule: a 2:1 rectangle at 56% utilization of the first routed run, with a row count of 4
-modulo 8 and whole sites, rounded as ``flow/floorplan.tcl`` does. We counted every standard cell of the routed DEF except fill
+modulo 8 and whole sites, rounded up as ``flow/floorplan.tcl`` does. We counted every standard cell of the routed DEF except fill
 and decap, by its LEF size: 74,703 logic, clock, hold and repair cells (10,730.9 um2), 2,327 taps (67.9 um2) and 969 spares
 (123.0 um2), 10,921.7 um2 in all. With the 4,494.3 um2 of macros that is 15,416.0 um2, which at 56% needs 27,528.6 um2. At 2:1
-the height is 117.32 um or 434.5 rows, rounded to 435 and taken to 436 by the row rule, and the width follows as 4,360 sites.
+the height is 117.32 um or 434.5 rows, which the row rule takes up to 436, and the width follows as 4,360 sites.
 
 .. list-table::
    :header-rows: 1
@@ -1709,3 +1713,62 @@ points of each product, the block draws 43.3 mW (main line) and 43.4 mW (derivat
 of section Release 2.1 gave. 60 mW is then crossed at about 398 cycles in the main line and 540 in the derivative, so each
 rule keeps 0.4 to 0.5 mW of margin. The release 2.1 rule of 380
 cycles does not hold for the main line (60.38 mW). The figures are estimates, as every figure that rests on the SRAM view.
+
+Release 3.0.2, the main line within 56%
+---------------------------------------
+
+Release 3.0.2 keeps the RTL, the bench and the derivative's layout of release 3.0.1 and lays out the main line again in its
+frozen outline. Cells, taps, spare cells and macros must fill at most 56.0% of the die (the locked goal ``utilisation_pct``),
+and with the cell choice of release 3.0.1 the main line filled 57.84%. The outline stays, since the block is a drop-in for the
+release 1.1 tile, so the cells had to take less room. The figures below come from the working build at commit 35aec4f and its
+sign-off run, and release 3.0.1's from its layout rebuilt at commit 7dd2f25, whose RTL and flow are those of release 3.0.1. The clean run of commit 12a438a rebuilt the new layout
+byte for byte (README, section Release 3.0.2).
+
+Cell choice
+~~~~~~~~~~~
+
+The kit's platform bars the smallest drive strength of each function, the cells named xp and x1p, to ease congestion. Under
+that bar synthesis builds the CAM's compare and match logic and the matrix rows' next state from x1 AND-OR gates (AO32x1,
+AO332x1, AO221x1, OA332x1 and OA331x1 made 2,675 um2 of the 6,975 um2 of standard cells). The main line frees the xp and x1p
+cells in synthesis and in every repair step (``flow/mdp.tcl``), and synthesis then writes the same logic in inverting xp gates
+(OAI22xp33, OAI322xp33, AOI22xp33, OAI221xp5, NOR2xp33), most of them about a third smaller than the x1 gate with the same
+inputs (AOI22xp33 is 0.087 um2, AO22x1 0.131 um2). The derivative keeps the bar, since its outline was derived from its own
+layout under it and it meets 56% there (55.79%).
+
+.. list-table:: Main line, release 3.0.1 against release 3.0.2
+   :header-rows: 1
+
+   * - figure
+     - kit's bar on xp and x1p
+     - xp and x1p freed
+   * - synthesized area without macros (synthesis report)
+     - 6,975 um2, 48,628 cells
+     - 6,108 um2, 49,279 cells
+   * - cell area after global placement and its timing-driven repair
+     - 8,129 um2
+     - 7,262 um2
+   * - hold buffers, share of the cell area without spares
+     - 362.3 um2, 4.23%
+     - 273.2 um2, 3.58%
+   * - cells, taps, spares and macros over the die
+     - 13,224.7 um2, 57.84%
+     - 12,287.5 um2, 53.74%
+   * - the same without the 816 spare cells
+     - 57.39%
+     - 53.29%
+
+With the smaller cells the placer's usual density of 0.70 packs each unit into less room, and the CAM's spare clusters then
+found no window under 65% used (section Release 2.3, spare cells). The main line places at 0.62, which keeps such windows in
+every unit and leaves the placed cells at under half of the free rows (52.14% of the die after placement). Global routing
+demand is 28.2% of the tracks (27.8% before), no layer is short, and detailed routing ends with no violation.
+
+Timing and the other targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The xp gates are weaker, and repair sizes the ones that need it. Worst setup at SS is +92.6 ps, on the shared write data of
+copy 1 into an SRAM, against +72.6 ps before. Worst hold at FF is +5.0 ps in both modes, on a scan hop between two matrix row
+flops (``u_matrix.g_row[5].row[23]`` to ``u_matrix.g_row[21].row[8]``), where the hold stage's margin is 5 ps. Before it was
++11.2 ps. Power on the workload at TT is 50.14 mW (50.88 mW before), and the worst IR drop 0.55% (0.64%). The SLVT share is
+0.72% of the cells. The figures of the clock tree, the timing models, the hazard paths and the SWEEP rule on this layout are in
+the integration notes (section Release 3.0.2) and the README. The power and every figure that rests on the SRAM view are
+estimates, because that view is typical only.
