@@ -386,3 +386,46 @@ hold at the stage's own corner. Area is the placed cell area plus macros. A dash
      - 0
      - 13,224.7 (57.8%); 15,463.4 (55.8%)
      - release_3_0_1.rst
+   * - release 3.0.2, utilization checks at most 56.0% on the release 3.0.1 main line
+     - d2285c1 (layout of 7dd2f25, that of release 3.0.1)
+     - ``make check-shares`` and ``make check-floorplan-final`` FAIL at 57.84% (57.39% without spares); the placed design
+       passes at 55.91%
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 13,224.7 (57.8%)
+     - release_3_0_2.rst
+   * - release 3.0.2, main line with the xp and x1p cells freed, placement density 0.70
+     - 7dd2f25 with the bars removed (working tree)
+     - synthesis 10,511 um2 with macros; stopped in placement, a CAM spare cluster found no window under 65%
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release_3_0_2.rst
+   * - release 3.0.2, main line with the xp and x1p cells freed, placement density 0.62
+     - 7c9edb2, record at 35aec4f
+     - GDS, ``signoff run --record``: SIGNOFF PASS (28 passed, record written); own checks pass, views built and checked
+     - 0 (slack +92.6)
+     - 0
+     - +5.0 at FF
+     - 0
+     - 0
+     - 12,287.5 (53.7%)
+     - release_3_0_2.rst
+   * - release 3.0.2, clean checkout of both products
+     - 12a438a
+     - ``make signoff`` (both products): SIGNOFF PASS (29 passed each), own checks pass; main line byte-identical to the
+       working build and its views rebuilt and checked; derivative byte-identical to release 3.0.1; ``signoff run --release``
+       SIGNOFF PASS for both
+     - 0 (slack +92.6; +87.2)
+     - 0
+     - +5.0; +10.6 at FF
+     - 0
+     - 0
+     - 12,287.5 (53.7%); 15,463.4 (55.8%)
+     - release_3_0_2.rst
